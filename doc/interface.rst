@@ -1,0 +1,157 @@
+Archerfish-CPM interface
+========================
+
+This is what chip integration and the testbench see at the ports and
+registers of ``archerfish_cpm``. The arithmetic behind the report word is in
+the specification (doc/plan.rst).
+
+Ports
+-----
+
+=================  ===  =====  =========  ==========================================
+port               dir  width  clock      description
+=================  ===  =====  =========  ==========================================
+``clk``            in   1      -          core clock, 1.5 GHz
+``rst_n``          in   1      -          core reset, active low, at least 4 ``clk`` cycles
+``axi_clk``        in   1      -          AXI clock, 750 MHz, ``clk`` divided by 2, edge-aligned
+``axi_rst_n``      in   1      -          AXI reset, active low, at least 4 ``axi_clk`` cycles
+``est_valid``      in   1      clk        estimate beat valid
+``est_ready``      out  1      clk        estimate beat accepted when both are high
+``est_data``       in   64     clk        subcarrier 2b at 31:0, 2b+1 at 63:32; I low, Q high
+``est_antenna``    in   5      clk        antenna tag
+``est_symbol``     in   8      clk        ``{occasion[5:0], comb[1:0]}``
+``rpt_valid``      out  1      clk        report word valid
+``rpt_ready``      in   1      clk        report word taken when both are high
+``rpt_data``       out  64     clk        report word
+``axi_awvalid``    in   1      axi_clk    write address valid
+``axi_awready``    out  1      axi_clk
+``axi_awaddr``     in   12     axi_clk    byte address, bits 1:0 ignored
+``axi_wvalid``     in   1      axi_clk
+``axi_wready``     out  1      axi_clk
+``axi_wdata``      in   32     axi_clk
+``axi_wstrb``      in   4      axi_clk    byte enables for registers; the calibration window needs all four
+``axi_bvalid``     out  1      axi_clk
+``axi_bready``     in   1      axi_clk
+``axi_bresp``      out  2      axi_clk    OKAY (0) or SLVERR (2)
+``axi_arvalid``    in   1      axi_clk
+``axi_arready``    out  1      axi_clk
+``axi_araddr``     in   12     axi_clk
+``axi_rvalid``     out  1      axi_clk
+``axi_rready``     in   1      axi_clk
+``axi_rdata``      out  32     axi_clk
+``axi_rresp``      out  2      axi_clk    OKAY (0) or SLVERR (2)
+``axi_irq``        out  1      axi_clk    ``|(IRQ_STATUS & IRQ_ENABLE)``, from a flop
+``test_mode``      in   1      -          low in ``func``, high in ``shift``
+``scan_en``        in   1      -          scan shift enable and clock-gate test enable
+``scan_in``        in   16     both       chains 0-13 on ``clk``, 14-15 on ``axi_clk``
+``scan_out``       out  16     both       driven low in the RTL, chain outputs in the netlist
+=================  ===  =====  =========  ==========================================
+
+Every input is registered within a few gates of its pin, and every output
+comes from a flop through at most the reset gate. Valid and ready never pass
+combinationally through the block.
+
+Estimate port
+~~~~~~~~~~~~~
+
+A beat transfers on a rising ``clk`` edge with ``est_valid`` and
+``est_ready`` high. The source may hold ``est_valid`` low between any beats.
+A symbol is ``NA * NSC / 2`` beats, antenna by antenna. ``est_ready`` is low
+while the core is in reset or sweeping, while no symbol is in progress and
+``CTRL.enable`` is 0 or the configuration is invalid, and while a new symbol
+has no free history buffer.
+
+Report port
+~~~~~~~~~~~
+
+A word transfers on a rising ``clk`` edge with ``rpt_valid`` and
+``rpt_ready`` high. ``rpt_valid`` stays high and ``rpt_data`` stable until
+the word is taken. The sink may hold ``rpt_ready`` low for any time. The
+stall then reaches the first-path unit, the search and finally ``est_ready``,
+and no result is lost or overwritten.
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The slave accepts a write when ``axi_awvalid`` and ``axi_wvalid`` are both
+high and no write response is waiting, raising ``axi_awready`` and
+``axi_wready`` together for one cycle. It accepts a read when
+``axi_arvalid`` is high and no read response is waiting. It holds at most one
+write and one read at a time, and answers each in order of acceptance. A
+write and a read accepted in the same ``axi_clk`` cycle to the same register
+or calibration word: the write takes effect first and the read returns the
+new value.
+
+An access to an address outside the map below, or a calibration write with
+``axi_wstrb`` other than ``4'hf``, completes with SLVERR and changes nothing.
+A read of such an address returns 0.
+
+Registers
+---------
+
+=======  ===============  ====  ==============================================  ===========
+offset   name             type  fields                                          reset
+=======  ===============  ====  ==============================================  ===========
+0x000    ``CTRL``         RW    0 ``enable``                                    0x00000000
+0x004    ``SYMBOL``       RW    5:0 ``antennas`` (NA), 11:8 ``average`` (F),     0x00030C20
+                                17:16 ``offsets`` (K - 1)
+0x008    ``STEP``         RW    15:0 phase step per point and hypothesis        0x00000100
+0x00C    ``THRESH``       RW    24:0 peak threshold against ``PWR[d]``          0x00000000
+0x010    ``GAINS``        RW    4:0 ``a1``, 12:8 ``a2``, 20:16 ``b1``,          0x10061002
+                                28:24 ``b2``
+0x014    ``RATIO``        RW    15:0 carrier cycles per unit phase difference    0x00000000
+0x020    ``STATUS``       RO    0 ``frontend_busy``, 1 ``search_busy``,          0x00000008
+                                2 ``backend_busy``, 3 ``core_reset``,
+                                4 ``config_invalid``, 5 ``sweep``
+0x024    ``IRQ_ENABLE``   RW    0 ``symbol_done``, 1 ``tag_error``              0x00000000
+0x028    ``IRQ_STATUS``   W1C   0 ``symbol_done``, 1 ``tag_error``              0x00000000
+0x02C    ``SYMBOLS``      RO    31:0 searches completed (AXI domain)            0x00000000
+0x030    ``TAG_ERRORS``   RO    31:0 symbols with a tag error (AXI domain)      0x00000000
+0x034    ``REPORTS``      RO    31:0 report words taken at the port (core)      0x00000000
+0x038    ``SEARCH_CYCLES``RO    31:0 length of the last search (core)           0x00000000
+0x800    calibration      RW    word ``w`` at ``0x800 + 4w``, ``w = a*16 + s``  (after sweep)
+-0xFFC                          15:0 ``c``, 31:16 ``s``                         0x00007FFF
+=======  ===============  ====  ==============================================  ===========
+
+Unused bits read 0 and ignore writes. ``STATUS.core_reset`` reads 1 while the
+core's internal reset is asserted. The reset value of ``STATUS`` is that of a
+core in reset.
+
+``SYMBOLS`` and ``TAG_ERRORS`` count core events in the AXI domain. Each
+event adds exactly one, whichever ``clk`` phase it occurs on, and sets its
+``IRQ_STATUS`` bit. An event and a W1C write to the same bit in one cycle
+leave the bit set. ``REPORTS`` and ``SEARCH_CYCLES`` live in the core and are
+cleared by a core reset.
+
+Calibration window
+~~~~~~~~~~~~~~~~~~
+
+Word ``w = a * 16 + s`` holds the phasor of antenna ``a`` (0 to 31) and
+subband ``s`` (0 to 15). An access waits while a search or the
+initialization sweep runs, then completes in a few cycles. While it waits the
+AXI response is simply delayed. A write that completes before a search starts
+is used by that search; a search that starts while a write waits uses the old
+phasor in all its passes, and the write completes after the search.
+
+During a core reset an access completes at once with SLVERR. An access that
+was waiting when the core reset asserted completes with SLVERR, and the
+memory word is unchanged. After an AXI reset a waiting access is cancelled
+and gives no response.
+
+Where requests meet
+-------------------
+
+=====================================  ==============================================
+resource and requests                  outcome
+=====================================  ==============================================
+history buffer: front end and search   never the same buffer; the front end waits for a free one
+profile: search and first path         a search starts only after the first path releases it
+calibration: search and AXI            AXI waits until no search runs
+tracker entry: two updates             the later waits until the earlier has written back
+back-end configuration: two symbols    copied at the profile hand-over, which waits for the back end to finish
+configuration registers and a symbol   captured at the symbol's first beat; later writes act on later symbols
+AXI write and read, one cycle          write first, read returns the new value
+W1C write and event, one cycle         the bit stays set
+core reset and AXI calibration access  SLVERR, memory unchanged
+AXI reset and waiting calibration      cancelled, no response, memory unchanged
+=====================================  ==============================================

@@ -1,0 +1,531 @@
+Archerfish-CPM specification
+============================
+
+Archerfish-CPM measures uplink carrier phase for positioning. It takes SRS
+channel estimates for up to 32 receive antennas, averages them to 256 points
+per antenna, correlates every antenna against 24 delay hypotheses, picks the
+earliest path, measures its phase, resolves the integer-cycle ambiguity across
+comb offsets, tracks the unwrapped phase over occasions and sends one 64-bit
+report word per antenna to the positioning DSP. The SoC carries four
+instances, one per 100 MHz carrier.
+
+The block is one hardened level, ``archerfish_cpm``, in ASAP7 at 1.5 GHz.
+This document is the specification. Ports and registers are listed in the
+interface notes (doc/interface.rst), and the findings of the plan review in
+doc/design_review.rst.
+
+Terms
+-----
+
+We use these symbols throughout.
+
+========  ===============================================================
+symbol    meaning
+========  ===============================================================
+``NA``    antennas in a symbol, 1 to 32
+``F``     averaging factor, subcarriers per point: 1, 2, 4, 6, 8, 10 or 12
+``NSC``   subcarriers per antenna, ``256 * F``
+``K``     comb offsets in an occasion, 1 to 4
+``L``     lanes, the parameter ``LANES`` (4 to 12)
+``P``     passes per symbol, ``ceil(24 / L)``
+``d``     delay hypothesis, 0 to 23
+``k``     point index within an antenna, 0 to 255
+========  ===============================================================
+
+Phases are unsigned 16-bit fractions of a cycle (65,536 is one turn) unless
+a signed value is named. ``x >>> s`` is an arithmetic right shift, which
+rounds toward minus infinity. ``sat_n(x)`` clamps to the n-bit two's
+complement range. Products are exact before any shift.
+
+Operation
+---------
+
+An SRS occasion has ``K`` symbols, one per comb offset. Each symbol arrives
+as ``NA * NSC / 2`` beats on the estimate port, antenna by antenna in
+increasing order, subcarriers in increasing order, two subcarriers a beat.
+The tag ``est_symbol`` is ``{occasion[5:0], comb[1:0]}``.
+
+1. The front end averages each antenna to 256 points and writes them into one
+   of two history buffers, together with the configuration that the symbol
+   uses.
+2. The search reads the full buffer ``P`` times. Each pass streams every
+   antenna's 256 points, normalized and calibrated, to all lanes. Lane ``l``
+   in pass ``p`` correlates hypothesis ``d = p * L + l``.
+3. The profile unit stores each correlation in the profile memory and sums its
+   power over antennas.
+4. The first-path unit finds the earliest peak and combines each antenna's
+   lobe into one complex value.
+5. The phase unit measures that value's phase and magnitude. The tracker
+   updates the antenna's track for this comb offset and, on the last comb
+   offset of the occasion, resolves the integer cycle count. The report unit
+   sends the antenna's word.
+
+Front end
+---------
+
+The ingress unit holds a two-entry skid buffer, so ``est_ready`` is a flop
+output (gated by reset, see below).
+
+A symbol starts with the first beat accepted after the previous symbol ended.
+At that beat the front end captures the configuration registers (``SYMBOL``,
+``STEP``, ``THRESH``, ``GAINS``, ``RATIO``) and the beat's ``est_symbol``.
+These values stay with the symbol's history buffer, then with its search, then
+with its back-end work, so a later register write or an AXI reset never
+changes a symbol that has started.
+
+The front end counts beats. Beat ``b`` of antenna ``a`` carries subcarriers
+``2b`` (``est_data[31:0]``) and ``2b+1`` (``est_data[63:32]``), each with I in
+the low 16 bits and Q in the high 16 bits. Antenna ``a`` ends after
+``NSC / 2`` beats and the symbol after ``NA`` antennas.
+
+Tag check
+~~~~~~~~~
+
+A beat whose ``est_antenna`` differs from the antenna that the count expects,
+or whose ``est_symbol`` differs from the symbol's captured tag, is a tag
+error. The beat is still used as if it were the expected one, so the symbol
+keeps its length. A tag error sets ``IRQ_STATUS.tag_error`` and adds one to
+``TAG_ERRORS``, once per symbol however many beats are wrong. Such a symbol
+counts as not measured (see Report).
+
+Averaging
+~~~~~~~~~
+
+Point ``k`` of an antenna sums subcarriers ``k*F`` to ``k*F + F - 1``, for I
+and Q apart::
+
+    sum  = x[k*F] + ... + x[k*F + F - 1]          (20-bit signed)
+    point = sat16((sum * RECIP[F]) >>> 16)
+
+with ``RECIP[F] = round(65536 / F)``:
+
+====  ======  ====  ======  ====  ======  ====  ======
+F     RECIP   F     RECIP   F     RECIP   F     RECIP
+====  ======  ====  ======  ====  ======  ====  ======
+1     65536   2     32768   4     16384   6     10923
+8     8192    10    6554    12    5461
+====  ======  ====  ======  ====  ======  ====  ======
+
+Other values of ``F`` are invalid. With ``F = 1`` each beat gives two points;
+otherwise one point takes ``F / 2`` beats.
+
+Packing and exponent
+~~~~~~~~~~~~~~~~~~~~
+
+Four points form one 128-bit history word, point ``j`` of the word at bits
+``32j+15:32j`` (I) and ``32j+31:32j+16`` (Q). Word ``w`` of antenna ``a`` goes
+to bank ``a / 4`` of the buffer, address ``(a mod 4) * 64 + w``. Points are
+packed in order, so word ``w`` holds points ``4w`` to ``4w+3``.
+
+For each antenna the front end keeps ``m``, the largest of ``|I|`` and ``|Q|``
+over its 256 points (``|-32768| = 32768``). Let ``e`` be the bit length of
+``m`` (0 for ``m = 0``, 16 for 32768). The antenna's normalizing shift is
+``n = 15 - e`` for ``e <= 15`` and ``n = 0`` for ``e = 16``. It is stored in
+flops with the buffer.
+
+History buffers
+~~~~~~~~~~~~~~~
+
+There are two buffers of eight banks. A buffer is free, filling, full or in
+search. The front end takes a free buffer at the start of a symbol (the lower
+number first) and marks it full when the symbol's last word and exponent are
+written. The search takes the oldest full buffer and frees it when its last
+pass has read it. The two never use one buffer at once.
+
+``est_ready`` is low while the block is in reset, during the initialization
+sweep, while ``CTRL.enable`` is 0 and no symbol is in progress, while the
+configuration is invalid and no symbol is in progress, and while a new symbol
+would start and no buffer is free. Within a symbol it stays high, since the
+front end writes at most one word in two cycles.
+
+The configuration is invalid when ``SYMBOL.antennas`` is 0 or above 32 or
+``SYMBOL.average`` is not one of the values of ``F``. ``STATUS.config_invalid``
+shows it.
+
+Search
+------
+
+Sequencing
+~~~~~~~~~~
+
+A search starts when a buffer is full, no search runs, and the first-path unit
+has released the profile of the previous symbol. It makes ``P`` passes. A
+pass streams antennas ``0`` to ``NA-1``, points ``0`` to ``255`` of each, one
+point a cycle, so it lasts ``NA * 256`` cycles plus at most 64 cycles of
+pipeline fill and profile write-back. ``SEARCH_CYCLES`` holds the length of
+the last search, from its first history read to its last profile write, and
+must satisfy::
+
+    P * NA * 256  <=  SEARCH_CYCLES  <=  P * (NA * 256 + 64)
+
+At the end of the last pass the buffer is freed. Once the back end has also
+finished the previous symbol, the symbol's configuration and flags are copied
+into the back-end register set, the profile is handed to the first-path unit,
+``SYMBOLS`` counts one and ``IRQ_STATUS.symbol_done`` is set. Until then the
+search holds the profile and no new search starts.
+
+Read path
+~~~~~~~~~
+
+The history read takes one 128-bit word from one bank of the buffer in search,
+every four cycles, through an AND-OR tree beside the banks, and registers it.
+The word is serialized into points in order ``j = 0..3``.
+
+Normalization
+~~~~~~~~~~~~~
+
+Each point is shifted left by its antenna's ``n``::
+
+    xI = I << n,   xQ = Q << n          (16 bits, no overflow by construction)
+
+Calibration
+~~~~~~~~~~~
+
+The calibration phasor of antenna ``a`` and subband ``s = k / 16`` is word
+``(a mod 16) * 16 + s`` of calibration memory ``a / 16``, with ``c`` in bits
+15:0 and ``s`` in bits 31:16, both signed fractions of 32,768. It is read once
+every 16 points. The calibrated point is::
+
+    yI = sat16((xI*c - xQ*s) >>> 15)
+    yQ = sat16((xI*s + xQ*c) >>> 15)
+
+After a core reset the calibration memories are swept to ``(c, s) =
+(32767, 0)``, which takes 256 cycles. AXI accesses to the calibration window
+wait while a search or the sweep runs, so every pass of a symbol sees one
+calibration. A write that completes before a search starts takes effect from
+that search on. A search that starts while a write waits uses the old
+calibration for all its passes.
+
+Broadcast
+~~~~~~~~~
+
+The calibrated point ``(yI, yQ)``, with antenna-start and antenna-end flags,
+reaches every lane through two register stages, one at the corner of the L and
+one per group of at most four lanes, ahead of each lane's own input register.
+These registers are duplicated on purpose and must survive synthesis.
+
+Lane
+~~~~
+
+Lane ``l`` of pass ``p`` holds ``d = p * L + l``. A lane with ``d >= 24`` is
+idle: its clock gate stays closed and it hands over nothing. An active lane
+loads ``inc = (d * STEP) mod 65536`` at the pass start. For point ``k`` of an
+antenna the phase is ``theta = (k * inc) mod 65536``, formed by an accumulator
+that clears at each antenna start.
+
+The phasor comes from a quarter-wave table of 256 entries,
+``S[i] = round(32767 * sin(pi/2 * (i + 0.5) / 256))``. With ``q =
+theta[15:14]`` and ``i = theta[13:6]``::
+
+    sin(theta) =  S[i]      for q = 0     cos(theta) = sin(theta + 16384)
+                  S[255-i]  for q = 1
+                 -S[i]      for q = 2
+                 -S[255-i]  for q = 3
+
+The lane multiplies and accumulates over the antenna's 256 points::
+
+    accI += yI*cos - yQ*sin
+    accQ += yI*sin + yQ*cos               (41-bit accumulators, exact)
+
+At the antenna's end it hands over ``C = (sat10(accI >>> 30), sat10(accQ >>>
+30))`` and clears. The multiplier takes two pipeline stages, so every lane
+closes 667 ps at the slow corner on its own.
+
+Profile
+~~~~~~~
+
+For each antenna the profile unit takes every active lane's ``C[a][d]``. It
+adds ``I*I + Q*Q`` into ``PWR[d]`` (25-bit accumulators, cleared at the search
+start) and merges ``C`` into the profile memory.
+
+Profile word ``2a + h`` holds hypotheses ``12h`` to ``12h + 11`` of antenna
+``a``. Field ``j = d mod 12`` sits at bits ``20j+9:20j`` (I) and
+``20j+19:20j+10`` (Q), and bits ``243:240`` hold the antenna's ``n``. The
+macro has no write mask, so each word that a pass touches gets one
+read-modify-write per antenna. A pass whose hypotheses span both halves (pass
+1 at 10 lanes) makes two. All ``NA * 2`` words are complete before the
+first-path unit reads them.
+
+First path
+----------
+
+After the search the first-path unit looks for the earliest local peak above
+threshold. ``d*`` is the smallest ``d`` with::
+
+    PWR[d] > THRESH
+    and (d == 0  or PWR[d] >= PWR[d-1])
+    and (d == 23 or PWR[d] >= PWR[d+1])
+
+If no ``d`` qualifies, the symbol has no peak. Hypotheses after ``d* + 1``
+take no part, which removes the late paths.
+
+For each antenna it reads the profile words that hold ``d* - 1`` to ``d* +
+1`` (two words when the lobe crosses the halves, ``d*`` of 11 or 12) and forms
+the lobe value::
+
+    V = 2*C[d*] + C[d*-1] + C[d*+1]       (12-bit I and Q)
+
+At the edges the missing neighbour counts as zero, so ``V = 2*C[0] + C[1]`` at
+``d* = 0`` and ``V = 2*C[23] + C[22]`` at ``d* = 23``. Summing the complex
+neighbours weights their phase differences by their magnitudes. Without a
+peak ``V = 0`` and the antenna is not measured.
+
+The unit issues one antenna at a time, in order, on a credit from the
+tracker, at most one every two cycles. It releases the profile after its last
+read. It starts a symbol only when the back end has finished the previous one
+(its last report word has left the report unit's skid buffer for the port or
+the symbol had no report), and it takes its configuration from the back-end
+register set, which is written only at the hand-over of a new profile.
+
+Phase
+-----
+
+A vectoring rotator measures ``V``. The working registers ``x``, ``y`` are
+16-bit signed, and ``z`` is a 16-bit phase::
+
+    x, y, z = VI, VQ, 0
+    if x < 0:  x, y, z = -x, -y, 32768
+    for i in 0..13:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    phase = z mod 65536,  magnitude = x
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``
+(``round(atan(2^-i) * 65536 / 2pi)``). Both updates in one step use the old
+``x`` and ``y``. The rotator does two iterations a cycle.
+
+Tracker
+-------
+
+Measured offsets
+~~~~~~~~~~~~~~~~
+
+Flops ``MEAS[a][c]`` mark which comb offsets were measured in the current
+occasion. When the back end starts a symbol whose occasion differs from the
+previous back-end symbol's, or the first after a core reset, all are cleared.
+A measured antenna sets ``MEAS[a][comb]``.
+
+State
+~~~~~
+
+Unwrap memory entry ``4a + comb`` holds the antenna's track for that offset:
+``U`` (bits 31:0, unwrapped phase, 65,536 per cycle), ``R`` (bits 47:32,
+signed phase rate per occasion), ``valid`` (bit 48) and ``tag`` (bits 54:49,
+the occasion of the last update). Phase memory word ``a`` holds the antenna's
+latest phase of offset ``c`` at bits ``16c+15:16c``. Both are read and
+written once per measured antenna, in parallel. After a core reset both are
+swept to zero (128 cycles, inside the 256 of the calibration sweep), which
+invalidates every track.
+
+Update
+~~~~~~
+
+For a measured antenna with phase ``phi`` in occasion ``occ``, the track
+continues when ``valid`` is set and ``tag == (occ - 1) mod 64``. Otherwise it
+restarts with ``U = phi`` (zero-extended), ``R = 0``. A continuing track
+updates as::
+
+    pred = U + sext32(R)
+    e    = (phi - pred[15:0]) as signed 16-bit
+    U'   = pred + sext32(t(e, a1) + t(e, a2))
+    R'   = (R + t(e, b1) + t(e, b2)) mod 65536
+    t(e, s) = e >>> s for s < 16, else 0
+
+with the four shifts from ``GAINS``. The update writes ``valid = 1`` and
+``tag = occ``. It takes three cycles from registered state to write-back
+(wrap and residual, gain, accumulate). An update starts only when the report
+path has room for its word, so it never stalls between read and write-back,
+and an update whose entry is in flight waits. An antenna that is not measured
+leaves both memories unchanged.
+
+Integer cycles
+~~~~~~~~~~~~~~
+
+On the last comb offset (``comb == K - 1``) the tracker resolves the integer
+cycle count. Let ``phi0`` be the offset-0 phase from the phase word and
+``phiL`` this symbol's phase. The count is valid when ``K >= 2``,
+``MEAS[a][0]`` is set and this antenna is measured. Then::
+
+    delta = (phiL - phi0) as signed 16-bit
+    X     = delta * RATIO                   (RATIO unsigned 16-bit)
+    N     = sat8((X - phi0 + 32768) >>> 16)
+
+Otherwise ``N = 0``. Phases of offsets that were not measured in this
+occasion never enter the count.
+
+Report
+------
+
+On the last comb offset every antenna ``0`` to ``NA-1`` gets one report word,
+in order. Symbols with other comb values give no reports.
+
+=======  ============  ==================================================
+bits     field         value
+=======  ============  ==================================================
+63:59    antenna       ``a``
+58:53    occasion      ``est_symbol[7:2]`` of the symbol
+52:49    measured      ``MEAS[a][3:0]`` after this symbol
+48       cycles_valid  the integer count is valid
+47:40    cycles        ``N``, signed
+39:36    exponent      the antenna's ``n``
+35:28    magnitude     ``x >>> 5`` of the rotator, 0 if not measured
+27:0     phase         ``U'[27:0]`` of the updated track, 0 if not measured
+=======  ============  ==================================================
+
+A symbol with a tag error sets the ``cycles_valid`` bit to 0 and ``cycles``
+to 0 in all its words, and adds nothing to ``MEAS``. Its tracks are not
+updated.
+
+The report unit holds a two-entry skid buffer, so ``rpt_valid`` and
+``rpt_data`` come from flops and ``rpt_ready`` reaches no other logic in the
+same cycle. ``REPORTS`` counts words accepted at the port.
+
+Latency
+~~~~~~~
+
+From the first-path unit issuing an antenna (its fit result) to that antenna's
+word being valid at the port takes at most 32 cycles with ``rpt_ready`` high:
+about 9 cycles for the rotator, 5 for the tracker, 4 for the integer count and
+3 for the report path. With ``rpt_ready`` high the words of one symbol leave
+two cycles apart. Seen at the ports, the first word of a symbol is valid at
+most ``P * (NA * 256 + 64) + 96`` cycles after the symbol's last beat was
+accepted, when the search could start at once.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1.5 GHz (666.7 ps). ``axi_clk`` runs at 750 MHz, divided from
+``clk`` by the SoC clock controller and edge-aligned with it. Both enter on
+their own ports and are declared on them, so every path between them is timed
+as synchronous, 667 ps from a ``clk`` edge to the next ``axi_clk`` edge. The
+SoC must deliver the two edges within 10 ps of each other at the block's
+ports. The block budgets that skew on every path between the two clocks by
+adding it to their setup and hold uncertainty, and chip integration must check
+it.
+
+No single-cycle pulse crosses between the domains. A toggle flop in the AXI
+domain tells the core the ``axi_clk`` phase. Core-to-AXI events (symbol done,
+tag error, calibration completion) are held until the AXI side acknowledges
+them, so each acts exactly once. AXI-to-core requests (calibration access) are
+held in AXI flops until the core answers, and the core takes each request on
+one ``clk`` edge only, qualified by the phase.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Each is sampled
+by a two-stage synchronizer in its own domain, for assertion and release
+alike, so the internal reset changes only after a clock edge. Every flop,
+clock-gate enable OR and port gate uses that registered reset; no flop has an
+asynchronous clear. In ``test_mode`` the synchronizers are bypassed and the
+tester drives the internal resets from the ports.
+
+The minimum reset pulse is 4 cycles of its own clock: two for the
+synchronizer, one to reset the registers, one of margin. Every clock-gate
+enable is ORed with its domain's reset, so all gates are open while it is
+asserted.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+It flushes the pipeline, drops ``est_ready`` and ``rpt_valid`` from the edge
+on which the internal reset asserts, discards all symbols held, and clears the
+core counters (``REPORTS``, ``SEARCH_CYCLES``). After release the core sweeps
+the calibration and tracker memories (256 cycles) and then raises
+``est_ready`` if enabled. The register file keeps its contents. An AXI access
+to the calibration window while the core is in reset completes with SLVERR,
+and a calibration access that was waiting when the core reset asserted
+completes with SLVERR too.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+It returns the register file to its defaults, which clears ``CTRL.enable``,
+and clears the AXI-domain counters and interrupt status. Symbols already
+started finish with their captured configuration and send their reports; the
+core takes no new symbol. A calibration access that was waiting in the core
+is cancelled without touching the memory, and its completion event is
+dropped, so no later access can take its answer. The AXI ready outputs are low
+while the AXI domain is in reset.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An estimate beat offered in the first ``clk`` cycle after ``rst_n`` rises is
+not accepted (``est_ready`` stays low for the synchronizer and the sweep) and
+is accepted once ``est_ready`` rises. An AXI request made in the first
+``axi_clk`` cycle after ``axi_rst_n`` rises is accepted after the
+synchronizer's latency and answered normally.
+
+Modes
+~~~~~
+
+``func`` runs both clocks at speed with ``test_mode`` and ``scan_en`` low.
+``shift`` runs both clock ports at 100 MHz from the tester with
+``test_mode`` and ``scan_en`` high. Clock uncertainty is 20 ps for setup and
+8 ps for hold in both modes, plus the 10 ps port skew between the clocks.
+
+Test
+~~~~
+
+The design has full scan with 16 chains stitched by location after global
+placement. ``axi_clk`` flops have chains of their own, so no chain crosses a
+clock. The chains invert at every stage, since ASAP7's scan flop has only QN.
+Every clock gate is an ICGx1 with its test enable on ``scan_en``. No chain
+ends on a synchronizer's first stage. The RTL carries ``scan_in`` and
+``scan_out`` (driven low) so that its ports match the netlist.
+
+Memories
+--------
+
+================  =======================  ======  ===========================
+wrapper           macro                    count   use
+================  =======================  ======  ===========================
+cpm_sram_256x128  ``fakeram_256x128``      16      history, 2 buffers x 8 banks
+cpm_sram_256x32   ``fakeram7_256x32``      2       calibration, antennas 0-15 and 16-31
+cpm_sram_64x256   ``fakeram7_64x256``      1       delay profile
+cpm_sram_128x64   ``fakeram7_128x64``      2       tracker unwrap state and phases
+================  =======================  ======  ===========================
+
+The macros are single-port, with no write mask. A read returns the word on
+the clock edge after ``ce_in`` with ``we_in`` low. Every macro input comes
+from a flop beside the macro, and every output is registered before more than
+one mux level. Clock-to-output is 218 ps, and setup and hold 50 ps, from the
+typical-only Liberty views, which sign-off derates by 10%. Our own simulation
+models overwrite the addressed word on a write and return unknown read data
+while ``ce_in`` is low.
+
+Throughput
+----------
+
+================================  =================================
+figure                            value
+================================  =================================
+front end, full load              1,536 cycles an antenna, 49,152 a symbol
+search at 8 to 11 lanes           3 passes x 8,192 = 24,576 cycles, plus at most 192
+30 kHz symbol                     53,500 cycles
+back end                          one antenna every 2 cycles, 64 a symbol
+================================  =================================
+
+The sustained full-load run measures ``symbol_cycles``, the cycles between the
+first beats of consecutive symbols, which must not exceed 53,500.
+
+Power
+-----
+
+At least 90% of flops sit behind a clock gate: one gate per unit near the
+root, one per lane, and register-group gates that synthesis infers on every
+enabled pipeline register. The ungated flops are the sequencer, the skid
+buffers, the AXI handshake and the synchronizers. The unit gates' enables come
+from a flop beside the gate, computed one cycle early.
+
+Idle, with clocks running and no occasion, leaves the root gates' trunk, the
+ungated flops and leakage, and must stay at or below 15% of full-load
+standard-cell power. Partial load (8 antennas, one comb offset) keeps the
+search busy about 12% of a symbol and must stay at or below 40%.
+
+Synthesis maps to LVT and RVT. SLVT comes only from timing repair on failing
+paths, at most 28% of cells.
