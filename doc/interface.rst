@@ -89,29 +89,24 @@ A read of such an address returns 0.
 Registers
 ---------
 
-=======  ===============  ====  ==============================================  ===========
-offset   name             type  fields                                          reset
-=======  ===============  ====  ==============================================  ===========
-0x000    ``CTRL``         RW    0 ``enable``                                    0x00000000
-0x004    ``SYMBOL``       RW    5:0 ``antennas`` (NA), 11:8 ``average`` (F),     0x00030C20
-                                17:16 ``offsets`` (K - 1)
-0x008    ``STEP``         RW    15:0 phase step per point and hypothesis        0x00000100
-0x00C    ``THRESH``       RW    24:0 peak threshold against ``PWR[d]``          0x00000000
-0x010    ``GAINS``        RW    4:0 ``a1``, 12:8 ``a2``, 20:16 ``b1``,          0x10061002
-                                28:24 ``b2``
-0x014    ``RATIO``        RW    15:0 carrier cycles per unit phase difference    0x00000000
-0x020    ``STATUS``       RO    0 ``frontend_busy``, 1 ``search_busy``,          0x00000008
-                                2 ``backend_busy``, 3 ``core_reset``,
-                                4 ``config_invalid``, 5 ``sweep``
-0x024    ``IRQ_ENABLE``   RW    0 ``symbol_done``, 1 ``tag_error``              0x00000000
-0x028    ``IRQ_STATUS``   W1C   0 ``symbol_done``, 1 ``tag_error``              0x00000000
-0x02C    ``SYMBOLS``      RO    31:0 searches completed (AXI domain)            0x00000000
-0x030    ``TAG_ERRORS``   RO    31:0 symbols with a tag error (AXI domain)      0x00000000
-0x034    ``REPORTS``      RO    31:0 report words taken at the port (core)      0x00000000
-0x038    ``SEARCH_CYCLES``RO    31:0 length of the last search (core)           0x00000000
-0x800    calibration      RW    word ``w`` at ``0x800 + 4w``, ``w = a*16 + s``  (after sweep)
--0xFFC                          15:0 ``c``, 31:16 ``s``                         0x00007FFF
-=======  ===============  ====  ==============================================  ===========
+===========  =================  ====  ===============================================================================================================  ==========================
+offset       name               type  fields                                                                                                           reset
+===========  =================  ====  ===============================================================================================================  ==========================
+0x000        ``CTRL``           RW    0 ``enable``                                                                                                     0x00000000
+0x004        ``SYMBOL``         RW    5:0 ``antennas`` (NA), 11:8 ``average`` (F), 17:16 ``offsets`` (K - 1)                                           0x00030C20
+0x008        ``STEP``           RW    15:0 phase step per point and hypothesis                                                                         0x00000100
+0x00C        ``THRESH``         RW    24:0 peak threshold against ``PWR[d]``                                                                           0x00000000
+0x010        ``GAINS``          RW    4:0 ``a1``, 12:8 ``a2``, 20:16 ``b1``, 28:24 ``b2``                                                              0x10061002
+0x014        ``RATIO``          RW    15:0 carrier cycles per unit phase difference                                                                    0x00000000
+0x020        ``STATUS``         RO    0 ``frontend_busy``, 1 ``search_busy``, 2 ``backend_busy``, 3 ``core_reset``, 4 ``config_invalid``, 5 ``sweep``  0x00000008
+0x024        ``IRQ_ENABLE``     RW    0 ``symbol_done``, 1 ``tag_error``                                                                               0x00000000
+0x028        ``IRQ_STATUS``     W1C   0 ``symbol_done``, 1 ``tag_error``                                                                               0x00000000
+0x02C        ``SYMBOLS``        RO    31:0 searches completed (AXI domain)                                                                             0x00000000
+0x030        ``TAG_ERRORS``     RO    31:0 symbols with a tag error (AXI domain)                                                                       0x00000000
+0x034        ``REPORTS``        RO    31:0 report words taken at the port (core)                                                                       0x00000000
+0x038        ``SEARCH_CYCLES``  RO    31:0 length of the last search (core)                                                                            0x00000000
+0x800-0xFFC  calibration        RW    word ``w`` at ``0x800 + 4w``, ``w = a*16 + s``; 15:0 ``c``, 31:16 ``s``                                          0x00007FFF after the sweep
+===========  =================  ====  ===============================================================================================================  ==========================
 
 Unused bits read 0 and ignore writes. ``STATUS.core_reset`` reads 1 while the
 core's internal reset is asserted. The reset value of ``STATUS`` is that of a

@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. Each row below is a fault they showed with a concrete case, the fix now in
+the specification, and the bench run or flow run that covers it. Rows R1 to
+R13 come from the first review of the plan. Rows S1 to S5 come from a second
+review of the plan. Bench runs are named as ``+test=NAME`` of the top-level
+testbench.
+
+=====  ===========================================  ========  ==========================================  ===========================
+id     failing case                                 severity  fix                                         test or run
+=====  ===========================================  ========  ==========================================  ===========================
+R1     Last comb offset, ``rpt_ready`` high. With   serious   The two tracker memories are addressed      ``full_load``: latency bound
+       both tracker memories at one address each              apart (unwrap state per antenna and         and two-cycle spacing of the
+       antenna needed five single-port accesses,              offset, phases per antenna) and read and    words of a symbol, checked at
+       so antenna 31 left about 115 cycles after              written in parallel. The first-path unit    the ports; assertion in the
+       its fit result, against 32.                            issues one antenna every 2 cycles on a      tracker RTL
+                                                              tracker credit.
+R2     A calibration write lands between pass 0     serious   AXI calibration accesses wait until no      ``cal_midsearch``
+       and pass 1, so one symbol's hypotheses use             search runs. The write takes effect from
+       two phasors and the lobe fit sees a false              the next search.
+       phase step.
+R3     A core reset idles the sequencer, which      serious   Every clock-gate enable is ORed with its    ``core_reset``; four-state
+       closes the unit gates, so gated valid flops            domain's reset. Minimum reset width is 4    run with no unknown control
+       never see the synchronous reset and fire               cycles.                                     output after reset
+       stale data.
+R4     ``rst_n`` falls just after an edge. The      serious   Ready and valid outputs are gated by the    ``core_reset``,
+       port's ready flop clears only at the next              registered internal reset, and the          ``axi_reset``: no handshake
+       edge, where a beat is taken and then lost.             internal reset is itself synchronized       while a domain is in reset
+                                                              (S3), so no transfer is accepted by logic
+                                                              that is in reset.
+R5     ``rpt_ready`` low for 30,000 cycles: the     serious   A search starts only after the first path   ``backpressure``,
+       next search overwrote the profile in use.              releases the profile. A tracker update      ``one_antenna``
+       Second case: one antenna and one offset,               starts only with room for its word, and an
+       two updates of one entry inside the                    update whose entry is in flight waits.
+       three-cycle loop.
+R6     A one-cycle core event between two           serious   No single-cycle pulse crosses. Core events  ``full_load``,
+       ``axi_clk`` edges is missed; a one-cycle               are held until acknowledged, AXI requests   ``malformed``: counters and
+       AXI strobe is seen twice.                              are held and taken on one qualified edge.   interrupt status match the
+                                                                                                          event count
+R7     An AXI reset 20,000 cycles into a symbol     serious   The configuration is captured at the        ``axi_reset``
+       returned the averaging factor to its                   symbol's first beat and travels with its
+       default under a running symbol.                        buffer, search and back-end work.
+R8     The macros' setup and hold are 50 ps, not    serious   Figures corrected. Hold is met by delay     placed and routed timing at
+       218 ps. At the fast corner about 2,700                 cells at the macro inputs or by clocking    the fast corner, hold-buffer
+       macro inputs miss hold by 24 to 30 ps.                 the macros early, counted in the budget.    count in the run table
+R9     The east leg would be 70 to 80% full with    serious   The back end moves to the west leg beside   floorplan check per leg;
+       lanes and back end together.                           the corner; each leg is budgeted to at      placed run
+                                                              most 62% after growth.
+R10    At 10 lanes pass 1 covers hypotheses 10 to   minor     One read-modify-write per profile word      ``full_load`` against the
+       19, which lie in both profile halves.                  touched, field by ``d mod 12``.             model; ``edges``
+R11    The kit's 256x128 model ORs each write into  minor     Own overwrite models of the four macros,    every bench run on RTL and
+       the old word; the others are empty stubs.              named in the sign-off configuration.        netlists
+R12    Sign-off's utilization divides by the        minor     The floorplan check measures over the L.    floorplan check in CI
+       bounding box, so 62% of the box is 75.6%
+       of the L.
+R13    ``d* = 0`` or ``23`` has no neighbour on     minor     The missing neighbour counts as zero.       ``edges``
+       one side.
+S1     Symbol N's back end is stalled by the DSP    serious   The back end keeps its own register set,    ``backpressure``
+       while N+2 starts in the freed buffer and               copied at the profile hand-over, and the
+       captures its configuration over N's.                   hand-over waits until the back end has
+                                                              finished the previous symbol.
+S2     An offset with no peak in occasion k+1       serious   Flops mark the offsets measured in the      ``partial`` and
+       leaves occasion k's phase in the phase                 current occasion, cleared when the          ``full_load`` with an
+       word, which then enters the cycle count.               occasion changes; only marked phases enter  unmeasured offset
+                                                              the count, and the report shows the mask.
+S3     ``rst_n`` falls inside a ``clk`` setup       serious   The reset is synchronized for assertion as  ``core_reset`` with the
+       window. ``est_ready`` changes inside the               well as release; ports, clock-gate ORs and  reset asserted at several
+       estimator's window and synchronous resets              synchronous resets use the registered       phases
+       resolve on different edges.                            result.
+S4     An AXI reset while a calibration read waits  serious   The core reads the AXI domain's reset and   ``axi_reset``
+       in the core: after reset the core completes            drops a waiting request and its
+       the old read, and the slave returns its                completion event.
+       data for the next read.
+S5     The ``clk`` and ``axi_clk`` ports arrive     minor     The interface allows 10 ps between the two  sign-off timing in ``func``
+       with unbudgeted skew; 30 ps breaks hold                clock ports; the SDC adds it to setup and   (the constraints carry the
+       between the domains while block sign-off               hold uncertainty between the clocks, and    added uncertainty)
+       stays clean.                                           chip integration checks it.
+=====  ===========================================  ========  ==========================================  ===========================
