@@ -529,3 +529,40 @@ search busy about 12% of a symbol and must stay at or below 40%.
 
 Synthesis maps to LVT and RVT. SLVT comes only from timing repair on failing
 paths, at most 28% of cells.
+
+Timing budgets
+--------------
+
+Both clocks carry 20 ps of setup and 8 ps of hold uncertainty. Paths between
+``clk`` and ``axi_clk`` carry another 10 ps each way for the skew allowed
+between the two clock ports. Port delays count from the mean clock arrival at
+the registers, so the clock tree's insertion delay drops out of the budgets
+below.
+
+=======================  ========  ======  ===========  =====================================
+interface                period    delay   left inside  what must fit
+=======================  ========  ======  ===========  =====================================
+``est_*`` in             666.7 ps  240 ps  406.7 ps     input buffer, wire, one gate, setup
+``est_ready`` out        666.7 ps  240 ps  406.7 ps     clock-to-output, reset gate, buffer
+``rpt_ready`` in         666.7 ps  330 ps  316.7 ps     input buffer, wire, setup
+``rpt_*`` out            666.7 ps  330 ps  316.7 ps     clock-to-output, reset gate, 10 fF
+``axi_*``                1,333 ps  600 ps  713.3 ps     one register stage each way
+``clk`` and ``axi_clk``  666.7 ps  -       636.7 ps     register to register, both directions
+scan in ``shift``        10 ns     3.0 ns  6.98 ns      scan path and ``scan_en`` tree
+=======================  ========  ======  ===========  =====================================
+
+The figures before derating leave room for the 5% on-chip variation on cells
+and wires. The macros' typical-only views take 10%, so a macro read gives
+240 ps of clock-to-output, and the bank registers sit beside the banks.
+
+IR drop
+~~~~~~~
+
+The requirement is at most 3% static drop per rail at 1.25 times full-load
+power. The drop is linear in the current, so the limit is 2.4% at the
+full-load workload's own power, which is the figure that sign-off measures.
+At the typical corner's 0.70 V that is 16.8 mV on each of VDD and VSS. The
+block is fed from bumps on a 50 um grid over the L (none over the notch), so
+the whole budget is the block's own grid from the bumps down. Macro power is
+taken as 2.0 mW for each 256x128 macro and 0.8 mW for each other one, all
+active, which are estimates.
