@@ -1,0 +1,11 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# LAYOUT
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# SIMULATION
+SIMULATE = poppy sim
+
+# EQUIVALENCE
+EQUIVALENCE = eqcheck --config
