@@ -1,0 +1,759 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+from collections import Counter, defaultdict
+from pathlib import Path
+
+from common import CannotRun, need_file, read_make_settings, run_main, setting_words
+from layout import (clip, component_box, kit_lef_files, read_def, read_lef, set_wire_widths, union_area,
+                    uncovered_area)
+from netlist import kit_liberty_files, read_liberty_kinds
+
+NOTCH_X = 0.6  # notch starts at 0.6 W and 0.55 H, from the specification's floorplan
+NOTCH_Y = 0.55
+NOTCH_TOLERANCE = 0.01  # share of W or H by which the drawn notch may miss the nominal corner
+PIN_TOLERANCE_UM = 0.5
+# Metal may lie this far inside the notch's inner edges, where the flow keeps the edge rails and straps whole,
+# so the routing blockages are judged from there on.
+EDGE_BAND_UM = 0.1
+TARGET_PCT = 62.0
+TARGET_WINDOW_PCT = 1.0
+PLACED_LIMIT_PCT = 65.0
+LEG_LIMIT_PCT = 62.0
+TOP_SIGNAL_LAYER = "M7"
+CHAINS = 16
+AXI_CHAINS = (14, 15)
+CLOCK_AND_RESET = ("clk", "rst_n", "axi_clk", "axi_rst_n")  # free sides, outside the AXI interface
+SYNC_PATTERN = os.environ.get("SYNC_PATTERN", "*reset_sync*")  # instance names of the reset synchronizers
+HISTORY = "fakeram_256x128"
+CALIBRATION = "fakeram7_256x32"
+PROFILE = "fakeram7_64x256"
+TRACKER = "fakeram7_128x64"
+MACRO_COUNTS = {HISTORY: 16, CALIBRATION: 2, PROFILE: 1, TRACKER: 2}
+PARTS = ("notch", "utilization", "keepouts", "pins", "macros", "layers", "scan")
+
+
+class Floorplan:
+    """The die, the notch as drawn and the parts of the L, all in database units."""
+
+    def __init__(self, design, technology, settings):
+        self.design = design
+        self.technology = technology
+        self.settings = settings
+        self.units = design.units
+        self.die = design.die
+        x0, y0, x1, y1 = self.die
+        self.width = x1 - x0
+        self.height = y1 - y0
+        self.nominal = (x0 + round(NOTCH_X * self.width), y0 + round(NOTCH_Y * self.height))
+        self.notch = (*self.nominal, x1, y1)
+        self.masters = {}
+        for component in design.components.values():
+            master = technology.masters.get(component.master)
+            if master is None:
+                raise CannotRun(f"the master {component.master} of {component.name} is in no LEF that was read")
+            self.masters[component.name] = master
+        self.core = self._core()
+
+    def um(self, value):
+        return value / self.units
+
+    def _core(self):
+        boxes = []
+        for site, x, y, count_x, count_y, step_x, step_y in self.design.rows:
+            if site not in self.technology.sites:
+                raise CannotRun(f"the row site {site} is in no LEF that was read")
+            site_width, site_height = (round(size * self.units) for size in self.technology.sites[site])
+            boxes.append((x, y, x + (count_x - 1) * step_x + site_width, y + (count_y - 1) * step_y + site_height))
+        if not boxes:
+            raise CannotRun("the DEF has no rows, so the core area is unknown")
+        return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+    def box(self, name):
+        return component_box(self.design.components[name], self.masters[name], self.units)
+
+    def legs(self):
+        x0, y0, x1, y1 = self.core
+        notch_x, notch_y = self.notch[:2]
+        west = (x0, y0, min(notch_x, x1), y1)
+        east = (notch_x, y0, x1, min(notch_y, y1))
+        return {"west": west, "east": east}
+
+    def leg_of(self, box):
+        centre_x = (box[0] + box[2]) / 2
+        centre_y = (box[1] + box[3]) / 2
+        if centre_x < self.notch[0]:
+            return "west"
+        if centre_y < self.notch[1]:
+            return "east"
+        return "notch"
+
+    def each(self, kind):
+        for name, component in self.design.components.items():
+            master = self.masters[name]
+            if kind == "macro" and master.is_macro:
+                yield component, master
+            elif kind == "physical" and not master.is_macro and master.is_physical:
+                yield component, master
+            elif kind == "cell" and not master.is_macro and not master.is_physical:
+                yield component, master
+
+
+def counted(number, singular, plural):
+    return f"{number} {singular if number == 1 else plural}"
+
+
+def overlaps(rect, window):
+    return rect[0] < window[2] and rect[2] > window[0] and rect[1] < window[3] and rect[3] > window[1]
+
+
+class FlowSettings:
+    """The values that the flow's scripts pass to the layout tool, read from their text."""
+
+    def __init__(self, paths):
+        files = []
+        for path in map(Path, paths):
+            if path.is_dir():
+                files.extend(sorted(p for p in path.iterdir() if p.suffix in (".tcl", ".mk")))
+            else:
+                files.append(need_file(path, "flow settings file"))
+        if not files:
+            raise CannotRun(f"no flow scripts in {', '.join(map(str, paths))}")
+        self.files = files
+        self.text = "\n".join(re.sub(r"\\\n", " ", path.read_text()) for path in files)
+        self.make = {}
+        for path in files:
+            if path.suffix == ".mk":
+                self.make.update(read_make_settings(path))
+
+    def options(self, command, option):
+        """Every value that a command takes for an option, in the order of the scripts."""
+        found = []
+        for line in self.text.splitlines():
+            words = line.split()
+            if command in words[:1] and option in words:
+                found.append(words[words.index(option) + 1])
+        return found
+
+    def physical_cells(self):
+        names = set(setting_words(self.make, "FILL_CELLS")) | set(setting_words(self.make, "TAP_CELL_NAME"))
+        names |= set(self.options("tapcell", "-tapcell_master")) | set(self.options("tapcell", "-endcap_master"))
+        for line in self.text.splitlines():
+            words = line.replace("{", " ").replace("}", " ").split()
+            if words[:1] == ["filler_placement"]:
+                names |= {word for word in words[1:] if not word.startswith("-")}
+        return names
+
+    def halo(self, units):
+        """The standard-cell keep-out around each macro, in database units, and where it comes from."""
+        x_values = self.options("tapcell", "-halo_width_x")
+        y_values = self.options("tapcell", "-halo_width_y")
+        if x_values and y_values:
+            return round(float(x_values[-1]) * units), round(float(y_values[-1]) * units), "tapcell -halo_width_x and _y"
+        if self.make.get("MACRO_ROWS_HALO_X") or self.make.get("MACRO_ROWS_HALO_Y"):
+            x = float(self.make.get("MACRO_ROWS_HALO_X") or 0)
+            y = float(self.make.get("MACRO_ROWS_HALO_Y") or 0)
+            return round(x * units), round(y * units), "MACRO_ROWS_HALO_X and _Y"
+        raise CannotRun("the flow sets no macro keep-out (tapcell -halo_width_x and -halo_width_y, or MACRO_ROWS_HALO_X and _Y)")
+
+    def top_layers(self):
+        """Each top routing layer that the flow states for signals."""
+        tops = [("set_routing_layers -signal", value.split("-")[-1]) for value in self.options("set_routing_layers", "-signal")]
+        tops += [("detailed_route -top_routing_layer", value) for value in self.options("detailed_route", "-top_routing_layer")]
+        if self.make.get("MAX_ROUTING_LAYER"):
+            tops.append(("MAX_ROUTING_LAYER", self.make["MAX_ROUTING_LAYER"]))
+        return tops
+
+
+# NOTCH
+
+def check_notch(plan, results):
+    reasons = []
+    design = plan.design
+    nominal = plan.notch
+    blockages = [clip(b[1:], plan.die) for b in design.placement_blockages if b[0] == "hard"]
+    inside = [b for b in blockages if b and overlaps(b, nominal)]
+    if not inside:
+        reasons.append("no hard placement blockage lies in the notch")
+        drawn = nominal
+    else:
+        drawn = (min(b[0] for b in inside), min(b[1] for b in inside), plan.die[2], plan.die[3])
+    if abs(drawn[0] - nominal[0]) > NOTCH_TOLERANCE * plan.width or abs(drawn[1] - nominal[1]) > NOTCH_TOLERANCE * plan.height:
+        reasons.append(f"the notch is drawn from ({plan.um(drawn[0]):.3f}, {plan.um(drawn[1]):.3f}) um, "
+                       f"away from 0.6 W x 0.55 H at ({plan.um(nominal[0]):.3f}, {plan.um(nominal[1]):.3f}) um")
+    plan.notch = drawn
+    results.figure("die_width_um", round(plan.um(plan.width), 3))
+    results.figure("die_height_um", round(plan.um(plan.height), 3))
+    results.figure("notch_x_um", round(plan.um(drawn[0] - plan.die[0]), 3))
+    results.figure("notch_y_um", round(plan.um(drawn[1] - plan.die[1]), 3))
+    results.figure("notch_width_share", round((drawn[2] - drawn[0]) / plan.width, 4))
+    results.figure("notch_height_share", round((drawn[3] - drawn[1]) / plan.height, 4))
+
+    # BLOCKAGES
+    area = plan.um(plan.um((drawn[2] - drawn[0]) * (drawn[3] - drawn[1])))
+    open_area = plan.um(plan.um(uncovered_area(drawn, blockages)))
+    if inside and open_area > 0:
+        reasons.append(f"hard placement blockages leave {open_area:.3f} of the notch's {area:.1f} um2 open")
+    band = round(EDGE_BAND_UM * plan.units)
+    metal_window = (drawn[0] + band, drawn[1] + band, drawn[2], drawn[3])
+    layers = [layer for layer in plan.technology.routing_layers if re.fullmatch(r"M\d+", layer)]
+    for layer in layers:
+        rects = [clip(r, plan.die) for r in design.layer_blockages.get(layer, [])]
+        open_area = plan.um(plan.um(uncovered_area(metal_window, [r for r in rects if r])))
+        if open_area > 0:
+            reasons.append(f"routing blockages on {layer} leave {open_area:.3f} of the notch's {area:.1f} um2 open")
+
+    # CONTENTS
+    components = [name for name in design.components if overlaps(plan.box(name), drawn)]
+    if components:
+        reasons.append(f"{counted(len(components), 'component lies', 'components lie')} in the notch, such as {', '.join(sorted(components)[:3])}")
+    pins = [pin.name for pin in design.pins.values() if any(overlaps(shape[1:], drawn) for shape in pin.shapes)]
+    if pins:
+        reasons.append(f"{counted(len(pins), 'pin lies', 'pins lie')} in the notch, such as {', '.join(sorted(pins)[:3])}")
+    signal = []
+    supply = []
+    for net in design.nets.values():
+        touched = any(overlaps(wire[1:], metal_window) for wire in net.wires)
+        touched = touched or any(overlaps((x, y, x, y), metal_window) for _, x, y, _ in net.vias)
+        if touched:
+            (supply if net.use in ("SPECIAL_POWER", "SPECIAL_GROUND") else signal).append(net.name)
+    if signal:
+        reasons.append(f"{counted(len(signal), 'signal net has', 'signal nets have')} wires in the notch, such as {', '.join(sorted(signal)[:3])}")
+    if supply:
+        reasons.append(f"the supply nets {', '.join(sorted(supply))} have metal in the notch")
+    results.figure("notch_components", len(components))
+    results.figure("notch_signal_nets", len(signal))
+    return reasons
+
+
+# UTILIZATION
+
+def check_utilization(plan, results, stage, netlist_area):
+    core = plan.core
+    notch_in_core = clip(plan.notch, core)
+    notch_area = 0 if notch_in_core is None else (notch_in_core[2] - notch_in_core[0]) * (notch_in_core[3] - notch_in_core[1])
+    l_area = plan.um(plan.um((core[2] - core[0]) * (core[3] - core[1]) - notch_area))
+    flow_physical = plan.settings.physical_cells()
+
+    # AREAS
+    cell_area = macro_area = 0.0
+    leg_cells = Counter()
+    placed = 0
+    for component, master in plan.each("cell"):
+        if component.master in flow_physical:
+            continue
+        area = master.width * master.height
+        cell_area += area
+        if component.status:
+            placed += 1
+            leg_cells[plan.leg_of(component_box(component, master, plan.units))] += area
+    for component, master in plan.each("macro"):
+        macro_area += master.width * master.height
+    utilization = 100.0 * (cell_area + macro_area) / l_area
+    results.figure("l_core_area_um2", round(l_area, 1))
+    results.figure("cell_area_um2", round(cell_area, 1))
+    results.figure("macro_area_um2", round(macro_area, 1))
+    results.figure("l_utilization_pct", round(utilization, 2))
+    reasons = []
+    if netlist_area is not None:
+        synthesized = 100.0 * (netlist_area + macro_area) / l_area
+        results.figure("synth_l_utilization_pct", round(synthesized, 2))
+        if abs(synthesized - TARGET_PCT) > TARGET_WINDOW_PCT:
+            reasons.append(f"the synthesized cells and macros fill {synthesized:.2f}% of the L, "
+                           f"not the specification's {TARGET_PCT}% within {TARGET_WINDOW_PCT} point")
+    if stage == "placed" and utilization > PLACED_LIMIT_PCT:
+        reasons.append(f"cells and macros fill {utilization:.2f}% of the L, above {PLACED_LIMIT_PCT}% "
+                       f"(the {TARGET_PCT}% target plus room for repair before the clock tree)")
+
+    # LEGS
+    halo_x, halo_y, _ = plan.settings.halo(plan.units)
+    blocked = [b[1:] for b in plan.design.placement_blockages if b[0] == "hard"]
+    for component, master in plan.each("macro"):
+        box = component_box(component, master, plan.units)
+        blocked.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+    for leg, window in plan.legs().items():
+        leg_area = (window[2] - window[0]) * (window[3] - window[1])
+        pieces = [piece for piece in (clip(rect, window) for rect in blocked) if piece]
+        free = plan.um(plan.um(leg_area - union_area(pieces)))
+        share = 100.0 * leg_cells[leg] / free if free > 0 else float("inf")
+        results.figure(f"{leg}_leg_free_area_um2", round(free, 1))
+        results.figure(f"{leg}_leg_cell_area_um2", round(leg_cells[leg], 1))
+        results.figure(f"{leg}_leg_utilization_pct", round(share, 2))
+        if stage in ("placed", "routed") and share > LEG_LIMIT_PCT:
+            reasons.append(f"standard cells fill {share:.2f}% of the {leg} leg's free area, above the {LEG_LIMIT_PCT}% leg budget")
+    if leg_cells["notch"]:
+        reasons.append(f"{leg_cells['notch']:.1f} um2 of cells have their centre in the notch")
+    if stage != "floorplan" and placed == 0:
+        reasons.append("no standard cell is placed")
+    return reasons
+
+
+# KEEP-OUTS
+
+def check_keepouts(plan, results):
+    halo_x, halo_y, source = plan.settings.halo(plan.units)
+    results.figure("macro_halo_x_um", plan.um(halo_x))
+    results.figure("macro_halo_y_um", plan.um(halo_y))
+    results.note(f"macro keep-out from {source}")
+    macros = [(component.name, component_box(component, master, plan.units)) for component, master in plan.each("macro")]
+    intruders = defaultdict(list)
+    cells = [(component.name, component_box(component, master, plan.units)) for component, master in plan.each("cell")
+             if component.status]
+    for name, box in macros:
+        zone = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+        for cell, cell_box in cells:
+            if overlaps(cell_box, zone):
+                intruders[name].append(cell)
+    count = sum(len(found) for found in intruders.values())
+    results.figure("keepout_intruders", count)
+    reasons = []
+    for name, found in sorted(intruders.items())[:5]:
+        reasons.append(f"{counted(len(found), 'cell sits', 'cells sit')} within the keep-out of {name}, such as {found[0]}")
+    return reasons
+
+
+# PINS
+
+def side_of(plan, shape):
+    x0, y0, x1, y1 = plan.die
+    tolerance = PIN_TOLERANCE_UM * plan.units
+    if shape[2] <= plan.notch[0] + tolerance and shape[2] >= plan.notch[0] - tolerance and shape[1] >= plan.notch[1] - tolerance:
+        return "notch"
+    if shape[1] <= y0 + tolerance:
+        return "south"
+    if shape[3] >= y1 - tolerance:
+        return "north"
+    if shape[0] <= x0 + tolerance:
+        return "west"
+    if shape[2] >= x1 - tolerance:
+        return "east"
+    return "inside"
+
+
+def check_pins(plan, results):
+    reasons = []
+    sides = Counter()
+    groups = {"est_": [], "rpt_": [], "axi_": []}
+    lower_half = plan.notch[1] + (plan.notch[3] - plan.notch[1]) / 2
+    for pin in plan.design.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        if not pin.shapes:
+            reasons.append(f"the pin {pin.name} is not placed")
+            continue
+        found = {side_of(plan, shape[1:]) for shape in pin.shapes}
+        side = found.pop() if len(found) == 1 else "several"
+        sides[side] += 1
+        if pin.name in CLOCK_AND_RESET:
+            results.note(f"{pin.name} is on the {side} edge")
+            continue
+        for prefix, members in groups.items():
+            if pin.name.startswith(prefix):
+                members.append((pin, side))
+    for side, count in sorted(sides.items()):
+        results.figure(f"pins_{side}", count)
+
+    # ESTIMATE PINS
+    if not groups["est_"]:
+        reasons.append("the DEF has no est_* pins")
+    wrong = [pin.name for pin, side in groups["est_"] if side != "notch"]
+    high = [pin.name for pin, side in groups["est_"] if side == "notch" and max(s[4] for s in pin.shapes) > lower_half]
+    if wrong:
+        reasons.append(f"{counted(len(wrong), 'est_* pin is', 'est_* pins are')} off the notch's east-facing edge, such as {', '.join(sorted(wrong)[:3])}")
+    if high:
+        reasons.append(f"{counted(len(high), 'est_* pin lies', 'est_* pins lie')} in the upper half of the notch edge, such as {', '.join(sorted(high)[:3])}")
+
+    # REPORT AND AXI PINS
+    for prefix in ("rpt_", "axi_"):
+        if not groups[prefix]:
+            reasons.append(f"the DEF has no {prefix}* pins")
+        wrong = [pin.name for pin, side in groups[prefix] if side != "south"]
+        if wrong:
+            reasons.append(f"{counted(len(wrong), prefix + '* pin is', prefix + '* pins are')} off the south edge, such as {', '.join(sorted(wrong)[:3])}")
+    if groups["est_"]:
+        top = max(max(s[4] for s in pin.shapes) for pin, _ in groups["est_"])
+        results.figure("est_pins_top_um", round(plan.um(top - plan.die[1]), 3))
+    return reasons
+
+
+# MACROS
+
+def pin_side(master):
+    """The edge of an unrotated macro that holds its signal pins, from its LEF."""
+    centres = [(rect[1] + rect[3]) / 2 for name, rects in master.pin_rects.items()
+               if master.pin_use.get(name, "SIGNAL") == "SIGNAL" for rect in rects]
+    if not centres:
+        raise CannotRun(f"the LEF of {master.name} gives no signal pin shapes")
+    mean = sum(centres) / len(centres)
+    return "left" if mean < master.width / 2 else "right"
+
+
+def check_macros(plan, results):
+    reasons = []
+    by_master = defaultdict(list)
+    for component, master in plan.each("macro"):
+        by_master[component.master].append((component, master))
+    for name, count in MACRO_COUNTS.items():
+        if len(by_master[name]) != count:
+            reasons.append(f"{len(by_master[name])} {name} macros are placed, not {count}")
+    extra = sorted(set(by_master) - set(MACRO_COUNTS))
+    if extra:
+        reasons.append(f"unexpected macros: {', '.join(extra)}")
+
+    # REPORT EACH
+    for master_name in sorted(by_master):
+        for component, master in sorted(by_master[master_name], key=lambda item: (item[0].x, item[0].y)):
+            box = component_box(component, master, plan.units)
+            results.note(f"macro {component.name} {master_name} at ({plan.um(box[0]):.3f}, {plan.um(box[1]):.3f}) um "
+                         f"{component.orient} in the {plan.leg_of(box)} leg")
+            if not component.status:
+                reasons.append(f"{component.name} is not placed")
+
+    # LEGS
+    def inside(box, window):
+        return box[0] >= window[0] and box[1] >= window[1] and box[2] <= window[2] and box[3] <= window[3]
+
+    x0, y0, x1, y1 = plan.die
+    west = (x0, y0, plan.notch[0], y1)
+    west_south = (x0, y0, plan.notch[0], plan.notch[1])
+    east = (plan.notch[0], y0, x1, plan.notch[1])
+    for component, master in by_master[HISTORY] + by_master[CALIBRATION]:
+        if not inside(component_box(component, master, plan.units), west):
+            reasons.append(f"{component.name} ({component.master}) is not in the west leg")
+    for component, master in by_master[TRACKER]:
+        if not inside(component_box(component, master, plan.units), west_south):
+            reasons.append(f"{component.name} ({TRACKER}) is not in the west leg's south part")
+    for component, master in by_master[PROFILE]:
+        if not inside(component_box(component, master, plan.units), east):
+            reasons.append(f"{component.name} ({PROFILE}) is not in the east leg")
+
+    # HISTORY COLUMNS
+    history = by_master[HISTORY]
+    if not history:
+        return reasons
+    unrotated = pin_side(history[0][1])
+    mirrored = {"left": "right", "right": "left"}[unrotated]
+    columns = defaultdict(list)
+    for component, master in history:
+        if component.orient not in ("N", "FS", "FN", "S"):
+            reasons.append(f"{component.name} is rotated ({component.orient}), so its pins leave the channel")
+            continue
+        columns[component.x].append(component)
+    ordered = sorted(columns.items())
+    width = round(history[0][1].width * plan.units)
+    facing = {}
+    for x, members in ordered:
+        if len(members) > 3:
+            reasons.append(f"the history column at x = {plan.um(x):.3f} um holds {len(members)} macros, more than three")
+        sides = {unrotated if member.orient in ("N", "FS") else mirrored for member in members}
+        if len(sides) > 1:
+            reasons.append(f"the history column at x = {plan.um(x):.3f} um mixes pin sides")
+        facing[x] = sides.pop()
+    channels = []
+    index = 0
+    while index < len(ordered):
+        x = ordered[index][0]
+        partner = ordered[index + 1][0] if index + 1 < len(ordered) else None
+        if facing[x] == "right" and partner is not None and facing[partner] == "left":
+            channels.append(plan.um(partner - x - width))
+            index += 2
+            continue
+        reasons.append(f"the history column at x = {plan.um(x):.3f} um has its pins on the {facing[x]} "
+                       f"with no column facing it across a channel")
+        index += 1
+    results.figure("history_columns", len(ordered))
+    results.figure("history_channels", len(channels))
+    if channels:
+        results.figure("history_channel_min_um", round(min(channels), 3))
+    for width_um in channels:
+        if width_um <= 0:
+            reasons.append("two history columns that face each other overlap or abut, leaving no channel")
+    return reasons
+
+
+# LAYERS
+
+def check_layers(plan, results, stage):
+    reasons = []
+    layers = plan.technology.routing_layers
+    tops = plan.settings.top_layers()
+    if not tops:
+        reasons.append("the flow states no top routing layer (set_routing_layers -signal or detailed_route -top_routing_layer)")
+    for where, layer in tops:
+        results.note(f"{where} gives {layer} as the top signal layer")
+        if layer != TOP_SIGNAL_LAYER:
+            reasons.append(f"the flow's {where} gives {layer}, not {TOP_SIGNAL_LAYER}")
+    if stage != "routed":
+        return reasons
+    top = layers.index(TOP_SIGNAL_LAYER)
+    above = {layer for layer in layers[top + 1:]}
+    via_layers = dict(plan.technology.via_layers)
+    via_layers.update(plan.design.via_layers)
+    offenders = set()
+    wires = 0
+    for net in plan.design.nets.values():
+        if net.use in ("SPECIAL_POWER", "SPECIAL_GROUND", "POWER", "GROUND"):
+            continue
+        wires += len(net.wires)
+        if any(wire[0] in above for wire in net.wires):
+            offenders.add(net.name)
+        for via, _, _, _ in net.vias:
+            if via not in via_layers:
+                raise CannotRun(f"the via {via} of the net {net.name} is defined nowhere")
+            if via_layers[via] & above:
+                offenders.add(net.name)
+    results.figure("signal_wire_segments", wires)
+    results.figure("signal_nets_above_top_layer", len(offenders))
+    if wires == 0:
+        reasons.append("the routed DEF has no signal wires")
+    if offenders:
+        reasons.append(f"{counted(len(offenders), 'signal net uses', 'signal nets use')} layers above {TOP_SIGNAL_LAYER}, such as {', '.join(sorted(offenders)[:3])}")
+    return reasons
+
+
+# SCAN CHAINS
+
+class Connectivity:
+    """Drivers and loads of the DEF's nets, with pin directions from the LEF."""
+
+    def __init__(self, plan):
+        self.plan = plan
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.net_of = {}
+        for net in plan.design.nets.values():
+            if net.name.startswith("special:"):
+                continue
+            for instance, pin in net.connections:
+                self.net_of[(instance, pin)] = net.name
+                if instance == "PIN":
+                    port = plan.design.pins.get(pin)
+                    direction = port.direction if port else ""
+                    if direction == "INPUT":
+                        self.driver[net.name] = ("PIN", pin)
+                    else:
+                        self.loads[net.name].append(("PIN", pin))
+                    continue
+                master = plan.masters.get(instance)
+                if master is None:
+                    raise CannotRun(f"the net {net.name} names the unknown instance {instance}")
+                direction = master.pins.get(pin, "")
+                if direction.startswith("OUTPUT"):
+                    self.driver[net.name] = (instance, pin)
+                else:
+                    self.loads[net.name].append((instance, pin))
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def check_scan(plan, results, kinds, sync_pattern):
+    reasons = []
+    links = Connectivity(plan)
+    components = plan.design.components
+    role = {name: kinds[c.master].role if c.master in kinds else "logic" for name, c in components.items()}
+    scan_flops = {name for name, c in components.items() if c.master.startswith("SDF")}
+    synchronizer = re.compile(fnmatch.translate(sync_pattern))
+    other_flops = {name for name, c in components.items() if role[name] == "flop" and name not in scan_flops}
+
+    # CLOCK DOMAINS
+    def domain(instance):
+        net = links.net_of.get((instance, "CLK"))
+        for _ in range(200):
+            if net is None or net not in links.driver:
+                return None
+            source, pin = links.driver[net]
+            if source == "PIN":
+                return clean(pin)
+            kind = kinds.get(components[source].master)
+            if kind is None or kind.role not in ("buffer", "inverter", "clock_gate"):
+                return f"logic:{source}"
+            net = links.net_of.get((source, "CLK" if kind.role == "clock_gate" else kind.inputs[0]))
+        return None
+
+    # TRACE
+    def next_stops(net):
+        """Scan inputs and output ports that a net reaches through buffers and inverters, with the inversions."""
+        stops = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, inversions = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in links.loads.get(current, []):
+                if instance == "PIN":
+                    stops.append(("PIN", clean(pin), inversions))
+                elif instance in scan_flops and pin == "SI":
+                    stops.append((instance, pin, inversions))
+                elif role[instance] in ("buffer", "inverter"):
+                    kind = kinds[components[instance].master]
+                    output = links.net_of.get((instance, kind.outputs[0]))
+                    if output:
+                        pending.append((output, inversions + (role[instance] == "inverter")))
+        return stops
+
+    chains = {}
+    on_chain = Counter()
+    stitched = 0
+    unconnected = []
+    for index in range(CHAINS):
+        port = f"scan_in[{index}]"
+        net = links.net_of.get(("PIN", port)) or links.net_of.get(("PIN", f"scan_in\\[{index}\\]"))
+        if net is None:
+            unconnected.append(port)
+            continue
+        members = []
+        inversions = 0
+        end = None
+        while True:
+            stops = [stop for stop in next_stops(net) if stop[0] != "PIN" or stop[1].startswith("scan_out")]
+            if len(stops) != 1:
+                where = members[-1] if members else port
+                end = f"branches after {where} to {len(stops)} scan inputs or outputs" if stops else f"ends after {where} without reaching a scan output"
+                break
+            instance, pin, extra = stops[0]
+            inversions += extra
+            if instance == "PIN":
+                end = pin
+                break
+            if instance in members:
+                end = f"loops at {instance}"
+                break
+            members.append(instance)
+            inversions += 1
+            net = links.net_of.get((instance, "QN"))
+            if net is None:
+                end = f"stops at {instance}, whose QN drives nothing"
+                break
+        if members:
+            stitched += 1
+        chains[index] = members
+        for member in members:
+            on_chain[member] += 1
+        if end != f"scan_out[{index}]":
+            reasons.append(f"chain {index} {end}" if not end.startswith("scan_out") else f"chain {index} reaches {end}")
+            continue
+        results.figure(f"scan_chain_{index}_length", len(members))
+        results.figure(f"scan_chain_{index}_inversions", inversions % 2)
+
+        # DOMAIN OF EACH CHAIN
+        domains = Counter(domain(member) for member in members)
+        expected = "axi_clk" if index in AXI_CHAINS else "clk"
+        wrong = {key: count for key, count in domains.items() if key != expected}
+        if wrong:
+            sample = ", ".join(f"{count} on {key}" for key, count in sorted(wrong.items(), key=lambda kv: str(kv[0])))
+            reasons.append(f"chain {index} should hold only {expected} flops but has {sample}")
+        if members and synchronizer.match(clean(members[-1])):
+            reasons.append(f"chain {index} ends on the synchronizer flop {clean(members[-1])}")
+
+    if unconnected:
+        reasons.insert(0, f"{counted(len(unconnected), 'scan input has', 'scan inputs have')} no net, such as {unconnected[0]}")
+    if stitched == 0:
+        reasons.insert(0, "no scan chain is stitched")
+        return reasons
+    lengths = [len(members) for members in chains.values() if members]
+    results.figure("scan_chains", stitched)
+    results.figure("scan_flops", len(scan_flops))
+    results.figure("scan_chain_max_length", max(lengths))
+    results.figure("scan_chain_min_length", min(lengths))
+
+    # COVERAGE
+    missing = sorted(scan_flops - set(on_chain))
+    twice = sorted(name for name, count in on_chain.items() if count > 1)
+    if missing:
+        reasons.append(f"{counted(len(missing), 'scan flop is', 'scan flops are')} on no chain, such as {', '.join(clean(n) for n in missing[:3])}")
+    if twice:
+        reasons.append(f"{counted(len(twice), 'scan flop is', 'scan flops are')} on more than one chain")
+    unscanned = sorted(name for name in other_flops if not synchronizer.match(clean(name)))
+    results.figure("non_scan_flops", len(other_flops))
+    if unscanned:
+        reasons.append(f"{counted(len(unscanned), 'flop outside the reset synchronizers is not a scan flop', 'flops outside the reset synchronizers are not scan flops')}, such as "
+                       f"{', '.join(clean(n) for n in unscanned[:3])}")
+    return reasons
+
+
+# MAIN
+
+def detect_stage(plan):
+    if any(net.wires for net in plan.design.nets.values() if not net.name.startswith("special:")):
+        return "routed"
+    cells = [component for component, _ in plan.each("cell")]
+    if cells and sum(1 for c in cells if c.status) >= 0.95 * len(cells):
+        return "placed"
+    return "floorplan"
+
+
+def netlist_cell_area(paths, technology, settings):
+    from netlist import flatten, read_verilog, top_of
+    modules = read_verilog(paths)
+    flat = flatten(modules, top_of(modules), {name: list(m.pins) for name, m in technology.masters.items()})
+    skip = settings.physical_cells()
+    area = 0.0
+    for cell in flat.cells:
+        master = technology.masters.get(cell.master)
+        if master is None:
+            raise CannotRun(f"the netlist cell {cell.master} is in no LEF that was read")
+        if not master.is_macro and not master.is_physical and cell.master not in skip:
+            area += master.width * master.height
+    return area
+
+
+def def_units(path):
+    with open(need_file(path, "DEF")) as stream:
+        for _, line in zip(range(200), stream):
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                return int(match.group(1))
+    raise CannotRun(f"{path} states no UNITS DISTANCE MICRONS")
+
+
+def main(results):
+    parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed or routed DEF")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--flow", nargs="+", default=["flow"], help="the flow's scripts or their folder")
+    parser.add_argument("--stage", choices=("auto", "floorplan", "placed", "routed"), default="auto")
+    parser.add_argument("--netlist", nargs="*", default=[], help="synthesized netlist, for the planned utilization")
+    parser.add_argument("--only", default=",".join(PARTS), help="parts to check, from " + ", ".join(PARTS))
+    parser.add_argument("--sync-pattern", default=SYNC_PATTERN, help="glob of the reset synchronizers' instance names")
+    arguments = parser.parse_args()
+    parts = arguments.only.split(",")
+    unknown = [part for part in parts if part not in PARTS]
+    if unknown:
+        raise CannotRun(f"unknown parts {', '.join(unknown)}")
+
+    technology = read_lef(kit_lef_files())
+    units = def_units(arguments.def_file)
+    set_wire_widths(technology, units)
+    design = read_def(arguments.def_file, want_wires=True)
+    settings = FlowSettings(arguments.flow)
+    plan = Floorplan(design, technology, settings)
+    stage = detect_stage(plan) if arguments.stage == "auto" else arguments.stage
+    results.note(f"stage {stage}")
+
+    # Every part runs, because the notch as drawn sets the legs and the pin edge for the others.
+    checks = {"notch": lambda: check_notch(plan, results)}
+    netlist_area = netlist_cell_area(arguments.netlist, technology, settings) if arguments.netlist else None
+    checks["utilization"] = lambda: check_utilization(plan, results, stage, netlist_area)
+    checks["keepouts"] = lambda: check_keepouts(plan, results)
+    checks["pins"] = lambda: check_pins(plan, results)
+    checks["macros"] = lambda: check_macros(plan, results)
+    checks["layers"] = lambda: check_layers(plan, results, stage)
+    if stage != "floorplan":
+        kinds = read_liberty_kinds(kit_liberty_files())
+        checks["scan"] = lambda: check_scan(plan, results, kinds, arguments.sync_pattern)
+    for part in PARTS:
+        if part not in checks:
+            results.note(f"{part} is not judged at the {stage} stage")
+            continue
+        reasons = checks[part]()
+        if part in parts:
+            results.verdict(f"floorplan_{part}", reasons)
+
+
+if __name__ == "__main__":
+    run_main("floorplan_check", main)
