@@ -1,0 +1,71 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_ROOT := $(CURDIR)
+export FLOW_DIR ?= build/flow
+export THREADS ?= 8
+export SDC_FILE := $(CURDIR)/constraints/func.sdc
+export SYNC_PATTERN ?= *reset_sync*
+LANES ?= 10
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+.PHONY: synth floorplan place cts route final signoff clean FORCE
+synth: $(FLOW_DIR)/synth/archerfish_cpm.v
+floorplan: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
+place: $(FLOW_DIR)/place/archerfish_cpm.odb
+cts: $(FLOW_DIR)/cts/archerfish_cpm.odb
+route: $(FLOW_DIR)/route/archerfish_cpm.odb
+final: $(FLOW_DIR)/final/archerfish_cpm.def
+
+# STAGE INPUTS
+# Each stage keeps a hash of the content of its inputs, which is rewritten only when that content changes.
+# A stage is therefore redone when its inputs change, not when they are merely rebuilt or touched.
+synth_inputs = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v flow/common.tcl flow/floorplan.py flow/floorplan.tcl \
+	flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl constraints/func.sdc
+place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
+	constraints/func.sdc
+cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl flow/cts.tcl constraints/func.sdc
+route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl flow/route.tcl constraints/func.sdc
+final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl flow/final.tcl constraints/func.sdc
+
+$(FLOW_DIR)/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@( echo LANES=$(LANES); sha256sum $($*_inputs) ) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/archerfish_cpm.v
+$(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
+$(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/archerfish_cpm.odb
+$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/archerfish_cpm.odb
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/archerfish_cpm.odb
+
+# STAGES
+$(FLOW_DIR)/synth/archerfish_cpm.v: $(FLOW_DIR)/synth/inputs.sha
+	$(SYNTHESIZE) $(FLOW_DIR)/synth $(LANES) constraints/func.sdc $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
+	python3 flow/unit_area.py $@ > $(FLOW_DIR)/synth/units.txt
+
+$(FLOW_DIR)/floorplan/archerfish_cpm.odb: $(FLOW_DIR)/floorplan/inputs.sha
+	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
+		| tee $(FLOW_DIR)/floorplan/geometry.txt
+	$(LAYOUT) -log $(FLOW_DIR)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(FLOW_DIR)/place/archerfish_cpm.odb: $(FLOW_DIR)/place/inputs.sha
+	$(LAYOUT) -log $(FLOW_DIR)/place/place.log flow/place.tcl > /dev/null
+
+$(FLOW_DIR)/cts/archerfish_cpm.odb: $(FLOW_DIR)/cts/inputs.sha
+	$(LAYOUT) -log $(FLOW_DIR)/cts/cts.log flow/cts.tcl > /dev/null
+
+$(FLOW_DIR)/route/archerfish_cpm.odb: $(FLOW_DIR)/route/inputs.sha
+	$(LAYOUT) -log $(FLOW_DIR)/route/route.log flow/route.tcl > /dev/null
+
+$(FLOW_DIR)/final/archerfish_cpm.def: $(FLOW_DIR)/final/inputs.sha
+	$(LAYOUT) -log $(FLOW_DIR)/final/final.log flow/final.tcl > /dev/null
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,61 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set sram_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
+
+proc read_libraries {} {
+    global platform lib_dir sram_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    foreach vt {LVT RVT SLVT} {
+        foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
+            read_liberty $file
+        }
+    }
+    foreach master $sram_masters {
+        read_liberty $lib_dir/$master.lib
+    }
+}
+
+# Cells that the layout steps may not add. SLVT is held back until a stage allows it for repair.
+proc restrict_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG* *_ASAP7_75t_SL}
+}
+
+proc load_stage {stage} {
+    read_libraries
+    read_db $::env(FLOW_DIR)/$stage/archerfish_cpm.odb
+    read_sdc $::env(SDC_FILE)
+    source $::platform/setRC.tcl
+    restrict_cells
+}
+
+proc save_stage {stage} {
+    set folder $::env(FLOW_DIR)/$stage
+    file mkdir $folder
+    write_db $folder/archerfish_cpm.odb
+    write_def $folder/archerfish_cpm.def
+    write_verilog $folder/archerfish_cpm.v
+}
+
+proc report_stage {stage} {
+    set folder $::env(FLOW_DIR)/$stage
+    report_checks -path_delay max -group_path_count 20 -format end > $folder/setup_ends.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $folder/setup_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $folder/hold_paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
+    set summary [open $folder/summary.txt w]
+    puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+    with_output_to_variable area_text { report_design_area }
+    puts $summary [string trim $area_text]
+    puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+    close $summary
+}

@@ -1,0 +1,90 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+set_thread_count $::env(THREADS)
+load_stage place
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well apart from their flops. Their
+# clock pins are taken off before the tree is built and each is joined afterwards one buffer above the leaf
+# net of its nearest flop on the same clock, so the macro is clocked a little ahead of its bank registers,
+# which eases hold into the macro and the macro's read path alike.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] < 3} continue
+    dict set sram_clocks [$inst getName] [$net getName]
+    $pin disconnect
+}
+
+# CLOCK TREE
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+proc tree_nets {root} {
+    set found [list $root]
+    set index 0
+    while {$index < [llength $found]} {
+        set net [lindex $found $index]
+        incr index
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found [$out getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] ix iy
+    return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+dict for {name root_name} $sram_clocks {
+    set macro [$block findInst $name]
+    lassign [[$macro findITerm clk] getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach net [tree_nets [$block findNet $root_name]] {
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![[$inst getMaster] isSequential] || [$pin getMTerm] eq "NULL" || [[$pin getMTerm] getName] ne "CLK"} continue
+            set gap [distance $inst $x $y]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set best $net
+            }
+        }
+    }
+    set target [$block findNet $root_name]
+    if {$best ne ""} {
+        set driver [[$best getFirstOutput] getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            set target [[$driver findITerm A] getNet]
+        }
+    }
+    [$macro findITerm clk] connect $target
+}
+
+# PORT BUDGETS
+# Port delays count from the mean arrival at the registers, which is known only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+report_clock_skew > $::env(FLOW_DIR)/cts/skew.rpt
+report_stage cts
+save_stage cts

@@ -1,0 +1,18 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement
+
+# Extraction drops the router's patches, so the database and the DEF are written first.
+save_stage final
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final/archerfish_cpm.spef
+report_stage final

@@ -1,0 +1,85 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+source $::env(FLOW_DIR)/floorplan/geometry.tcl
+set_thread_count $::env(THREADS)
+
+read_libraries
+read_verilog $::env(FLOW_DIR)/synth/archerfish_cpm.v
+link_design archerfish_cpm
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+restrict_cells
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc to_dbu {microns} { return [expr {round($microns * $::dbu)}] }
+
+# OUTLINE
+initialize_floorplan -die_area $die_box -core_area $core_box -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# NOTCH
+# The channel estimator's FFT sits in the north-east notch. Rows there are cut back to the corner, and the
+# notch is blocked for placement and for every metal layer so that nothing of ours lands in it.
+lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [to_dbu $notch_y0] || [$box xMax] <= [to_dbu $notch_x0]} continue
+    set site [$row getSite]
+    set sites [expr {([to_dbu $notch_x0] - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+odb::dbBlockage_create $block [to_dbu $notch_x0] [to_dbu $notch_y0] [to_dbu $notch_x1] [to_dbu $notch_y1]
+
+# On M1 to M4 the obstructions start 0.1 um inside the notch, so that the rails along its edges stay whole
+# and the estimate pins on M4 can be reached. From M5 up they start 1 um short of it, so that the supply
+# straps, which the grid generator stops at an obstruction, end clear of the notch.
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set margin [expr {[$layer getRoutingLevel] <= 4 ? 0.1 : -1.0}]
+    odb::dbObstruction_create $block $layer [to_dbu [expr {$notch_x0 + $margin}]] [to_dbu [expr {$notch_y0 + $margin}]] \
+        [to_dbu $notch_x1] [to_dbu $notch_y1]
+}
+
+# MACROS
+proc macros_of {master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc place_in_slots {names slots} {
+    foreach name $names slot $slots {
+        lassign $slot x y orient
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient
+        [$::block findInst $name] setPlacementStatus FIRM
+    }
+}
+
+place_in_slots [macros_of fakeram_256x128] $bank_slots
+place_in_slots [macros_of fakeram7_256x32] $calibration_slots
+place_in_slots [macros_of fakeram7_128x64] $tracker_slots
+place_in_slots [macros_of fakeram7_64x256] [list $profile_slot]
+
+# TAPS
+# Rows are cut 1.08 um clear of the macros' sides and 0.54 um clear of their tops, which keeps the pin
+# edges free for access and leaves the bank channels over 14 um wide so that each row keeps its taps.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.08 -halo_width_y 0.54
+
+# PINS
+source $::env(FLOW_ROOT)/flow/pins.tcl
+
+# POWER GRID
+source $::env(FLOW_ROOT)/flow/grid.tcl
+
+# SCAN FLOPS
+source $::env(FLOW_ROOT)/flow/scan_swap.tcl
+
+save_stage floorplan

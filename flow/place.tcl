@@ -1,0 +1,34 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+set_thread_count $::env(THREADS)
+load_stage floorplan
+set block [ord::get_db_block]
+
+# BROADCAST STAGES
+source $::env(FLOW_ROOT)/flow/broadcast.tcl
+
+# GLOBAL PLACEMENT
+set density 0.68
+global_placement -timing_driven -routability_driven -density $density
+foreach inst $broadcast_registers { $inst setPlacementStatus PLACED }
+
+# SCAN CHAINS
+source $::env(FLOW_ROOT)/flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $density
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+
+report_stage place
+save_stage place
