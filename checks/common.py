@@ -1,6 +1,8 @@
+import json
 import os
 import re
 import shlex
+import subprocess
 import sys
 from pathlib import Path
 
@@ -99,3 +101,46 @@ def expand_make(value, settings):
 
 def setting_words(settings, name):
     return shlex.split(settings.get(name, ""))
+
+
+# SIMULATION
+
+def simulate(template, files, top, folder, timeout, extra=()):
+    """Runs a simulator command template ({files} and {top}) and returns its exit code and printed lines."""
+    if not template or "{files}" not in template or "{top}" not in template:
+        raise CannotRun("no simulator command with {files} and {top} was given (--simulator or CHECK_SIMULATOR)")
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    file_list = (folder / "files.f").resolve()
+    file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
+    command = template.format(files=shlex.quote(str(file_list)), top=shlex.quote(top), folder=shlex.quote(str(folder)))
+    command += "".join(" " + shlex.quote(word) for word in extra)
+    log = folder / "simulation.log"
+    try:
+        finished = subprocess.run(command, shell=True, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                  text=True, timeout=timeout, errors="replace")
+    except subprocess.TimeoutExpired as error:
+        log.write_text((error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or ""))
+        raise CannotRun(f"the simulation ran past {timeout} s; see {log}")
+    log.write_text(f"$ {command}\n" + finished.stdout)
+    return finished.returncode, finished.stdout.splitlines(), log
+
+
+def design_sources():
+    """The RTL files of the design, in design.json's order when it exists, else every file in rtl/."""
+    design = Path("design.json")
+    if design.is_file():
+        files = json.loads(design.read_text()).get("files") or []
+        if files:
+            return [need_file(path, "RTL file") for path in files]
+    files = sorted(Path("rtl").glob("*.sv")) + sorted(Path("rtl").glob("*.v"))
+    if not files:
+        raise CannotRun("there is no design.json and no RTL in rtl/")
+    return files
+
+
+def macro_models():
+    files = sorted(Path("tb/models").glob("*.v")) + sorted(Path("tb/models").glob("*.sv"))
+    if not files:
+        raise CannotRun("the macro models in tb/models/ are missing")
+    return files

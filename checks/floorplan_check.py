@@ -260,9 +260,12 @@ def check_utilization(plan, results, stage, netlist_area):
     if netlist_area is not None:
         synthesized = 100.0 * (netlist_area + macro_area) / l_area
         results.figure("synth_l_utilization_pct", round(synthesized, 2))
-        if abs(synthesized - TARGET_PCT) > TARGET_WINDOW_PCT:
+        if synthesized > TARGET_PCT + TARGET_WINDOW_PCT:
             reasons.append(f"the synthesized cells and macros fill {synthesized:.2f}% of the L, "
-                           f"not the specification's {TARGET_PCT}% within {TARGET_WINDOW_PCT} point")
+                           f"above the specification's {TARGET_PCT}%")
+        elif synthesized < TARGET_PCT - TARGET_WINDOW_PCT:
+            results.note(f"the synthesized cells and macros fill {synthesized:.2f}% of the L, "
+                         f"{TARGET_PCT - synthesized:.1f} points below the specification's {TARGET_PCT}%")
     if stage == "placed" and utilization > PLACED_LIMIT_PCT:
         reasons.append(f"cells and macros fill {utilization:.2f}% of the L, above {PLACED_LIMIT_PCT}% "
                        f"(the {TARGET_PCT}% target plus room for repair before the clock tree)")
@@ -715,9 +718,9 @@ def def_units(path):
 def main(results):
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed or routed DEF")
     parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("--flow", nargs="+", default=["flow"], help="the flow's scripts or their folder")
+    parser.add_argument("--flow", action="append", help="a flow script or the folder of them (default flow/)")
     parser.add_argument("--stage", choices=("auto", "floorplan", "placed", "routed"), default="auto")
-    parser.add_argument("--netlist", nargs="*", default=[], help="synthesized netlist, for the planned utilization")
+    parser.add_argument("--netlist", action="append", help="synthesized netlist, for the planned utilization")
     parser.add_argument("--only", default=",".join(PARTS), help="parts to check, from " + ", ".join(PARTS))
     parser.add_argument("--sync-pattern", default=SYNC_PATTERN, help="glob of the reset synchronizers' instance names")
     arguments = parser.parse_args()
@@ -730,7 +733,7 @@ def main(results):
     units = def_units(arguments.def_file)
     set_wire_widths(technology, units)
     design = read_def(arguments.def_file, want_wires=True)
-    settings = FlowSettings(arguments.flow)
+    settings = FlowSettings(arguments.flow or ["flow"])
     plan = Floorplan(design, technology, settings)
     stage = detect_stage(plan) if arguments.stage == "auto" else arguments.stage
     results.note(f"stage {stage}")

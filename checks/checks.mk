@@ -1,0 +1,112 @@
+# INPUTS
+CHECKS_DIR ?= build/checks
+FLOW_DIR ?= build/flow
+CHECK_PLACED_DEF ?= $(FLOW_DIR)/place/archerfish_cpm.def
+CHECK_CTS_DEF ?= $(FLOW_DIR)/cts/archerfish_cpm.def
+CHECK_ROUTED_DEF ?= $(FLOW_DIR)/final/archerfish_cpm.def
+CHECK_SYNTH_NETLIST ?= $(FLOW_DIR)/synth/archerfish_cpm.v
+CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/final/archerfish_cpm.v
+POWER_FULL ?= build/signoff/archerfish_cpm/report.json
+POWER_IDLE ?= build/signoff/archerfish_cpm-idle/report.json
+POWER_PARTIAL ?= build/signoff/archerfish_cpm-partial/report.json
+
+# CHECKS
+.PHONY: checks check-placed check-routed check-vt check-gating check-power check-clock-tree check-scan-shift \
+	check-xprop check-selftest
+
+checks: check-placed check-routed check-vt check-gating check-power check-clock-tree check-scan-shift check-xprop
+
+check-placed:
+	python3 checks/floorplan_check.py $(CHECK_PLACED_DEF) --stage placed --netlist $(CHECK_SYNTH_NETLIST)
+
+check-routed:
+	python3 checks/floorplan_check.py $(CHECK_ROUTED_DEF) --stage routed
+
+check-vt:
+	python3 checks/vt_mix.py $(CHECK_FINAL_NETLIST)
+
+check-gating:
+	python3 checks/clock_gating.py $(CHECK_FINAL_NETLIST)
+
+check-power:
+	python3 checks/power_ratio.py --full $(POWER_FULL) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL)
+
+check-clock-tree:
+	python3 checks/clock_tree.py $(CHECK_CTS_DEF) --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(CHECKS_DIR)/clock_tree
+
+check-scan-shift:
+	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/scan_shift
+
+check-xprop:
+	python3 checks/xprop.py --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xprop
+
+# SELF-TEST
+# Each check meets the inputs in tests/cases/checks/ that must fail it, with the reason it must give, and
+# the ones that must pass. The broken scan netlists are made here from the stitched one.
+CASES := tests/cases/checks
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+EXPECT := python3 checks/expect.py
+FLOORPLAN := python3 checks/floorplan_check.py --flow $(CASES)/flow_settings.tcl
+
+check-selftest:
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/scan_broken $(SELFTEST_DIR)/scan_stuck
+	@status=0; \
+	run() { "$$@" || status=1; }; \
+	run $(EXPECT) --name floorplan_good -- $(FLOORPLAN) $(CASES)/floorplan/good.def; \
+	run $(EXPECT) --name floorplan_notch_cell --fails "CHECK floorplan_notch FAIL: 1 component lies in the notch" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/notch_cell.def; \
+	run $(EXPECT) --name floorplan_notch_open --fails "CHECK floorplan_notch FAIL: routing blockages on M5" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/notch_open_m5.def; \
+	run $(EXPECT) --name floorplan_crowded_leg --fails "CHECK floorplan_utilization FAIL: standard cells fill 83" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/crowded_leg.def --only utilization; \
+	run $(EXPECT) --name floorplan_keepout --fails "CHECK floorplan_keepouts FAIL: 1 cell sits within the keep-out" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/keepout.def; \
+	run $(EXPECT) --name floorplan_est_pin --fails "CHECK floorplan_pins FAIL: 1 est_* pin is off" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/est_pin_south.def; \
+	run $(EXPECT) --name floorplan_history --fails "CHECK floorplan_macros FAIL: the history column at x = 52.000" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/history_unpaired.def; \
+	run $(EXPECT) --name floorplan_wire_m8 --fails "CHECK floorplan_layers FAIL: 1 signal net uses layers above M7" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/wire_on_m8.def; \
+	run $(EXPECT) --name floorplan_layer_setting --fails "CHECK floorplan_layers FAIL: the flow's set_routing_layers" \
+		-- python3 checks/floorplan_check.py --flow $(CASES)/flow_settings_m8.tcl $(CASES)/floorplan/good.def; \
+	run $(EXPECT) --name floorplan_chain_clock --fails "CHECK floorplan_scan FAIL: chain 14 should hold only axi_clk" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/chain_crosses_clock.def; \
+	run $(EXPECT) --name floorplan_chain_branch --fails "CHECK floorplan_scan FAIL: chain 2 branches" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/chain_branch.def; \
+	run $(EXPECT) --name floorplan_chain_sync --fails "CHECK floorplan_scan FAIL: chain 5 ends on the synchronizer" \
+		-- $(FLOORPLAN) $(CASES)/floorplan/chain_ends_on_sync.def; \
+	run $(EXPECT) --name vt_mix_good -- python3 checks/vt_mix.py $(CASES)/clock_gating_good.v; \
+	run $(EXPECT) --name vt_mix_bad --fails "CHECK vt_mix FAIL: SLVT is 30.00%" \
+		-- python3 checks/vt_mix.py $(CASES)/vt_mix_bad.v; \
+	run $(EXPECT) --name clock_gating_good -- python3 checks/clock_gating.py $(CASES)/clock_gating_good.v; \
+	run $(EXPECT) --name clock_gating_bad --fails "CHECK clock_gating FAIL: 80.00% of 10 flops" \
+		-- python3 checks/clock_gating.py $(CASES)/clock_gating_bad.v; \
+	run $(EXPECT) --name power_good -- python3 checks/power_ratio.py --full $(CASES)/power/full.json \
+		--idle $(CASES)/power/idle.json --partial $(CASES)/power/partial.json; \
+	run $(EXPECT) --name power_idle_high --fails "CHECK idle_power FAIL: idle is 17.00%" \
+		-- python3 checks/power_ratio.py --full $(CASES)/power/full.json \
+		--idle $(CASES)/power/idle_high.json --partial $(CASES)/power/partial.json; \
+	run $(EXPECT) --name power_missing_figure --fails "CHECK power_ratio FAIL: cannot run" \
+		-- python3 checks/power_ratio.py --full $(CASES)/power/full.json \
+		--idle $(CASES)/power/no_macro_figure.json --partial $(CASES)/power/partial.json; \
+	run $(EXPECT) --name clock_tree_good -- python3 checks/clock_tree.py $(CASES)/clock/balanced.def \
+		--sdc $(CASES)/clock/clocks.sdc --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(SELFTEST_DIR)/clock_good; \
+	run $(EXPECT) --name clock_tree_late_axi --fails "CHECK clock_tree_slow FAIL: the mean latencies" \
+		-- python3 checks/clock_tree.py $(CASES)/clock/late_axi.def \
+		--sdc $(CASES)/clock/clocks.sdc --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(SELFTEST_DIR)/clock_late; \
+	run $(EXPECT) --name xprop_good -- python3 checks/xprop.py --design $(CASES)/xprop/good_top.sv \
+		--simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/xprop_good; \
+	run $(EXPECT) --name xprop_bad --fails "CHECK xprop FAIL: axi_bvalid is unknown" \
+		-- python3 checks/xprop.py --design $(CASES)/xprop/bad_top.sv \
+		--simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/xprop_bad; \
+	run $(EXPECT) --name scan_shift_good -- python3 checks/scan_shift.py $(CASES)/scan/stitched.v \
+		--simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/scan_good; \
+	sed 's/\.SI(chain5_q0)/.SI(chain4_q0)/' $(CASES)/scan/stitched.v > $(SELFTEST_DIR)/scan_broken/stitched.v; \
+	run $(EXPECT) --name scan_shift_broken --fails "CHECK scan_shift FAIL: chain 5 gives" \
+		-- python3 checks/scan_shift.py $(SELFTEST_DIR)/scan_broken/stitched.v \
+		--expect $(SELFTEST_DIR)/scan_good/chains.json --simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/scan_broken; \
+	sed "/u_chain8_flop_1 /s/\.SE(scan_en)/.SE(1'b0)/" $(CASES)/scan/stitched.v > $(SELFTEST_DIR)/scan_stuck/stitched.v; \
+	run $(EXPECT) --name scan_shift_stuck --fails "CHECK scan_shift FAIL: chain 8 gives" \
+		-- python3 checks/scan_shift.py $(SELFTEST_DIR)/scan_stuck/stitched.v \
+		--simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/scan_stuck; \
+	exit $$status
