@@ -1,0 +1,364 @@
+// First-path unit: finds the earliest peak and forms each antenna's lobe value.
+module cpm_firstpath (
+  input  logic         clk,
+  input  logic         core_rst,
+  input  logic         test_en,
+  input  logic         be_load,
+  input  logic [5:0]   be_antennas,
+  input  logic [1:0]   be_offsets,
+  input  logic [1:0]   be_comb,
+  input  logic [5:0]   be_occasion,
+  input  logic         be_tag_error,
+  input  logic [24:0]  be_thresh,
+  input  logic [19:0]  be_gains,
+  input  logic [15:0]  be_ratio,
+  input  logic [599:0] pwr_flat,
+  output logic         prof_rd_en,
+  output logic [5:0]   prof_rd_addr,
+  input  logic [255:0] prof_rd_data,
+  output logic         fp_release,
+  output logic         fp_busy,
+  input  logic         tk_credit,
+  output logic         fp_valid,
+  output logic [4:0]   fp_antenna,
+  output logic         fp_measured,
+  output logic [11:0]  fp_vi,
+  output logic [11:0]  fp_vq,
+  output logic [3:0]   fp_exponent,
+  output logic         fp_last,
+  output logic [5:0]   bs_antennas,
+  output logic [1:0]   bs_offsets,
+  output logic [1:0]   bs_comb,
+  output logic [5:0]   bs_occasion,
+  output logic         bs_tag_error,
+  output logic [19:0]  bs_gains,
+  output logic [15:0]  bs_ratio
+);
+
+  localparam int HYPOTHESES = 24;
+  localparam int FIELDS = 12;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PICK,
+    RUN
+  } state_t;
+
+  // BACK-END REGISTER SET
+  // Loaded from the one-cycle hand-over on the free-running clock, so synthesis gates it by its enable.
+  logic [24:0] thresh;
+  logic        load_pending;
+
+  always_ff @(posedge clk) begin
+    if (be_load) begin
+      bs_antennas <= be_antennas;
+      bs_offsets <= be_offsets;
+      bs_comb <= be_comb;
+      bs_occasion <= be_occasion;
+      bs_tag_error <= be_tag_error;
+      bs_gains <= be_gains;
+      bs_ratio <= be_ratio;
+      thresh <= be_thresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      load_pending <= 1'b0;
+    end else begin
+      load_pending <= be_load;
+    end
+  end
+
+  // CREDITS
+  // Credits arrive while the unit is idle too, so the count runs on the free-running clock.
+  logic [3:0] credits;
+  logic       start;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      credits <= '0;
+    end else if (tk_credit && !start) begin
+      credits <= credits + 4'd1;
+    end else if (start && !tk_credit) begin
+      credits <= credits - 4'd1;
+    end
+  end
+
+  // CLOCK GATE
+  state_t state;
+  logic   active;
+  logic   gclk;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      active <= 1'b0;
+    end else begin
+      active <= be_load | load_pending | (state != IDLE);
+    end
+  end
+
+  cpm_clock_gate u_gate (
+    .clk     (clk),
+    .en      (active | core_rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // PEAK CANDIDATES
+  logic [24:0]           power [HYPOTHESES];
+  logic [HYPOTHESES-1:0] candidate;
+  logic [HYPOTHESES-1:0] candidate_q;
+
+  always_comb begin
+    for (int d = 0; d < HYPOTHESES; d++) begin
+      power[d] = pwr_flat[25*d +: 25];
+    end
+    for (int d = 0; d < HYPOTHESES; d++) begin
+      candidate[d] = power[d] > thresh;
+      if (d > 0) begin
+        candidate[d] = candidate[d] & (power[d] >= power[d-1]);
+      end
+      if (d < HYPOTHESES - 1) begin
+        candidate[d] = candidate[d] & (power[d] >= power[d+1]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (load_pending) begin
+      candidate_q <= candidate;
+    end
+  end
+
+  // EARLIEST PEAK
+  logic       peak_found;
+  logic [4:0] peak;
+  logic       first_found;
+  logic [4:0] first_index;
+
+  always_comb begin
+    first_found = 1'b0;
+    first_index = '0;
+    for (int d = HYPOTHESES - 1; d >= 0; d--) begin
+      if (candidate_q[d]) begin
+        first_found = 1'b1;
+        first_index = 5'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == PICK) begin
+      peak_found <= first_found;
+      peak <= first_index;
+    end
+  end
+
+  // ANTENNA ISSUE
+  // Antennas start only on even cycles of a local parity. The fixed latency to the tracker then keeps
+  // every read there two cycles apart and off the write-back slots.
+  logic       parity;
+  logic       issuing;
+  logic [4:0] next_antenna;
+  logic       issue_last;
+  logic       two_reads;
+  logic       first_half;
+
+  assign two_reads = peak_found && (peak == 5'd11 || peak == 5'd12);
+  assign first_half = peak_found && peak >= 5'd12 && !two_reads;
+  assign issue_last = {1'b0, next_antenna} == bs_antennas - 6'd1;
+  assign start = state == RUN && issuing && !parity && (credits != 4'd0 || tk_credit);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      state <= IDLE;
+      parity <= 1'b0;
+      issuing <= 1'b0;
+      next_antenna <= '0;
+    end else begin
+      parity <= !parity;
+      case (state)
+        IDLE: begin
+          if (load_pending) begin
+            state <= PICK;
+          end
+        end
+        PICK: begin
+          state <= RUN;
+          issuing <= 1'b1;
+          next_antenna <= '0;
+        end
+        default: begin
+          if (start) begin
+            issuing <= !issue_last;
+            next_antenna <= next_antenna + 5'd1;
+          end
+          if (fp_release) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // PROFILE READS
+  // Read data returns two cycles after the read, so each read's tags travel beside it for two stages.
+  logic       second_pending;
+  logic [4:0] second_antenna;
+  logic       second_last;
+  logic       read_valid   [3];
+  logic       read_first   [3];
+  logic       read_final   [3];
+  logic [4:0] read_antenna [3];
+  logic       read_last    [3];
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      second_pending <= 1'b0;
+      for (int stage = 0; stage < 3; stage++) begin
+        read_valid[stage] <= 1'b0;
+      end
+    end else begin
+      second_pending <= start && two_reads;
+      read_valid[0] <= start || second_pending;
+      read_valid[1] <= read_valid[0];
+      read_valid[2] <= read_valid[1];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      prof_rd_addr <= {next_antenna, first_half};
+      second_antenna <= next_antenna;
+      second_last <= issue_last;
+      read_first[0] <= 1'b1;
+      read_final[0] <= !two_reads;
+      read_antenna[0] <= next_antenna;
+      read_last[0] <= issue_last;
+    end else if (second_pending) begin
+      prof_rd_addr <= {second_antenna, 1'b1};
+      read_first[0] <= 1'b0;
+      read_final[0] <= 1'b1;
+      read_antenna[0] <= second_antenna;
+      read_last[0] <= second_last;
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      if (read_valid[stage-1]) begin
+        read_first[stage] <= read_first[stage-1];
+        read_final[stage] <= read_final[stage-1];
+        read_antenna[stage] <= read_antenna[stage-1];
+        read_last[stage] <= read_last[stage-1];
+      end
+    end
+  end
+
+  assign prof_rd_en = read_valid[0];
+
+  // LOBE SELECTION
+  // The word half read first holds the lobe, or its early part when the lobe crosses into the second
+  // half (peak 11 or 12). A missing neighbour at either edge selects nothing and counts as zero.
+  logic [FIELDS-1:0] pick_early;
+  logic [FIELDS-1:0] pick_centre;
+  logic [FIELDS-1:0] pick_late;
+  logic [3:0]        field;
+
+  assign field = first_half ? 4'(peak - 5'd12) : 4'(peak);
+
+  always_comb begin
+    pick_early = '0;
+    pick_centre = '0;
+    pick_late = '0;
+    if (!peak_found) begin
+      pick_centre = '0;
+    end else if (read_first[2] && peak == 5'd12) begin
+      pick_early[11] = 1'b1;
+    end else if (!read_first[2] && peak == 5'd11) begin
+      pick_late[0] = 1'b1;
+    end else if (!read_first[2]) begin
+      pick_centre[0] = 1'b1;
+      pick_late[1] = 1'b1;
+    end else begin
+      pick_centre[field] = 1'b1;
+      if (field != 4'd0) begin
+        pick_early[field - 4'd1] = 1'b1;
+      end
+      if (field != 4'd11) begin
+        pick_late[field + 4'd1] = 1'b1;
+      end
+    end
+  end
+
+  // LOBE SUM
+  logic signed [11:0] early_i;
+  logic signed [11:0] early_q;
+  logic signed [11:0] centre_i;
+  logic signed [11:0] centre_q;
+  logic signed [11:0] late_i;
+  logic signed [11:0] late_q;
+  logic signed [11:0] part_i;
+  logic signed [11:0] part_q;
+  logic signed [11:0] sum_i;
+  logic signed [11:0] sum_q;
+  logic signed [11:0] held_i;
+  logic signed [11:0] held_q;
+  logic        [3:0]  held_exponent;
+
+  always_comb begin
+    early_i = '0;
+    early_q = '0;
+    centre_i = '0;
+    centre_q = '0;
+    late_i = '0;
+    late_q = '0;
+    for (int j = 0; j < FIELDS; j++) begin
+      early_i = early_i | ({12{pick_early[j]}} & 12'(signed'(prof_rd_data[20*j +: 10])));
+      early_q = early_q | ({12{pick_early[j]}} & 12'(signed'(prof_rd_data[20*j+10 +: 10])));
+      centre_i = centre_i | ({12{pick_centre[j]}} & 12'(signed'(prof_rd_data[20*j +: 10])));
+      centre_q = centre_q | ({12{pick_centre[j]}} & 12'(signed'(prof_rd_data[20*j+10 +: 10])));
+      late_i = late_i | ({12{pick_late[j]}} & 12'(signed'(prof_rd_data[20*j +: 10])));
+      late_q = late_q | ({12{pick_late[j]}} & 12'(signed'(prof_rd_data[20*j+10 +: 10])));
+    end
+    part_i = read_first[2] ? 12'sd0 : held_i;
+    part_q = read_first[2] ? 12'sd0 : held_q;
+    sum_i = part_i + early_i + (centre_i <<< 1) + late_i;
+    sum_q = part_q + early_q + (centre_q <<< 1) + late_q;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read_valid[2] && read_first[2]) begin
+      held_i <= sum_i;
+      held_q <= sum_q;
+      held_exponent <= prof_rd_data[243:240];
+    end
+  end
+
+  // ISSUE TO THE PHASE UNIT
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      fp_valid <= 1'b0;
+      fp_release <= 1'b0;
+    end else begin
+      fp_valid <= read_valid[2] && read_final[2];
+      fp_release <= read_valid[2] && read_final[2] && read_last[2];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read_valid[2] && read_final[2]) begin
+      fp_antenna <= read_antenna[2];
+      fp_measured <= peak_found && !bs_tag_error;
+      fp_vi <= sum_i;
+      fp_vq <= sum_q;
+      fp_exponent <= read_first[2] ? prof_rd_data[243:240] : held_exponent;
+      fp_last <= read_last[2];
+    end
+  end
+
+  assign fp_busy = load_pending || state != IDLE;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (core_rst) tk_credit |-> credits != 4'hf);
+  assert property (@(posedge clk) disable iff (core_rst) be_load |-> state == IDLE);
+
+endmodule
