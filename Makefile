@@ -13,13 +13,13 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: synth floorplan place cts route final signoff clean FORCE
+.PHONY: synth floorplan place cts route final early picture signoff clean FORCE
 synth: $(FLOW_DIR)/synth/archerfish_cpm.v
 floorplan: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
 place: $(FLOW_DIR)/place/archerfish_cpm.odb
 cts: $(FLOW_DIR)/cts/archerfish_cpm.odb
 route: $(FLOW_DIR)/route/archerfish_cpm.odb
-final: $(FLOW_DIR)/final/archerfish_cpm.def
+final: $(FLOW_DIR)/final/archerfish_cpm.gds
 
 # STAGE INPUTS
 # Each stage keeps a hash of the content of its inputs, which is rewritten only when that content changes.
@@ -66,6 +66,23 @@ $(FLOW_DIR)/route/archerfish_cpm.odb: $(FLOW_DIR)/route/inputs.sha
 
 $(FLOW_DIR)/final/archerfish_cpm.def: $(FLOW_DIR)/final/inputs.sha
 	$(LAYOUT) -log $(FLOW_DIR)/final/final.log flow/final.tcl > /dev/null
+
+$(FLOW_DIR)/final/archerfish_cpm.gds: $(FLOW_DIR)/final/archerfish_cpm.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(FLOW_DIR)/final/gds.log 2>&1
+
+# CHECKS AND VIEWS
+# The early sign-off run judges the constraints and taps on the placed layout.
+early: $(FLOW_DIR)/place/archerfish_cpm.odb
+	signoff run signoff/archerfish_cpm.toml --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(FLOW_DIR)/so_early
+
+# The picture in doc/ is drawn from the placed layout, or the routed one once it exists.
+PICTURE_SOURCE = $(firstword $(wildcard $(FLOW_DIR)/final/archerfish_cpm.def) $(FLOW_DIR)/place/archerfish_cpm.def)
+picture: $(FLOW_DIR)/place/archerfish_cpm.odb
+	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+signoff: final
+	signoff run signoff/archerfish_cpm.toml
 
 clean:
 	rm -rf $(FLOW_DIR)
