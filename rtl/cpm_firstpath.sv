@@ -132,10 +132,15 @@ module cpm_firstpath (
   end
 
   // EARLIEST PEAK
-  logic       peak_found;
-  logic [4:0] peak;
+  // The lobe position is kept as the word half and field it selects, so that no subtraction is left in
+  // front of the lobe sum.
   logic       first_found;
   logic [4:0] first_index;
+  logic       peak_found;
+  logic       two_reads;
+  logic       lobe_at_11;
+  logic       first_half;
+  logic [3:0] field;
 
   always_comb begin
     first_found = 1'b0;
@@ -151,7 +156,10 @@ module cpm_firstpath (
   always_ff @(posedge gclk) begin
     if (state == PICK) begin
       peak_found <= first_found;
-      peak <= first_index;
+      two_reads <= first_found && (first_index == 5'd11 || first_index == 5'd12);
+      lobe_at_11 <= first_index == 5'd11;
+      first_half <= first_found && first_index >= 5'd13;
+      field <= first_index >= 5'd12 ? 4'(first_index - 5'd12) : 4'(first_index);
     end
   end
 
@@ -162,11 +170,7 @@ module cpm_firstpath (
   logic       issuing;
   logic [4:0] next_antenna;
   logic       issue_last;
-  logic       two_reads;
-  logic       first_half;
 
-  assign two_reads = peak_found && (peak == 5'd11 || peak == 5'd12);
-  assign first_half = peak_found && peak >= 5'd12 && !two_reads;
   assign issue_last = {1'b0, next_antenna} == bs_antennas - 6'd1;
   assign start = state == RUN && issuing && !parity && (credits != 4'd0 || tk_credit);
 
@@ -261,24 +265,22 @@ module cpm_firstpath (
   logic [FIELDS-1:0] pick_early;
   logic [FIELDS-1:0] pick_centre;
   logic [FIELDS-1:0] pick_late;
-  logic [3:0]        field;
-
-  assign field = first_half ? 4'(peak - 5'd12) : 4'(peak);
 
   always_comb begin
     pick_early = '0;
     pick_centre = '0;
     pick_late = '0;
-    if (!peak_found) begin
-      pick_centre = '0;
-    end else if (read_first[2] && peak == 5'd12) begin
+    if (two_reads && read_first[2] && lobe_at_11) begin
+      pick_early[10] = 1'b1;
+      pick_centre[11] = 1'b1;
+    end else if (two_reads && read_first[2]) begin
       pick_early[11] = 1'b1;
-    end else if (!read_first[2] && peak == 5'd11) begin
+    end else if (two_reads && lobe_at_11) begin
       pick_late[0] = 1'b1;
-    end else if (!read_first[2]) begin
+    end else if (two_reads) begin
       pick_centre[0] = 1'b1;
       pick_late[1] = 1'b1;
-    end else begin
+    end else if (peak_found) begin
       pick_centre[field] = 1'b1;
       if (field != 4'd0) begin
         pick_early[field - 4'd1] = 1'b1;
