@@ -130,7 +130,9 @@ module cpm_report (
   end
 
   // CHECKS
-  // The tracker never has more words in flight than it was given credits for.
+  // The tracker never has more words in flight than it was given credits for, and a word that finds the
+  // unit empty is offered on the next cycle.
   assert property (@(posedge clk) disable iff (core_rst) push |-> count != 4'(SLOTS) || pop);
+  assert property (@(posedge clk) disable iff (core_rst) direct |=> rpt_valid);
 
 endmodule

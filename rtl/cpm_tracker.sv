@@ -519,9 +519,10 @@ module cpm_tracker (
   end
 
   // CHECKS
-  // Antennas arrive at least two cycles apart and each starts within two cycles, so the hold register
-  // is never overwritten and the report latency stays fixed.
-  assert property (@(posedge clk) disable iff (core_rst) ph_valid |-> !held_valid || start);
+  // Antennas come from the first-path unit on even cycles only and a symbol enters the back end only
+  // when it is idle, so no update ever waits. The word then leaves 7 cycles after the rotator's output,
+  // which holds the report latency to 16 cycles from the first-path issue.
+  assert property (@(posedge clk) disable iff (core_rst) held_valid |-> start);
   assert property (@(posedge clk) disable iff (core_rst) held_valid |-> !sweeping);
   assert property (@(posedge clk) disable iff (core_rst) ph_valid && ph_last |-> {1'b0, ph_antenna} == bs_antennas - 6'd1);
   assert property (@(posedge clk) disable iff (core_rst) ph_valid |-> !ph_measured || !bs_tag_error);
