@@ -1,14 +1,14 @@
 // Unit clock gate on the kit's integrated clock-gating cell.
 module cpm_clock_gate (
   input  logic clk,
-  input  logic enable,
+  input  logic en,
   input  logic test_en,
-  output logic gated_clk
+  output logic gclk
 );
 
   ICGx1_ASAP7_75t_R gate (
-    .GCLK(gated_clk),
-    .ENA(enable),
+    .GCLK(gclk),
+    .ENA(en),
     .SE(test_en),
     .CLK(clk)
   );

@@ -83,9 +83,9 @@ module cpm_lane #(
 
   cpm_clock_gate lane_gate (
     .clk(clk),
-    .enable(gate_enable | core_rst),
+    .en(gate_enable | core_rst),
     .test_en(test_en),
-    .gated_clk(gated_clk)
+    .gclk(gated_clk)
   );
 
   // PHASE INCREMENT
