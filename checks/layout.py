@@ -1,5 +1,4 @@
 import gzip
-import re
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -546,7 +545,10 @@ def _read_special_routing(words, index, net, want_wires):
             last = (x, y)
             index = close + 1
             continue
-        if last is not None and want_wires and word not in ("SHAPE", "STRIPE", "RING", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE", "FILLWIRE", "DRCFILL", "BLOCKAGEWIRE", "PADRING", "BLOCKRING", "MASK"):
+        if word == "DO":
+            index += 7
+            continue
+        if last is not None and want_wires:
             net.vias.append((word, last[0], last[1], layer))
         index += 1
     return index

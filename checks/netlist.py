@@ -1,7 +1,6 @@
 import gzip
 import re
 from dataclasses import dataclass, field
-from pathlib import Path
 
 from common import KIT_LIB, CannotRun, need_file
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import sys
 from collections import Counter
 
 from common import run_main, CannotRun
