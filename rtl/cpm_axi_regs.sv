@@ -129,27 +129,6 @@ module cpm_axi_regs (
 
   assign axi_cycle_start = axi_phase ^ phase_seen;
 
-  // CLOCK GATE
-  write_state_t write_state;
-  read_state_t  read_state;
-  logic         active;
-  logic         gclk;
-
-  always_ff @(posedge axi_clk) begin
-    if (axi_rst) begin
-      active <= 1'b0;
-    end else begin
-      active <= axi_awvalid | axi_wvalid | axi_arvalid | (write_state != W_IDLE) | (read_state != R_IDLE);
-    end
-  end
-
-  cpm_clock_gate u_gate (
-    .clk     (axi_clk),
-    .en      (active | axi_rst),
-    .test_en (test_en),
-    .gclk    (gclk)
-  );
-
   // CORE EVENTS
   // Each event flips a toggle in the clk domain. The AXI side counts every difference once and copies
   // the toggle as its acknowledgement. Only the AXI reset clears both, since a core reset must not make
@@ -183,6 +162,28 @@ module cpm_axi_regs (
 
   assign symbol_event = symbol_toggle != symbol_seen;
   assign tag_event = tag_toggle != tag_seen;
+
+  // CLOCK GATE
+  write_state_t write_state;
+  read_state_t  read_state;
+  logic         active;
+  logic         gclk;
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      active <= 1'b0;
+    end else begin
+      active <= axi_awvalid | axi_wvalid | axi_arvalid | symbol_event | tag_event
+                | (write_state != W_IDLE) | (read_state != R_IDLE);
+    end
+  end
+
+  cpm_clock_gate u_gate (
+    .clk     (axi_clk),
+    .en      (active | axi_rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
 
   // CALIBRATION REQUEST, CORE SIDE
   // The request strobe lasts one axi_clk cycle and is taken only in the first clk cycle of it. The
@@ -419,25 +420,55 @@ module cpm_axi_regs (
   assign cfg_gains = {gain_b2, gain_b1, gain_a2, gain_a1};
 
   // INTERRUPT AND EVENT COUNTERS
-  // These follow the core events on the free-running axi_clk, so an event is counted on the edge that
-  // first sees it. An event and a clearing write in one cycle leave the bit set.
+  // An event seen on one axi_clk edge is counted on the next, behind the unit clock gate that it opens.
+  // An event and a clearing write that meet on one edge leave the bit set.
+  logic        symbol_pending;
+  logic        tag_pending;
   logic [1:0]  irq_status;
   logic [1:0]  irq_clear;
   logic [31:0] symbols_count;
   logic [31:0] tag_errors_count;
 
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      symbol_pending <= 1'b0;
+      tag_pending <= 1'b0;
+    end else begin
+      symbol_pending <= symbol_event;
+      tag_pending <= tag_event;
+    end
+  end
+
   assign irq_clear = write_apply && write_index == REG_IRQ_STATUS && write_strb[0] ? write_data[1:0] : 2'b00;
+
+  always_ff @(posedge gclk) begin
+    if (axi_rst) begin
+      irq_status <= '0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | {tag_pending, symbol_pending};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (axi_rst) begin
+      symbols_count <= '0;
+    end else if (symbol_pending) begin
+      symbols_count <= symbols_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (axi_rst) begin
+      tag_errors_count <= '0;
+    end else if (tag_pending) begin
+      tag_errors_count <= tag_errors_count + 32'd1;
+    end
+  end
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      irq_status <= '0;
-      symbols_count <= '0;
-      tag_errors_count <= '0;
       axi_irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | {tag_event, symbol_event};
-      symbols_count <= symbols_count + {31'd0, symbol_event};
-      tag_errors_count <= tag_errors_count + {31'd0, tag_event};
       axi_irq <= |(irq_status & irq_enable);
     end
   end
