@@ -4,6 +4,8 @@ export FLOW_DIR ?= build/flow
 export THREADS ?= 8
 export SDC_FILE := $(CURDIR)/constraints/func.sdc
 export SYNC_PATTERN ?= *reset_sync*
+export CORNER_STAGE_PATTERN ?= ^broadcast\.corner_
+export GROUP_STAGE_PATTERN ?= ^broadcast\.group_\w+\[%d\]
 LANES ?= 10
 
 include tools/tools.mk
@@ -78,8 +80,9 @@ early: $(FLOW_DIR)/place/archerfish_cpm.odb
 # The picture in doc/ is drawn from the placed layout, or the routed one once it exists.
 PICTURE_SOURCE = $(firstword $(wildcard $(FLOW_DIR)/final/archerfish_cpm.def) $(FLOW_DIR)/place/archerfish_cpm.def)
 picture: $(FLOW_DIR)/place/archerfish_cpm.odb
-	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	klayout -zz -r flow/picture_scale.py -rd source=$(FLOW_DIR)/layout_full.png -rd target=doc/layout.png -rd width=800
 
 signoff: final
 	signoff run signoff/archerfish_cpm.toml

@@ -22,9 +22,17 @@ proc read_libraries {} {
     }
 }
 
-# Cells that the layout steps may not add. SLVT is held back until a stage allows it for repair.
+# Cells that the layout steps may not add. SLVT is held back until a repair step allows it.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
+
 proc restrict_cells {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG* *_ASAP7_75t_SL}
+    set_dont_use [concat $::barred_cells *_ASAP7_75t_SL]
+}
+
+# Timing repair may take SLVT cells on the paths that still fail, and nowhere else.
+proc allow_slvt {} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $::barred_cells
 }
 
 proc load_stage {stage} {

@@ -18,5 +18,7 @@ close $copy
 read_def $copy_name
 file delete $copy_name
 
+# The viewer skips cells smaller than a few pixels, so the picture is drawn at 0.1 um a pixel and scaled
+# down afterwards.
 gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+save_image -resolution 0.1 $::env(PICTURE_PNG)

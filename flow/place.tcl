@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 source $::env(FLOW_ROOT)/flow/broadcast.tcl
 
 # GLOBAL PLACEMENT
-set density 0.68
+set density 0.60
 global_placement -timing_driven -routability_driven -density $density
 foreach inst $broadcast_registers { $inst setPlacementStatus PLACED }
 
@@ -26,7 +26,9 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+allow_slvt
 repair_timing -setup -repair_tns 100
+restrict_cells
 detailed_placement
 check_placement
 

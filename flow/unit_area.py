@@ -1,56 +1,86 @@
 #!/usr/bin/env python3
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
-from floorplan import MACROS, count_masters, read_sizes
+from floorplan import MACROS, read_sizes
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 
 
 def unit_of(name):
     name = name.lstrip("\\")
     head = re.split(r"[./]", name, maxsplit=1)[0]
-    if head == name:
-        return "(top)"
-    return head
+    return "(top)" if head == name else head
+
+
+def read_netlist(path, sizes):
+    cells = {}
+    text = open(path).read()
+    for statement in text.split(";"):
+        match = INSTANCE.match(statement.strip() + "\n") if statement.strip() else None
+        if not match or match.group(1) not in sizes:
+            continue
+        master, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        cells[name] = (master, pins)
+    return cells
 
 
 def main():
-    netlist = sys.argv[1]
     sizes = read_sizes()
-    cells = defaultdict(int)
-    flops = defaultdict(int)
+    cells = read_netlist(sys.argv[1], sizes)
+
+    # CONES
+    # Gates carry made-up names after flattening, so each gate is given the unit of the registers or
+    # macros whose input cones it lies in, by a walk back from their inputs.
+    driver = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin.split("[")[0] in OUTPUT_PINS:
+                driver[net] = name
+    unit = {}
+    sequential = [name for name, (master, _) in cells.items()
+                  if master in MACROS or master.startswith(("DFF", "SDF", "ICG"))]
+    for name in sequential:
+        unit[name] = unit_of(name)
+    pending = [(name, unit[name]) for name in sequential]
+    while pending:
+        name, owner = pending.pop()
+        for pin, net in cells[name][1].items():
+            if pin.split("[")[0] in OUTPUT_PINS:
+                continue
+            source = driver.get(net)
+            if source and source not in unit:
+                unit[source] = owner
+                pending.append((source, owner))
+
     area = defaultdict(float)
-    for line in open(netlist):
-        match = INSTANCE.match(line)
-        if not match or match.group(1) not in sizes:
-            continue
-        master, name = match.groups()
+    count = Counter()
+    flops = Counter()
+    for name, (master, _) in cells.items():
         if master in MACROS:
             continue
-        unit = unit_of(name)
+        owner = unit.get(name, unit_of(name))
         width, height = sizes[master]
-        cells[unit] += 1
-        area[unit] += width * height
-        if master.startswith(("DFF", "SDF", "ICG")):
-            flops[unit] += 1
+        area[owner] += width * height
+        count[owner] += 1
+        if master.startswith(("DFF", "SDF")):
+            flops[owner] += 1
 
-    # per-unit table, with arrays of one unit summed under their base name as well
+    print(f"{'unit':24s} {'cells':>8s} {'flops':>7s} {'area_um2':>10s}")
+    for owner in sorted(area, key=lambda u: -area[u]):
+        print(f"{owner:24s} {count[owner]:8d} {flops[owner]:7d} {area[owner]:10.1f}")
     groups = defaultdict(list)
-    for unit in cells:
-        groups[re.sub(r"\[\d+\]$|_\d+$", "[*]", unit)].append(unit)
-    print(f"{'unit':32s} {'cells':>8s} {'flops':>7s} {'area_um2':>10s}")
-    for unit in sorted(cells, key=lambda u: -area[u]):
-        print(f"{unit:32s} {cells[unit]:8d} {flops[unit]:7d} {area[unit]:10.1f}")
-    print()
+    for owner in area:
+        groups[re.sub(r"\[\d+\]$", "[*]", owner)].append(owner)
     for base, members in sorted(groups.items()):
         if len(members) > 1:
-            total = sum(area[m] for m in members)
-            count = sum(cells[m] for m in members)
-            print(f"{base:32s} {len(members)} copies, {count / len(members):.0f} cells and "
-                  f"{total / len(members):.1f} um2 each")
-    print(f"{'total':32s} {sum(cells.values()):8d} {sum(flops.values()):7d} {sum(area.values()):10.1f}")
+            print(f"{base:24s} {len(members)} copies, {sum(count[m] for m in members) / len(members):.0f} cells "
+                  f"and {sum(area[m] for m in members) / len(members):.1f} um2 each")
+    print(f"{'total':24s} {sum(count.values()):8d} {sum(flops.values()):7d} {sum(area.values()):10.1f}")
 
 
 if __name__ == "__main__":
