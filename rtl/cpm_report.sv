@@ -18,33 +18,30 @@ module cpm_report (
   localparam logic [3:0] LAST_SLOT = 4'(SLOTS - 1);
 
   // PORT REGISTER
+  // The port register is refilled only on the cycle after it empties, so rpt_ready drives nothing but the
+  // valid and free flops. The words of a symbol come two cycles apart, so the gap costs no throughput.
   logic        out_valid;
   logic        take;
-  logic        refill;
   logic [63:0] queue [SLOTS];
+  logic [63:0] head;
   logic [3:0]  read_index;
   logic [3:0]  write_index;
   logic [3:0]  count;
-  logic [63:0] head;
+  logic        pop;
   logic        direct;
   logic        push;
-  logic        pop;
 
   assign rpt_valid = out_valid && !core_rst;
   assign take = rpt_valid && rpt_ready;
-  assign refill = !out_valid || take;
-  assign pop = refill && count != 4'd0;
-
-  // A word goes straight to the port register only when nothing is held, so rpt_ready never steers
-  // where an arriving word is written.
-  assign direct = tk_valid && !out_valid && count == 4'd0;
+  assign pop = !out_valid && count != 4'd0;
+  assign direct = !out_valid && count == 4'd0 && tk_valid;
   assign push = tk_valid && !direct;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       out_valid <= 1'b0;
-    end else if (refill) begin
-      out_valid <= pop || direct;
+    end else begin
+      out_valid <= pop || direct || (out_valid && !rpt_ready);
     end
   end
 
@@ -103,20 +100,12 @@ module cpm_report (
   assign rp_busy = out_valid || count != 4'd0;
 
   // WORD COUNT
-  logic active;
+  // The free pulse is already the flop one cycle ahead of the count, so it opens the gate.
   logic gclk;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      active <= 1'b0;
-    end else begin
-      active <= take;
-    end
-  end
 
   cpm_clock_gate u_gate (
     .clk     (clk),
-    .en      (active | core_rst),
+    .en      (rp_free | core_rst),
     .test_en (test_en),
     .gclk    (gclk)
   );
