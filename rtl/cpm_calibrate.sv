@@ -220,22 +220,25 @@ module cpm_calibrate (
   end
 
   // MULTIPLY, FIRST STAGE
-  // The phasor is cut into a signed 6-bit top slice and two unsigned 5-bit slices.
-  logic signed [6:0]  c_slice [3];
-  logic signed [6:0]  s_slice [3];
+  // The phasor is cut into four unsigned 3-bit slices and a signed 4-bit top slice. This stage forms the
+  // real and imaginary sums for each slice.
+  localparam int SLICES = 5;
+
+  logic signed [4:0]  c_slice [SLICES];
+  logic signed [4:0]  s_slice [SLICES];
   logic               partial_valid;
-  logic signed [23:0] partial_i [3];
-  logic signed [23:0] partial_q [3];
+  logic signed [21:0] partial_i [SLICES];
+  logic signed [21:0] partial_q [SLICES];
   logic               partial_start;
   logic               partial_end;
 
   always_comb begin
-    for (int slice = 0; slice < 2; slice++) begin
-      c_slice[slice] = $signed({2'b00, input_c[5*slice +: 5]});
-      s_slice[slice] = $signed({2'b00, input_s[5*slice +: 5]});
+    for (int slice = 0; slice < SLICES - 1; slice++) begin
+      c_slice[slice] = $signed({2'b00, input_c[3*slice +: 3]});
+      s_slice[slice] = $signed({2'b00, input_s[3*slice +: 3]});
     end
-    c_slice[2] = 7'($signed(input_c[15:10]));
-    s_slice[2] = 7'($signed(input_s[15:10]));
+    c_slice[SLICES-1] = 5'($signed(input_c[15:12]));
+    s_slice[SLICES-1] = 5'($signed(input_s[15:12]));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -245,9 +248,9 @@ module cpm_calibrate (
       partial_valid <= input_valid;
     end
     if (input_valid) begin
-      for (int slice = 0; slice < 3; slice++) begin
-        partial_i[slice] <= 24'(input_i * c_slice[slice]) - 24'(input_q * s_slice[slice]);
-        partial_q[slice] <= 24'(input_i * s_slice[slice]) + 24'(input_q * c_slice[slice]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        partial_i[slice] <= 22'(input_i * c_slice[slice]) - 22'(input_q * s_slice[slice]);
+        partial_q[slice] <= 22'(input_i * s_slice[slice]) + 22'(input_q * c_slice[slice]);
       end
       partial_start <= input_start;
       partial_end <= input_end;
@@ -255,11 +258,37 @@ module cpm_calibrate (
   end
 
   // MULTIPLY, SECOND STAGE
-  logic               product_valid;
-  logic signed [33:0] product_i;
-  logic signed [33:0] product_q;
-  logic               product_start;
-  logic               product_end;
+  // The weighted slice sums are reduced to a sum word and a carry word by three rows of full adders.
+  logic [33:0] term_i [SLICES];
+  logic [33:0] term_q [SLICES];
+  logic [33:0] save_i [SLICES-1];
+  logic [33:0] save_q [SLICES-1];
+  logic [33:0] add_i [SLICES-1];
+  logic [33:0] add_q [SLICES-1];
+  logic        product_valid;
+  logic [33:0] product_sum_i;
+  logic [33:0] product_carry_i;
+  logic [33:0] product_sum_q;
+  logic [33:0] product_carry_q;
+  logic        product_start;
+  logic        product_end;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      term_i[slice] = 34'(partial_i[slice]) << (3 * slice);
+      term_q[slice] = 34'(partial_q[slice]) << (3 * slice);
+    end
+    save_i[0] = term_i[0];
+    save_q[0] = term_q[0];
+    add_i[0] = term_i[1];
+    add_q[0] = term_q[1];
+    for (int row = 0; row < SLICES - 2; row++) begin
+      save_i[row + 1] = save_i[row] ^ add_i[row] ^ term_i[row + 2];
+      save_q[row + 1] = save_q[row] ^ add_q[row] ^ term_q[row + 2];
+      add_i[row + 1] = ((save_i[row] & add_i[row]) | (save_i[row] & term_i[row + 2]) | (add_i[row] & term_i[row + 2])) << 1;
+      add_q[row + 1] = ((save_q[row] & add_q[row]) | (save_q[row] & term_q[row + 2]) | (add_q[row] & term_q[row + 2])) << 1;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (core_rst) begin
@@ -268,8 +297,10 @@ module cpm_calibrate (
       product_valid <= partial_valid;
     end
     if (partial_valid) begin
-      product_i <= (34'(partial_i[2]) <<< 10) + (34'(partial_i[1]) <<< 5) + 34'(partial_i[0]);
-      product_q <= (34'(partial_q[2]) <<< 10) + (34'(partial_q[1]) <<< 5) + 34'(partial_q[0]);
+      product_sum_i <= save_i[SLICES-2];
+      product_carry_i <= add_i[SLICES-2];
+      product_sum_q <= save_q[SLICES-2];
+      product_carry_q <= add_q[SLICES-2];
       product_start <= partial_start;
       product_end <= partial_end;
     end
@@ -283,8 +314,8 @@ module cpm_calibrate (
       out_valid <= product_valid;
     end
     if (product_valid) begin
-      out_i <= saturate16(18'(product_i >>> 15));
-      out_q <= saturate16(18'(product_q >>> 15));
+      out_i <= saturate16(18'((product_sum_i + product_carry_i) >> 15));
+      out_q <= saturate16(18'((product_sum_q + product_carry_q) >> 15));
       out_start <= product_start;
       out_end <= product_end;
     end

@@ -186,20 +186,28 @@ module cpm_lane #(
   end
 
   // MULTIPLY, FIRST STAGE
-  // Each product is split into three 5-bit slices of the phasor magnitude. This stage forms the real and
+  // Each product is split into 3-bit slices of the phasor magnitude. This stage forms the real and
   // imaginary sums for each slice, and the next stage weights them and adds them into the accumulator.
-  logic signed [5:0]  cos_slice [3];
-  logic signed [5:0]  sin_slice [3];
-  logic               partial_valid;
-  logic signed [23:0] partial_i [3];
-  logic signed [23:0] partial_q [3];
-  logic               partial_start;
-  logic               partial_end;
+  localparam int SLICE = 3;
+  localparam int SLICES = 5;
+
+  logic [SLICE*SLICES-1:0] cos_wide;
+  logic [SLICE*SLICES-1:0] sin_wide;
+  logic signed [SLICE:0]   cos_slice [SLICES];
+  logic signed [SLICE:0]   sin_slice [SLICES];
+  logic                    partial_valid;
+  logic signed [21:0]      partial_i [SLICES];
+  logic signed [21:0]      partial_q [SLICES];
+  logic                    partial_start;
+  logic                    partial_end;
+
+  assign cos_wide = (SLICE*SLICES)'(table_cos);
+  assign sin_wide = (SLICE*SLICES)'(table_sin);
 
   always_comb begin
-    for (int slice = 0; slice < 3; slice++) begin
-      cos_slice[slice] = $signed({1'b0, table_cos[5*slice +: 5]});
-      sin_slice[slice] = $signed({1'b0, table_sin[5*slice +: 5]});
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cos_slice[slice] = $signed({1'b0, cos_wide[SLICE*slice +: SLICE]});
+      sin_slice[slice] = $signed({1'b0, sin_wide[SLICE*slice +: SLICE]});
     end
   end
 
@@ -210,9 +218,9 @@ module cpm_lane #(
       partial_valid <= table_valid;
     end
     if (table_valid) begin
-      for (int slice = 0; slice < 3; slice++) begin
-        partial_i[slice] <= 24'(i_by_cos * cos_slice[slice]) - 24'(q_by_sin * sin_slice[slice]);
-        partial_q[slice] <= 24'(i_by_sin * sin_slice[slice]) + 24'(q_by_cos * cos_slice[slice]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        partial_i[slice] <= 22'(i_by_cos * cos_slice[slice]) - 22'(q_by_sin * sin_slice[slice]);
+        partial_q[slice] <= 22'(i_by_sin * sin_slice[slice]) + 22'(q_by_cos * cos_slice[slice]);
       end
       partial_start <= table_start;
       partial_end <= table_end;
@@ -220,12 +228,15 @@ module cpm_lane #(
   end
 
   // MULTIPLY, SECOND STAGE, AND ACCUMULATE
-  // The accumulators are kept as sum and carry words, so this stage is three rows of full adders. The
-  // carry-propagate addition happens once per antenna, at the hand-over.
-  logic [40:0] add_i [4];
-  logic [40:0] add_q [4];
-  logic [40:0] save_i [4];
-  logic [40:0] save_q [4];
+  // The accumulators are kept as sum and carry words, so this stage is four rows of full adders over the
+  // five weighted slice sums and the two accumulator words, and the carry-propagate addition happens once
+  // per antenna, at the hand-over. The accumulator words enter at the second row, behind their clear.
+  logic [40:0] term_i [SLICES];
+  logic [40:0] term_q [SLICES];
+  logic [40:0] held_i [2];
+  logic [40:0] held_q [2];
+  logic [40:0] row_i [8];
+  logic [40:0] row_q [8];
   logic        sum_valid;
   logic [40:0] sum_i;
   logic [40:0] carry_i;
@@ -233,21 +244,39 @@ module cpm_lane #(
   logic [40:0] carry_q;
   logic        sum_end;
 
+  function automatic logic [40:0] full_sum(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [40:0] full_carry(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   always_comb begin
-    save_i[0] = partial_start ? 41'd0 : sum_i;
-    save_q[0] = partial_start ? 41'd0 : sum_q;
-    add_i[0] = partial_start ? 41'd0 : carry_i;
-    add_q[0] = partial_start ? 41'd0 : carry_q;
-    for (int slice = 0; slice < 3; slice++) begin
-      logic [40:0] term_i;
-      logic [40:0] term_q;
-      term_i = 41'(partial_i[2 - slice]) << (10 - 5 * slice);
-      term_q = 41'(partial_q[2 - slice]) << (10 - 5 * slice);
-      save_i[slice + 1] = save_i[slice] ^ add_i[slice] ^ term_i;
-      save_q[slice + 1] = save_q[slice] ^ add_q[slice] ^ term_q;
-      add_i[slice + 1] = ((save_i[slice] & add_i[slice]) | (save_i[slice] & term_i) | (add_i[slice] & term_i)) << 1;
-      add_q[slice + 1] = ((save_q[slice] & add_q[slice]) | (save_q[slice] & term_q) | (add_q[slice] & term_q)) << 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      term_i[slice] = 41'(partial_i[slice]) << (SLICE * slice);
+      term_q[slice] = 41'(partial_q[slice]) << (SLICE * slice);
     end
+    held_i[0] = partial_start ? 41'd0 : sum_i;
+    held_i[1] = partial_start ? 41'd0 : carry_i;
+    held_q[0] = partial_start ? 41'd0 : sum_q;
+    held_q[1] = partial_start ? 41'd0 : carry_q;
+    row_i[0] = full_sum(term_i[0], term_i[1], term_i[2]);
+    row_i[1] = full_carry(term_i[0], term_i[1], term_i[2]);
+    row_i[2] = full_sum(row_i[0], row_i[1], term_i[3]);
+    row_i[3] = full_carry(row_i[0], row_i[1], term_i[3]);
+    row_i[4] = full_sum(term_i[4], held_i[0], held_i[1]);
+    row_i[5] = full_carry(term_i[4], held_i[0], held_i[1]);
+    row_i[6] = full_sum(row_i[2], row_i[3], row_i[4]);
+    row_i[7] = full_carry(row_i[2], row_i[3], row_i[4]);
+    row_q[0] = full_sum(term_q[0], term_q[1], term_q[2]);
+    row_q[1] = full_carry(term_q[0], term_q[1], term_q[2]);
+    row_q[2] = full_sum(row_q[0], row_q[1], term_q[3]);
+    row_q[3] = full_carry(row_q[0], row_q[1], term_q[3]);
+    row_q[4] = full_sum(term_q[4], held_q[0], held_q[1]);
+    row_q[5] = full_carry(term_q[4], held_q[0], held_q[1]);
+    row_q[6] = full_sum(row_q[2], row_q[3], row_q[4]);
+    row_q[7] = full_carry(row_q[2], row_q[3], row_q[4]);
   end
 
   always_ff @(posedge gated_clk) begin
@@ -257,10 +286,10 @@ module cpm_lane #(
       sum_valid <= partial_valid;
     end
     if (partial_valid) begin
-      sum_i <= save_i[3];
-      carry_i <= add_i[3];
-      sum_q <= save_q[3];
-      carry_q <= add_q[3];
+      sum_i <= full_sum(row_i[6], row_i[7], row_i[5]);
+      carry_i <= full_carry(row_i[6], row_i[7], row_i[5]);
+      sum_q <= full_sum(row_q[6], row_q[7], row_q[5]);
+      carry_q <= full_carry(row_q[6], row_q[7], row_q[5]);
       sum_end <= partial_end;
     end
   end
