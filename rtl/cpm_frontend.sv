@@ -277,12 +277,10 @@ module cpm_frontend (
   end
 
   // SCALE, FIRST STAGE
-  // The reciprocal is split at bit 8, so each half is a 20x9 product.
+  // The reciprocal is cut into three 6-bit slices, so each product here is 20x6.
   logic               scale_valid;
-  logic signed [29:0] scale_i_high;
-  logic signed [29:0] scale_i_low;
-  logic signed [29:0] scale_q_high;
-  logic signed [29:0] scale_q_low;
+  logic signed [26:0] scale_i [3];
+  logic signed [26:0] scale_q [3];
   logic signed [15:0] scale_second_i;
   logic signed [15:0] scale_second_q;
   logic               scale_pair;
@@ -291,11 +289,16 @@ module cpm_frontend (
   logic               scale_antenna_end;
   logic               scale_symbol_end;
   logic               scale_buffer;
-  logic signed [9:0]  reciprocal_high;
-  logic signed [9:0]  reciprocal_low;
+  logic [17:0]        reciprocal_wide;
+  logic signed [6:0]  reciprocal_slice [3];
 
-  assign reciprocal_high = $signed({1'b0, sum_reciprocal[16:8]});
-  assign reciprocal_low = $signed({2'b00, sum_reciprocal[7:0]});
+  assign reciprocal_wide = 18'(sum_reciprocal);
+
+  always_comb begin
+    for (int slice = 0; slice < 3; slice++) begin
+      reciprocal_slice[slice] = $signed({1'b0, reciprocal_wide[6*slice +: 6]});
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (core_rst) begin
@@ -304,10 +307,10 @@ module cpm_frontend (
       scale_valid <= sum_valid;
     end
     if (sum_valid) begin
-      scale_i_high <= 30'(sum_i * reciprocal_high);
-      scale_i_low <= 30'(sum_i * reciprocal_low);
-      scale_q_high <= 30'(sum_q * reciprocal_high);
-      scale_q_low <= 30'(sum_q * reciprocal_low);
+      for (int slice = 0; slice < 3; slice++) begin
+        scale_i[slice] <= 27'(sum_i * reciprocal_slice[slice]);
+        scale_q[slice] <= 27'(sum_q * reciprocal_slice[slice]);
+      end
       scale_second_i <= sum_second_i;
       scale_second_q <= sum_second_q;
       scale_pair <= sum_pair;
@@ -339,8 +342,8 @@ module cpm_frontend (
       scaled_valid <= scale_valid;
     end
     if (scale_valid) begin
-      scaled_i <= 21'(((38'(scale_i_high) <<< 8) + 38'(scale_i_low)) >>> 16);
-      scaled_q <= 21'(((38'(scale_q_high) <<< 8) + 38'(scale_q_low)) >>> 16);
+      scaled_i <= 21'(((38'(scale_i[2]) <<< 12) + (38'(scale_i[1]) <<< 6) + 38'(scale_i[0])) >>> 16);
+      scaled_q <= 21'(((38'(scale_q[2]) <<< 12) + (38'(scale_q[1]) <<< 6) + 38'(scale_q[0])) >>> 16);
       scaled_second_i <= scale_second_i;
       scaled_second_q <= scale_second_q;
       scaled_pair <= scale_pair;

@@ -47,7 +47,7 @@ module cpm_ingress (
   logic [7:0]  land_symbol;
 
   assign est_ready = ready && !core_rst;
-  assign accept = est_valid && ready && !core_rst;
+  assign accept = est_valid && ready;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -72,12 +72,21 @@ module cpm_ingress (
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        pop;
+  logic [77:0] head;
 
   assign out_valid = (count != 2'd0);
   assign pop = out_valid && out_ready;
   assign count_next = count + 2'(land_valid) - 2'(pop);
   assign out_valid_next = (count_next != 2'd0);
-  assign {out_first, out_symbol, out_antenna, out_data} = entry[read_pointer];
+  assign {out_first, out_symbol, out_antenna, out_data} = head;
+
+  always_comb begin
+    case (read_pointer)
+      2'd0: head = entry[0];
+      2'd1: head = entry[1];
+      default: head = entry[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

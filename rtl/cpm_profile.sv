@@ -192,6 +192,9 @@ module cpm_profile #(
   // POWER PER HYPOTHESIS
   // One lane a cycle: select, square and add, then accumulate into PWR[d].
   logic [3:0]         power_lane;
+  logic [3:0]         next_lane;
+  logic signed [9:0]  next_i;
+  logic signed [9:0]  next_q;
   logic               power_active;
   logic               power_final;
   logic               select_valid;
@@ -206,6 +209,19 @@ module cpm_profile #(
   logic [24:0]        power [24];
   logic               power_done;
 
+  assign next_lane = job_valid ? 4'd0 : power_lane;
+
+  always_comb begin
+    next_i = '0;
+    next_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (next_lane == 4'(lane)) begin
+        next_i = job_i[lane];
+        next_q = job_q[lane];
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (core_rst) begin
       power_active <= 1'b0;
@@ -214,7 +230,7 @@ module cpm_profile #(
       power_done <= 1'b0;
     end else begin
       power_active <= job_valid || (power_active && (power_lane != 4'(LANES - 1)));
-      select_valid <= (job_valid || power_active) && (pass_base + 5'(job_valid ? 4'd0 : power_lane) <= pass_last);
+      select_valid <= (job_valid || power_active) && (pass_base + 5'(next_lane) <= pass_last);
       square_valid <= select_valid;
       power_done <= square_valid && square_last && power_final;
     end
@@ -225,10 +241,10 @@ module cpm_profile #(
       power_lane <= power_lane + 4'd1;
     end
     if (job_valid || power_active) begin
-      select_i <= job_i[job_valid ? 4'd0 : power_lane];
-      select_q <= job_q[job_valid ? 4'd0 : power_lane];
-      select_delay <= pass_base + 5'(job_valid ? 4'd0 : power_lane);
-      select_last <= (pass_base + 5'(job_valid ? 4'd0 : power_lane) == pass_last);
+      select_i <= next_i;
+      select_q <= next_q;
+      select_delay <= pass_base + 5'(next_lane);
+      select_last <= (pass_base + 5'(next_lane) == pass_last);
     end
     if (select_valid) begin
       square <= 20'(select_i * select_i) + 20'(select_q * select_q);
