@@ -207,27 +207,29 @@ module cpm_firstpath (
   end
 
   // PROFILE READS
-  // Read data returns two cycles after the read, so each read's tags travel beside it for two stages.
+  // Read data returns two cycles after the read, and its selected fields are summed one cycle later, so
+  // each read's tags travel beside it for three stages.
   logic       second_pending;
   logic [4:0] second_antenna;
   logic       second_last;
-  logic       read_valid   [3];
+  logic       read_valid   [4];
   logic       read_first   [3];
-  logic       read_final   [3];
-  logic [4:0] read_antenna [3];
-  logic       read_last    [3];
+  logic       read_final   [4];
+  logic [4:0] read_antenna [4];
+  logic       read_last    [4];
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       second_pending <= 1'b0;
-      for (int stage = 0; stage < 3; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         read_valid[stage] <= 1'b0;
       end
     end else begin
       second_pending <= start && two_reads;
       read_valid[0] <= start || second_pending;
-      read_valid[1] <= read_valid[0];
-      read_valid[2] <= read_valid[1];
+      for (int stage = 1; stage < 4; stage++) begin
+        read_valid[stage] <= read_valid[stage-1];
+      end
     end
   end
 
@@ -250,6 +252,10 @@ module cpm_firstpath (
     for (int stage = 1; stage < 3; stage++) begin
       if (read_valid[stage-1]) begin
         read_first[stage] <= read_first[stage-1];
+      end
+    end
+    for (int stage = 1; stage < 4; stage++) begin
+      if (read_valid[stage-1]) begin
         read_final[stage] <= read_final[stage-1];
         read_antenna[stage] <= read_antenna[stage-1];
         read_last[stage] <= read_last[stage-1];
@@ -291,49 +297,64 @@ module cpm_firstpath (
     end
   end
 
-  // LOBE SUM
-  logic signed [11:0] early_i;
-  logic signed [11:0] early_q;
-  logic signed [11:0] centre_i;
-  logic signed [11:0] centre_q;
-  logic signed [11:0] late_i;
-  logic signed [11:0] late_q;
-  logic signed [11:0] part_i;
-  logic signed [11:0] part_q;
-  logic signed [11:0] sum_i;
-  logic signed [11:0] sum_q;
-  logic signed [11:0] held_i;
-  logic signed [11:0] held_q;
-  logic        [3:0]  held_exponent;
+  // LOBE FIELDS
+  // The profile data comes straight from the macro, so only the field multiplexers stand before these
+  // registers. Each field is loaded by the read whose word holds it, with zero for a missing neighbour.
+  logic [19:0] pick_early_field;
+  logic [19:0] pick_centre_field;
+  logic [19:0] pick_late_field;
+  logic        own_centre;
+  logic        own_late;
+  logic [19:0] early_field;
+  logic [19:0] centre_field;
+  logic [19:0] late_field;
+  logic [3:0]  lobe_exponent;
 
   always_comb begin
-    early_i = '0;
-    early_q = '0;
-    centre_i = '0;
-    centre_q = '0;
-    late_i = '0;
-    late_q = '0;
+    pick_early_field = '0;
+    pick_centre_field = '0;
+    pick_late_field = '0;
     for (int j = 0; j < FIELDS; j++) begin
-      early_i = early_i | ({12{pick_early[j]}} & 12'(signed'(prof_rd_data[20*j +: 10])));
-      early_q = early_q | ({12{pick_early[j]}} & 12'(signed'(prof_rd_data[20*j+10 +: 10])));
-      centre_i = centre_i | ({12{pick_centre[j]}} & 12'(signed'(prof_rd_data[20*j +: 10])));
-      centre_q = centre_q | ({12{pick_centre[j]}} & 12'(signed'(prof_rd_data[20*j+10 +: 10])));
-      late_i = late_i | ({12{pick_late[j]}} & 12'(signed'(prof_rd_data[20*j +: 10])));
-      late_q = late_q | ({12{pick_late[j]}} & 12'(signed'(prof_rd_data[20*j+10 +: 10])));
+      pick_early_field = pick_early_field | ({20{pick_early[j]}} & prof_rd_data[20*j +: 20]);
+      pick_centre_field = pick_centre_field | ({20{pick_centre[j]}} & prof_rd_data[20*j +: 20]);
+      pick_late_field = pick_late_field | ({20{pick_late[j]}} & prof_rd_data[20*j +: 20]);
     end
-    part_i = read_first[2] ? 12'sd0 : held_i;
-    part_q = read_first[2] ? 12'sd0 : held_q;
-    sum_i = part_i + early_i + (centre_i <<< 1) + late_i;
-    sum_q = part_q + early_q + (centre_q <<< 1) + late_q;
   end
+
+  assign own_centre = read_first[2] ^ (two_reads && !lobe_at_11);
+  assign own_late = read_first[2] ^ two_reads;
 
   always_ff @(posedge gclk) begin
     if (read_valid[2] && read_first[2]) begin
-      held_i <= sum_i;
-      held_q <= sum_q;
-      held_exponent <= prof_rd_data[243:240];
+      early_field <= pick_early_field;
+      lobe_exponent <= prof_rd_data[243:240];
+    end
+    if (read_valid[2] && own_centre) begin
+      centre_field <= pick_centre_field;
+    end
+    if (read_valid[2] && own_late) begin
+      late_field <= pick_late_field;
     end
   end
+
+  // LOBE SUM
+  logic [11:0] early_i;
+  logic [11:0] early_q;
+  logic [11:0] centre_i;
+  logic [11:0] centre_q;
+  logic [11:0] late_i;
+  logic [11:0] late_q;
+  logic [11:0] sum_i;
+  logic [11:0] sum_q;
+
+  assign early_i = 12'(signed'(early_field[9:0]));
+  assign early_q = 12'(signed'(early_field[19:10]));
+  assign centre_i = {11'(signed'(centre_field[9:0])), 1'b0};
+  assign centre_q = {11'(signed'(centre_field[19:10])), 1'b0};
+  assign late_i = 12'(signed'(late_field[9:0]));
+  assign late_q = 12'(signed'(late_field[19:10]));
+  assign sum_i = early_i + centre_i + late_i;
+  assign sum_q = early_q + centre_q + late_q;
 
   // ISSUE TO THE PHASE UNIT
   always_ff @(posedge gclk) begin
@@ -341,19 +362,19 @@ module cpm_firstpath (
       fp_valid <= 1'b0;
       fp_release <= 1'b0;
     end else begin
-      fp_valid <= read_valid[2] && read_final[2];
-      fp_release <= read_valid[2] && read_final[2] && read_last[2];
+      fp_valid <= read_valid[3] && read_final[3];
+      fp_release <= read_valid[3] && read_final[3] && read_last[3];
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (read_valid[2] && read_final[2]) begin
-      fp_antenna <= read_antenna[2];
+    if (read_valid[3] && read_final[3]) begin
+      fp_antenna <= read_antenna[3];
       fp_measured <= peak_found && !bs_tag_error;
       fp_vi <= sum_i;
       fp_vq <= sum_q;
-      fp_exponent <= read_first[2] ? prof_rd_data[243:240] : held_exponent;
-      fp_last <= read_last[2];
+      fp_exponent <= lobe_exponent;
+      fp_last <= read_last[3];
     end
   end
 

@@ -478,27 +478,22 @@ module cpm_tracker (
 
   // CREDITS
   // Credits go back to the first-path unit when a word leaves the report unit, or at once for an
-  // antenna whose symbol sends no word.
+  // antenna whose symbol sends no word. One is passed on in the cycle after it comes back, and any
+  // that meet wait in the count.
   logic [3:0] owed;
-  logic       owed_inc;
-  logic       owed_inc2;
+  logic [3:0] available;
   logic       grant;
 
-  assign grant = owed != 4'd0;
-  assign owed_inc = rp_free ^ (start && !report_symbol);
-  assign owed_inc2 = rp_free && start && !report_symbol;
+  assign available = owed + {3'd0, rp_free} + {3'd0, start && !report_symbol};
+  assign grant = available != 4'd0;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       owed <= '0;
     end else if (sweeping && sweep_address == 7'd127) begin
       owed <= CREDITS;
-    end else if (owed_inc2) begin
-      owed <= owed + 4'd2 - {3'd0, grant};
-    end else if (owed_inc) begin
-      owed <= owed + 4'd1 - {3'd0, grant};
-    end else if (grant) begin
-      owed <= owed - 4'd1;
+    end else begin
+      owed <= available - {3'd0, grant};
     end
   end
 
