@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 6,
     "plusargs": [
       "+test=full_load",
       "+test=idle",

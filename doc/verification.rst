@@ -1,0 +1,222 @@
+Verification
+============
+
+We verify the block against a bit-exact integer model of the specification. One self-checking testbench
+(``tb/archerfish_cpm_tb.sv``, top ``archerfish_cpm_tb``) drives the ports with generated channel estimates,
+compares every report word with the model's in order, and checks the handshakes, resets, counters and
+latency bounds that the interface notes and the specification state. The same bench runs in Verilator, as
+sign-off builds it, and in the four-state simulator.
+
+Model and cases
+---------------
+
+``model/cpm_model.py`` follows the specification from estimate beats to report words in Python integers.
+The quarter-wave sine table is the only value built from a formula, once, as the specification defines it.
+The model never sees the lane count, since every hypothesis is computed on its own and the profile merge
+does not change a value. Its ``Core`` object holds what outlives a symbol (calibration memory, tracker
+memories, the measured flags and the last occasion), and a core reset returns it to the swept state.
+
+``model/gen_cases.py`` writes every run's inputs and expected outputs into ``tests/cases/RUN/``:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py              # all runs
+   python3 model/gen_cases.py --only edges # one run
+
+The channel estimates are built to look like a real SRS capture. Each antenna sees a weak earliest path and
+two stronger late ones on integer hypotheses, with random amplitude and phase and some noise. Every antenna
+and subband has its own gain error, and the calibration words are its inverse, so they are not unit
+phasors. Where an occasion has several comb offsets, the earliest path's phase moves between offsets in
+proportion to a range in carrier cycles, so the integer cycle count comes out near that range.
+``STEP`` is 256 in most runs, which puts each path on one hypothesis, and 192 in ``partial`` and
+``smallest``, where paths leak into their neighbours and the lobe sum matters. Each threshold is chosen from
+the model's own power sums so that it finds the intended earliest path. Seeds are fixed, and NumPy is used
+only for the stimulus.
+
+============  ======================================================================================
+file          contents
+============  ======================================================================================
+``est.hex``   estimate beats, 64 bits each (the full-load run keeps one data set per comb offset)
+``sym.hex``   one descriptor per symbol: data offset, beats, tag, register set, calibration set,
+              gap, event flags, first report index, tag faults
+``reg.hex``   register sets (``SYMBOL``, ``STEP``, ``THRESH``, ``GAINS``, ``RATIO``)
+``cal.hex``   calibration sets of 512 words, set 0 being the swept value
+``rpt.hex``   expected report words in port order
+``meta.hex``  counts, expected ``SYMBOLS``, ``TAG_ERRORS`` and ``REPORTS``, sink mode, watchdog
+============  ======================================================================================
+
+Each file starts with a comment line saying that it is generated and by which command. The cases take
+about 5.5 MB.
+
+Testbench
+---------
+
+Both clocks come from one process, so every ``axi_clk`` edge lies on a ``clk`` edge, and the period comes
+from ``+period_ns`` (0.6667 ns by default). Every input changes on the falling edge of ``clk``, or at a
+chosen point inside a cycle for the resets. A non-blocking assignment made on the rising edge itself
+reaches a flop of the design on that same edge in Verilator but not in the four-state simulator, and
+driving between edges makes both agree.
+
+The bench keeps ``LANES = 10`` as a local parameter equal to the design's default and uses it only for
+``P`` in the bounds. Registers are written before a symbol's first beat and may change as soon as that beat
+has been taken, which the specification allows since a symbol captures its configuration then.
+
+These checks hold in every run:
+
+- Every report word equals the model's, in order, with none missing (a watchdog ends a run that stops) and
+  none extra (2,000 quiet cycles follow the last word).
+- A report word stays valid and unchanged until it is taken.
+- ``est_ready`` and ``rpt_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until the
+  second edge after it rises. ``est_ready`` stays low for the 256 sweep cycles after that.
+- No AXI ready or valid output is high from the third ``axi_clk`` edge after ``axi_rst_n`` falls until the
+  second edge after it rises. No response arrives for a request that was not accepted or that a reset
+  dropped, and a second write or read is never accepted while the slave holds one.
+- ``axi_awready`` equals ``axi_wready``.
+- ``est_ready`` is low while ``CTRL.enable`` is 0 and no symbol is in progress, allowing 16 cycles after
+  either changes.
+- No port output is unknown once its domain's reset has acted, which matters in the four-state simulator.
+- At the end, ``SYMBOLS``, ``TAG_ERRORS``, ``REPORTS`` and ``IRQ_STATUS`` equal the counts of events that
+  the generator expects, ``axi_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE``, and a write of ones clears
+  both interrupt bits.
+- ``SEARCH_CYCLES`` lies within the specification's bounds (section Search, Sequencing) for the last
+  symbol searched, at the end and before every symbol that waits for an idle block.
+- Where ``rpt_ready`` stays high, the words of one symbol are taken exactly two cycles apart, and where
+  the search could start at once (the symbol before it finished its bound plus its words earlier), the
+  first word is valid within ``P * (NA * 256 + 64) + 96`` cycles of the last beat (section Latency).
+
+Runs
+----
+
+A run is chosen with ``+test=NAME``. The review column names the finding of the design review table that
+the run covers.
+
+=================  ==============================================================  ==================  ======
+run                stimulus and own checks                                         review              cycles
+=================  ==============================================================  ==================  ======
+``full_load``      32 antennas, 3,072 subcarriers, 4 comb offsets, 2 occasions,     R1, R6, R10, S2     430k
+                   back to back. The first path sits at hypothesis 12, so its
+                   lobe spans both profile halves. The first offset of the second
+                   occasion has no peak, so that occasion's counts are invalid.
+                   Prints ``symbol_cycles`` and the power window.
+``idle``           Registers programmed and enabled, no occasion for 20,000                             21k
+                   cycles (the power window). Checks every register's reset
+                   value, unused bits, byte strobes, invalid configurations
+                   holding ``est_ready`` low, addresses outside the map, a
+                   partial calibration write, a write and a read of one register
+                   in one cycle, and ``IRQ_STATUS`` clearing.
+``partial``        8 antennas, one comb offset, ``F = 12``, a symbol every 49,152    S2                  129k
+                   cycles. The middle symbol has no peak, so the next occasion
+                   restarts its tracks. Prints the power window.
+``backpressure``   4 antennas, 8 symbols with different first paths and             R5, S1              95k
+                   thresholds. ``rpt_ready`` is held low for 60,000 cycles from
+                   the first word, then toggles. The stall must hold
+                   ``est_ready`` low for at least half that time.
+``cal_midsearch``  Between pass 0 and pass 1 of a search, the next symbol's         R2                  41k
+                   phasors are written. The first write must not complete before
+                   the search can have ended, the searched symbol uses the old
+                   phasors and the next one the new.
+``core_reset``     Three core resets, each alone: in pass 2 of a search with a      R3, R4, S3          56k
+                   calibration write waiting (it must end with SLVERR), halfway
+                   through a symbol's beats with ``est_valid`` high, and while a
+                   symbol's words wait behind ``rpt_ready`` low. Each is asserted
+                   at another point of the cycle. A calibration write and read
+                   made during the second end at once with SLVERR. The next
+                   symbol's first beat and a calibration read are offered in the
+                   first cycle after each reset ends. ``REPORTS`` and
+                   ``SEARCH_CYCLES`` read 0 after it, and the tracks restart.
+``axi_reset``      An AXI reset alone in a search, with a calibration write and a   R4, R7, S4          57k
+                   read waiting in the core. Neither is answered, ever, and both
+                   words keep their values. A symbol in its front end finishes
+                   with its captured configuration, the next is not taken while
+                   ``CTRL.enable`` is 0, and a write and a read offered during
+                   the reset are taken after it in write-first order. A second
+                   AXI reset meets a write and a read response held by ``bready``
+                   and ``rready`` low.
+``malformed``      A wrong antenna tag, a symbol tag that changes inside a symbol   R6                  38k
+                   with a wrong antenna right after it, and a wrong tag on a
+                   symbol's first beat. Random ``rpt_ready`` and bubbles in
+                   ``est_valid``. Three tag errors, reports marked, the offsets
+                   left out of ``MEAS``.
+``one_antenna``    1 antenna, 1 comb offset, 8 symbols back to back, occasions      R5                  10k
+                   61 to 5 with one skipped, so tracks wrap the occasion counter
+                   and restart once. All four gain shifts are in use.
+``edges``          First path at hypothesis 0 and at 23, lobes across the halves    R10, R13            32k
+                   at 11 and 12, a symbol with no peak, an antenna of zeros
+                   (``n = 15``) and one reaching -32768 (``n = 0``).
+``smallest``       32 antennas, 256 subcarriers (``F = 1``), two comb offsets,       R10                 65k
+                   with ranges that saturate the cycle count both ways.
+=================  ==============================================================  ==================  ======
+
+Every run also writes history words over older ones in both buffers, which the overwrite models of the
+macros need (R11). The per-antenna bound of 32 cycles from the fit result to the port (R1) cannot be seen at
+the ports. The bench checks the port-level figures above, and the tracker RTL carries its own assertion.
+
+Running
+-------
+
+In Verilator, from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module archerfish_cpm_tb \
+       -o bench --Mdir build/verif/obj $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+       tb/models/*.v tb/archerfish_cpm_tb.sv
+   build/verif/obj/bench +test=edges
+
+The four-state simulator takes the same files and plusargs through the ``SIMULATE`` command of
+``tools/tools.mk``, with ``archerfish_cpm_tb`` as top and a 1 ns / 1 ps timescale. Sign-off runs all eleven
+runs from ``design.json``:
+
+.. code-block:: sh
+
+   signoff run signoff/archerfish_cpm.toml --only lock,design,bench
+
+A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL:`` and the reason, which for a report
+word names its index, symbol and antenna with both words.
+
+Results
+-------
+
+On the RTL at ``LANES = 10`` every run passes in Verilator and in the four-state simulator. The eleven runs
+take about 5 s of simulation in sign-off, and together they reach 99.6% of the RTL's lines and 98.7% of its
+branches.
+
+======================  ==========  ==================================
+figure                  value       limit
+======================  ==========  ==================================
+``symbol_cycles``       49,152      at most 53,500
+first word, full load   24,707      24,864 (``P * (NA * 256 + 64) + 96``)
+======================  ==========  ==================================
+
+Each check was seen to fail once. A changed bit in one expected word stops ``edges`` at that word. A
+behavioural stand-in of the block, written only to bring the bench up, was broken on purpose in turn, and
+the bench failed each time: ``est_ready`` or ``rpt_valid`` not gated by the reset, no wait for the sweep,
+calibration writes that do not wait for the search, ``axi_rvalid`` or ``axi_bvalid`` not gated, a
+response delivered after an AXI reset, a waiting access completed after it, a tag error counted per beat,
+a search that starts before the back end has released the profile, a symbol length taken from the live
+registers, words three cycles apart, a search 70 cycles a pass too long, and report words left queued
+across a core reset.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+- The measured flags are cleared when the back end starts any symbol of a new occasion, including one with
+  a tag error or no peak.
+- The exponent field carries the antenna's ``n`` in every word, measured or not.
+- A symbol with a tag error or no peak still counts in ``SYMBOLS`` and sets ``symbol_done``. So does a
+  symbol whose words a core reset drops at the port, because its search had completed.
+- A calibration read offered in the first ``axi_clk`` cycle after a core reset may meet the core still in
+  reset or after its sweep, so either SLVERR with 0 or OKAY with ``0x00007FFF`` is accepted.
+- "Two cycles apart" is checked as exactly two cycles.
+- Writes to read-only registers are not made, because the interface notes give no response for them.
+
+Not checked
+-----------
+
+- The phase of ``clk`` against ``axi_clk`` at which an event crosses is not seen at the ports. The runs
+  vary it with gaps and bubbles, and the counters would show a lost or doubled event.
+- A W1C write and an event in the same cycle are not arranged.
+- An AXI ready output left out of the reset gate is caught only if a reset meets it high. The valid outputs
+  are tested with responses held waiting, but a ready is high for single cycles that the bench cannot
+  place against the reset.
+- Scan shift and the test mode bypass belong to the scan checks, not to this bench.
