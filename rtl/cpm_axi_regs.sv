@@ -550,7 +550,14 @@ module cpm_axi_regs (
         read_value[28:24] = gain_b2;
       end
       REG_RATIO: read_value[15:0] = cfg_ratio;
-      REG_STATUS: read_value[5:0] = {st_sweep, st_config_invalid, core_rst, st_backend_busy, st_search_busy, st_frontend_busy};
+      REG_STATUS: begin
+        read_value[0] = st_frontend_busy;
+        read_value[1] = st_search_busy;
+        read_value[2] = st_backend_busy;
+        read_value[3] = core_rst;
+        read_value[4] = st_config_invalid;
+        read_value[5] = st_sweep;
+      end
       REG_IRQ_ENABLE: read_value[1:0] = irq_enable;
       REG_IRQ_STATUS: read_value[1:0] = irq_status;
       REG_SYMBOLS: read_value = symbols_count;

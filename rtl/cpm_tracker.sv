@@ -102,14 +102,15 @@ module cpm_tracker (
   logic        valid    [5];
   logic [4:0]  antenna  [5];
   logic        measured [5];
-  logic        um_ce;
-  logic        pm_ce;
+  logic        unwrap_ce;
+  logic        latest_ce;
   logic        active;
   logic        active_next;
   logic        gclk;
 
   always_comb begin
-    active_next = ph_valid | be_load | load_pending | sweeping | held_valid | um_ce | pm_ce | tk_valid;
+    active_next = ph_valid | be_load | load_pending | sweeping | held_valid;
+    active_next = active_next | unwrap_ce | latest_ce | tk_valid;
     for (int stage = 0; stage < 5; stage++) begin
       active_next = active_next | valid[stage];
     end
@@ -205,84 +206,84 @@ module cpm_tracker (
   // MEMORIES
   // Both macros are read at the start of an update. The phase word is written back two cycles after its
   // read data is registered, the unwrap entry after the three-cycle update.
-  logic        um_we;
-  logic [6:0]  um_addr;
-  logic [63:0] um_wd;
-  logic [63:0] um_rd;
-  logic        pm_we;
-  logic [6:0]  pm_addr;
-  logic [63:0] pm_wd;
-  logic [63:0] pm_rd;
-  logic [63:0] um_data;
-  logic [63:0] pm_data;
-  logic [63:0] phase_word;
+  logic        unwrap_we;
+  logic [6:0]  unwrap_address;
+  logic [63:0] unwrap_write;
+  logic [63:0] unwrap_read;
+  logic        latest_we;
+  logic [6:0]  latest_address;
+  logic [63:0] latest_write;
+  logic [63:0] latest_read;
+  logic [63:0] unwrap_data;
+  logic [63:0] latest_data;
+  logic [63:0] latest_word;
   logic [63:0] unwrap_word;
 
   always_comb begin
-    phase_word = pm_data;
-    phase_word[16*bs_comb +: 16] = phase[2];
+    latest_word = latest_data;
+    latest_word[16*bs_comb +: 16] = phase[2];
   end
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      um_ce <= 1'b0;
-      um_we <= 1'b0;
-      pm_ce <= 1'b0;
-      pm_we <= 1'b0;
+      unwrap_ce <= 1'b0;
+      unwrap_we <= 1'b0;
+      latest_ce <= 1'b0;
+      latest_we <= 1'b0;
     end else begin
-      um_ce <= sweeping || start || (valid[4] && measured[4]);
-      um_we <= sweeping || (valid[4] && measured[4]);
-      pm_ce <= sweeping || start || (valid[2] && measured[2]);
-      pm_we <= sweeping || (valid[2] && measured[2]);
+      unwrap_ce <= sweeping || start || (valid[4] && measured[4]);
+      unwrap_we <= sweeping || (valid[4] && measured[4]);
+      latest_ce <= sweeping || start || (valid[2] && measured[2]);
+      latest_we <= sweeping || (valid[2] && measured[2]);
     end
   end
 
   always_ff @(posedge gclk) begin
     if (sweeping) begin
-      um_addr <= sweep_address;
-      um_wd <= '0;
+      unwrap_address <= sweep_address;
+      unwrap_write <= '0;
     end else if (start) begin
-      um_addr <= {held_antenna, bs_comb};
+      unwrap_address <= {held_antenna, bs_comb};
     end else if (valid[4] && measured[4]) begin
-      um_addr <= {antenna[4], bs_comb};
-      um_wd <= unwrap_word;
+      unwrap_address <= {antenna[4], bs_comb};
+      unwrap_write <= unwrap_word;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (sweeping) begin
-      pm_addr <= sweep_address;
-      pm_wd <= '0;
+      latest_address <= sweep_address;
+      latest_write <= '0;
     end else if (start) begin
-      pm_addr <= {2'b00, held_antenna};
+      latest_address <= {2'b00, held_antenna};
     end else if (valid[2] && measured[2]) begin
-      pm_addr <= {2'b00, antenna[2]};
-      pm_wd <= phase_word;
+      latest_address <= {2'b00, antenna[2]};
+      latest_write <= latest_word;
     end
   end
 
   cpm_sram_128x64 u_unwrap (
     .clk     (gclk),
-    .ce_in   (um_ce),
-    .we_in   (um_we),
-    .addr_in (um_addr),
-    .wd_in   (um_wd),
-    .rd_out  (um_rd)
+    .ce_in   (unwrap_ce),
+    .we_in   (unwrap_we),
+    .addr_in (unwrap_address),
+    .wd_in   (unwrap_write),
+    .rd_out  (unwrap_read)
   );
 
-  cpm_sram_128x64 u_phases (
+  cpm_sram_128x64 u_latest (
     .clk     (gclk),
-    .ce_in   (pm_ce),
-    .we_in   (pm_we),
-    .addr_in (pm_addr),
-    .wd_in   (pm_wd),
-    .rd_out  (pm_rd)
+    .ce_in   (latest_ce),
+    .we_in   (latest_we),
+    .addr_in (latest_address),
+    .wd_in   (latest_write),
+    .rd_out  (latest_read)
   );
 
   always_ff @(posedge gclk) begin
     if (valid[1]) begin
-      um_data <= um_rd;
-      pm_data <= pm_rd;
+      unwrap_data <= unwrap_read;
+      latest_data <= latest_read;
     end
   end
 
@@ -333,34 +334,34 @@ module cpm_tracker (
   logic [31:0] predicted;
   logic [15:0] residual;
   logic [15:0] delta;
-  logic [31:0] s3_predicted;
-  logic [15:0] s3_residual;
-  logic [15:0] s3_rate;
-  logic        s3_continue;
-  logic [15:0] s3_phase;
-  logic [15:0] s3_delta;
-  logic [15:0] s3_first;
-  logic [3:0]  s3_meas;
-  logic        s3_count_valid;
+  logic [31:0] stage3_predicted;
+  logic [15:0] stage3_residual;
+  logic [15:0] stage3_rate;
+  logic        stage3_continue;
+  logic [15:0] stage3_phase;
+  logic [15:0] stage3_delta;
+  logic [15:0] stage3_first;
+  logic [3:0]  stage3_meas;
+  logic        stage3_count_valid;
 
-  assign track_u = um_data[31:0];
-  assign track_r = um_data[47:32];
-  assign track_continue = um_data[48] && um_data[54:49] == bs_occasion - 6'd1;
+  assign track_u = unwrap_data[31:0];
+  assign track_r = unwrap_data[47:32];
+  assign track_continue = unwrap_data[48] && unwrap_data[54:49] == bs_occasion - 6'd1;
   assign predicted = track_u + {{16{track_r[15]}}, track_r};
   assign residual = phase[2] - track_u[15:0] - track_r;
-  assign delta = phase[2] - pm_data[15:0];
+  assign delta = phase[2] - latest_data[15:0];
 
   always_ff @(posedge gclk) begin
     if (valid[2]) begin
-      s3_predicted <= predicted;
-      s3_residual <= residual;
-      s3_rate <= track_r;
-      s3_continue <= track_continue;
-      s3_phase <= phase[2];
-      s3_delta <= delta;
-      s3_first <= pm_data[15:0];
-      s3_meas <= meas_after;
-      s3_count_valid <= count_valid;
+      stage3_predicted <= predicted;
+      stage3_residual <= residual;
+      stage3_rate <= track_r;
+      stage3_continue <= track_continue;
+      stage3_phase <= phase[2];
+      stage3_delta <= delta;
+      stage3_first <= latest_data[15:0];
+      stage3_meas <= meas_after;
+      stage3_count_valid <= count_valid;
     end
   end
 
@@ -376,40 +377,44 @@ module cpm_tracker (
   logic [32:0] level_4 [4];
   logic [32:0] level_5 [3];
   logic [32:0] level_6 [2];
-  logic [31:0] s4_predicted;
-  logic [15:0] s4_rate;
-  logic        s4_continue;
-  logic [15:0] s4_phase;
-  logic [16:0] s4_gain_u;
-  logic [15:0] s4_gain_r;
-  logic [32:0] s4_sum;
-  logic [32:0] s4_carry;
-  logic [3:0]  s4_meas;
-  logic        s4_count_valid;
+  logic [31:0] stage4_predicted;
+  logic [15:0] stage4_rate;
+  logic        stage4_continue;
+  logic [15:0] stage4_phase;
+  logic [16:0] stage4_gain_u;
+  logic [15:0] stage4_gain_r;
+  logic [32:0] stage4_sum;
+  logic [32:0] stage4_carry;
+  logic [3:0]  stage4_meas;
+  logic        stage4_count_valid;
 
-  assign gain_u = 17'(gain_term(s3_residual, shift_a1)) + 17'(gain_term(s3_residual, shift_a2));
-  assign gain_r = gain_term(s3_residual, shift_b1) + gain_term(s3_residual, shift_b2);
+  assign gain_u = 17'(gain_term(stage3_residual, shift_a1)) + 17'(gain_term(stage3_residual, shift_a2));
+  assign gain_r = gain_term(stage3_residual, shift_b1) + gain_term(stage3_residual, shift_b2);
 
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      rows[bit_index] = bs_ratio[bit_index] ? 33'(signed'(s3_delta)) << bit_index : 33'd0;
+      rows[bit_index] = bs_ratio[bit_index] ? 33'(signed'(stage3_delta)) << bit_index : 33'd0;
     end
-    rows[16] = 33'd32768 - {17'd0, s3_first};
+    rows[16] = 33'd32768 - {17'd0, stage3_first};
     for (int group = 0; group < 5; group++) begin
-      {level_1[2*group+1], level_1[2*group]} = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+      {level_1[2*group+1], level_1[2*group]} = compress(rows[3*group], rows[3*group+1],
+                                                         rows[3*group+2]);
     end
     level_1[10] = rows[15];
     level_1[11] = rows[16];
     for (int group = 0; group < 4; group++) begin
-      {level_2[2*group+1], level_2[2*group]} = compress(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
+      {level_2[2*group+1], level_2[2*group]} = compress(level_1[3*group], level_1[3*group+1],
+                                                         level_1[3*group+2]);
     end
     for (int group = 0; group < 2; group++) begin
-      {level_3[2*group+1], level_3[2*group]} = compress(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
+      {level_3[2*group+1], level_3[2*group]} = compress(level_2[3*group], level_2[3*group+1],
+                                                         level_2[3*group+2]);
     end
     level_3[4] = level_2[6];
     level_3[5] = level_2[7];
     for (int group = 0; group < 2; group++) begin
-      {level_4[2*group+1], level_4[2*group]} = compress(level_3[3*group], level_3[3*group+1], level_3[3*group+2]);
+      {level_4[2*group+1], level_4[2*group]} = compress(level_3[3*group], level_3[3*group+1],
+                                                         level_3[3*group+2]);
     end
     {level_5[1], level_5[0]} = compress(level_4[0], level_4[1], level_4[2]);
     level_5[2] = level_4[3];
@@ -418,16 +423,16 @@ module cpm_tracker (
 
   always_ff @(posedge gclk) begin
     if (valid[3]) begin
-      s4_predicted <= s3_predicted;
-      s4_rate <= s3_rate;
-      s4_continue <= s3_continue;
-      s4_phase <= s3_phase;
-      s4_gain_u <= gain_u;
-      s4_gain_r <= gain_r;
-      s4_sum <= level_6[0];
-      s4_carry <= level_6[1];
-      s4_meas <= s3_meas;
-      s4_count_valid <= s3_count_valid;
+      stage4_predicted <= stage3_predicted;
+      stage4_rate <= stage3_rate;
+      stage4_continue <= stage3_continue;
+      stage4_phase <= stage3_phase;
+      stage4_gain_u <= gain_u;
+      stage4_gain_r <= gain_r;
+      stage4_sum <= level_6[0];
+      stage4_carry <= level_6[1];
+      stage4_meas <= stage3_meas;
+      stage4_count_valid <= stage3_count_valid;
     end
   end
 
@@ -438,14 +443,14 @@ module cpm_tracker (
   logic [7:0]  cycles;
 
   always_comb begin
-    if (s4_continue) begin
-      new_u = s4_predicted + {{15{s4_gain_u[16]}}, s4_gain_u};
-      new_r = s4_rate + s4_gain_r;
+    if (stage4_continue) begin
+      new_u = stage4_predicted + {{15{stage4_gain_u[16]}}, stage4_gain_u};
+      new_r = stage4_rate + stage4_gain_r;
     end else begin
-      new_u = {16'd0, s4_phase};
+      new_u = {16'd0, stage4_phase};
       new_r = 16'd0;
     end
-    cycle_high = 17'((s4_sum + s4_carry) >> 16);
+    cycle_high = 17'((stage4_sum + stage4_carry) >> 16);
     if (cycle_high[16:7] == 10'h000 || cycle_high[16:7] == 10'h3ff) begin
       cycles = cycle_high[7:0];
     end else begin
@@ -467,9 +472,9 @@ module cpm_tracker (
     if (valid[4] && report_symbol) begin
       tk_word[63:59] <= antenna[4];
       tk_word[58:53] <= bs_occasion;
-      tk_word[52:49] <= s4_meas;
-      tk_word[48] <= s4_count_valid;
-      tk_word[47:40] <= s4_count_valid ? cycles : 8'd0;
+      tk_word[52:49] <= stage4_meas;
+      tk_word[48] <= stage4_count_valid;
+      tk_word[47:40] <= stage4_count_valid ? cycles : 8'd0;
       tk_word[39:36] <= exponent[4];
       tk_word[35:28] <= measured[4] ? mag[4][12:5] : 8'd0;
       tk_word[27:0] <= measured[4] ? new_u[27:0] : 28'd0;
@@ -507,7 +512,7 @@ module cpm_tracker (
 
   // BUSY
   always_comb begin
-    tk_busy = sweeping | held_valid | um_ce | pm_ce | tk_valid;
+    tk_busy = sweeping | held_valid | unwrap_ce | latest_ce | tk_valid;
     for (int stage = 0; stage < 5; stage++) begin
       tk_busy = tk_busy | valid[stage];
     end
@@ -519,8 +524,9 @@ module cpm_tracker (
   // which holds the report latency to 16 cycles from the first-path issue.
   assert property (@(posedge clk) disable iff (core_rst) held_valid |-> start);
   assert property (@(posedge clk) disable iff (core_rst) held_valid |-> !sweeping);
-  assert property (@(posedge clk) disable iff (core_rst) ph_valid && ph_last |-> {1'b0, ph_antenna} == bs_antennas - 6'd1);
+  assert property (@(posedge clk) disable iff (core_rst)
+                   ph_valid && ph_last |-> {1'b0, ph_antenna} == bs_antennas - 6'd1);
   assert property (@(posedge clk) disable iff (core_rst) ph_valid |-> !ph_measured || !bs_tag_error);
-  assert property (@(posedge clk) disable iff (core_rst) valid[2] |-> um_data[63:55] == 9'd0);
+  assert property (@(posedge clk) disable iff (core_rst) valid[2] |-> unwrap_data[63:55] == 9'd0);
 
 endmodule
