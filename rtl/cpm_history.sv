@@ -144,6 +144,9 @@ module cpm_history (
     );
   end
 
+  // The front end and the search never hold one buffer, so no bank is written and read at once.
+  assert property (@(posedge gated_clk) disable iff (core_rst !== 1'b0) (write_hit & read_hit) == 16'd0);
+
   // READ TREE
   // The select follows the read through the bank register and the macro, and the AND-OR tree over the
   // sixteen outputs is the only logic in front of the word register.

@@ -108,11 +108,21 @@ module cpm_ingress (
   end
 
   // SYMBOL FRAMING
+  // Every next state is worked out twice from registers, for a cycle with a beat and one without, and
+  // est_valid only selects between them, so it stays one gate from each register it reaches.
   logic        config_valid;
   logic        start_allowed;
+  logic        room;
   logic [15:0] beat_count;
   logic [15:0] symbol_beats;
+  logic        final_beat;
+  logic        in_symbol_taken;
   logic        in_symbol_next;
+  logic        ready_taken;
+  logic        ready_idle;
+  logic        capture_taken;
+  logic        capture_idle;
+  logic        capture;
 
   always_comb begin
     case (cfg_average)
@@ -122,13 +132,15 @@ module cpm_ingress (
   end
 
   assign start_allowed = cfg_enable && config_valid && buffer_free && !sweep;
-
-  always_comb begin
-    in_symbol_next = in_symbol;
-    if (accept) begin
-      in_symbol_next = !in_symbol || (beat_count + 16'd1 != symbol_beats);
-    end
-  end
+  assign room = (32'(count_next) + 32'(est_ready) <= 32'd2);
+  assign final_beat = in_symbol && (beat_count + 16'd1 == symbol_beats);
+  assign in_symbol_taken = ready ? !final_beat : in_symbol;
+  assign in_symbol_next = est_valid ? in_symbol_taken : in_symbol;
+  assign ready_taken = room && (in_symbol_taken || start_allowed);
+  assign ready_idle = room && (in_symbol || start_allowed);
+  assign capture_taken = !in_symbol_taken && start_allowed;
+  assign capture_idle = !in_symbol && start_allowed;
+  assign capture = est_valid ? capture_taken : capture_idle;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -137,7 +149,7 @@ module cpm_ingress (
       config_invalid <= 1'b0;
     end else begin
       in_symbol <= in_symbol_next;
-      ready <= (32'(count_next) + 32'(est_ready) <= 32'd2) && (in_symbol_next || start_allowed);
+      ready <= est_valid ? ready_taken : ready_idle;
       config_invalid <= !config_valid;
     end
     if (accept) begin
@@ -150,7 +162,7 @@ module cpm_ingress (
   // While a first beat may be taken in the next cycle these registers follow the configuration, and the
   // accepted beat freezes them. They then hold the very values that allowed est_ready.
   always_ff @(posedge clk) begin
-    if (!in_symbol_next && start_allowed) begin
+    if (capture) begin
       symbol_antennas <= cfg_antennas;
       symbol_average <= cfg_average;
       symbol_offsets <= cfg_offsets;

@@ -180,6 +180,9 @@ module cpm_profile #(
     end
   end
 
+  // A search starts only after the first-path unit has released the profile.
+  assert property (@(posedge gated_clk) disable iff (core_rst !== 1'b0) !(rmw_access && prof_rd_en));
+
   cpm_sram_64x256 memory (
     .clk(gated_clk),
     .ce_in(memory_ce),
