@@ -273,7 +273,7 @@ peak ``V = 0`` and the antenna is not measured.
 The unit issues one antenna at a time, in order, on a credit from the
 tracker, at most one every two cycles. It releases the profile after its last
 read. It starts a symbol only when the back end has finished the previous one
-(its last report word has left the report unit's skid buffer for the port or
+(its last report word has left the report unit's queue for the port or
 the symbol had no report), and it takes its configuration from the back-end
 register set, which is written only at the hand-over of a new profile.
 
@@ -376,9 +376,13 @@ A symbol with a tag error sets the ``cycles_valid`` bit to 0 and ``cycles``
 to 0 in all its words, and adds nothing to ``MEAS``. Its tracks are not
 updated.
 
-The report unit holds a two-entry skid buffer, so ``rpt_valid`` and
-``rpt_data`` come from flops and ``rpt_ready`` reaches no other logic in the
-same cycle. ``REPORTS`` counts words accepted at the port.
+The report unit holds a queue of 12 words, a port register and 11 slots, so
+``rpt_valid`` and ``rpt_data`` come from flops and ``rpt_ready`` drives only
+the port register's refill, which keeps the 330 ps input budget. The tracker
+gives the first-path unit one credit per queue slot. A credit returns when a
+word leaves at the port, or at once for an antenna that gives no report, and a
+credit takes about 24 cycles to come back, so 12 credits keep the words two
+cycles apart. ``REPORTS`` counts words accepted at the port.
 
 Latency
 ~~~~~~~
