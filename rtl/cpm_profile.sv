@@ -41,15 +41,20 @@ module cpm_profile #(
   );
 
   // PASS
+  logic [7:0] pass_first;
+  logic [7:0] pass_end;
   logic [4:0] pass_base;  // first hypothesis of the pass
-  logic [4:0] pass_last;  // last hypothesis of the pass that exists
+  logic [4:0] pass_last;  // last hypothesis of the pass below 24
   logic       half_first;
   logic       half_last;
 
+  assign pass_first = 8'(pass) * 8'(LANES);
+  assign pass_end = pass_first + 8'(LANES - 1);
+
   always_ff @(posedge gated_clk) begin
     if (pass_start) begin
-      pass_base <= 5'(8'(pass) * 8'(LANES));
-      pass_last <= (8'(pass) * 8'(LANES) + 8'(LANES) > 8'd24) ? 5'd23 : 5'(8'(pass) * 8'(LANES) + 8'(LANES - 1));
+      pass_base <= pass_first[4:0];
+      pass_last <= (pass_end > 8'd23) ? 5'd23 : pass_end[4:0];
     end
   end
 
