@@ -234,11 +234,11 @@ module cpm_calibrate (
 
   always_comb begin
     for (int slice = 0; slice < SLICES - 1; slice++) begin
-      c_slice[slice] = $signed({2'b00, input_c[3*slice +: 3]});
-      s_slice[slice] = $signed({2'b00, input_s[3*slice +: 3]});
+      c_slice[slice] = signed'({2'b00, input_c[3*slice +: 3]});
+      s_slice[slice] = signed'({2'b00, input_s[3*slice +: 3]});
     end
-    c_slice[SLICES-1] = 5'($signed(input_c[15:12]));
-    s_slice[SLICES-1] = 5'($signed(input_s[15:12]));
+    c_slice[SLICES-1] = 5'(signed'(input_c[15:12]));
+    s_slice[SLICES-1] = 5'(signed'(input_s[15:12]));
   end
 
   always_ff @(posedge gated_clk) begin

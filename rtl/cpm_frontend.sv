@@ -296,7 +296,7 @@ module cpm_frontend (
 
   always_comb begin
     for (int slice = 0; slice < 3; slice++) begin
-      reciprocal_slice[slice] = $signed({1'b0, reciprocal_wide[6*slice +: 6]});
+      reciprocal_slice[slice] = signed'({1'b0, reciprocal_wide[6*slice +: 6]});
     end
   end
 

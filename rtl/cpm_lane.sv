@@ -206,8 +206,8 @@ module cpm_lane #(
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      cos_slice[slice] = $signed({1'b0, cos_wide[SLICE*slice +: SLICE]});
-      sin_slice[slice] = $signed({1'b0, sin_wide[SLICE*slice +: SLICE]});
+      cos_slice[slice] = signed'({1'b0, cos_wide[SLICE*slice +: SLICE]});
+      sin_slice[slice] = signed'({1'b0, sin_wide[SLICE*slice +: SLICE]});
     end
   end
 
