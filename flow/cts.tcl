@@ -19,9 +19,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The tree is built from LVT buffers, whose shorter delay keeps the insertion delay, and with it the
+# derated part of every clock path, small.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 proc tree_nets {root} {
     set found [list $root]
@@ -80,7 +82,9 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
+allow_slvt
 repair_timing -setup -repair_tns 100
+restrict_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
