@@ -65,14 +65,18 @@ def _read_lef_text(text, technology):
             while index < len(lines) and lines[index].split()[:1] != ["END"]:
                 index += 1
             index += 1
-        elif words[0] == "LAYER" and len(words) >= 2:
+        elif words[0] in ("VIARULE", "NONDEFAULTRULE") and len(words) >= 2:
+            while index < len(lines) and lines[index].split()[:2] != ["END", words[1]]:
+                index += 1
+            index += 1
+        elif words[0] == "LAYER" and len(words) == 2:
             name = words[1]
             while index < len(lines):
                 inner = lines[index].split()
                 index += 1
                 if inner[:2] == ["END", name]:
                     break
-                if inner[:1] == ["TYPE"] and inner[1] == "ROUTING":
+                if inner[:1] == ["TYPE"] and inner[1] == "ROUTING" and name not in technology.routing_layers:
                     technology.routing_layers.append(name)
                 if inner[:1] == ["WIDTH"] and name not in technology.layer_width and len(inner) >= 2:
                     technology.layer_width[name] = float(inner[1])

@@ -83,7 +83,8 @@ def base_case():
     for chain in range(16):
         pins.append((f"scan_in[{chain}]", "INPUT", "M5", 0.0, 120.0 + 2 * chain, "west"))
         pins.append((f"scan_out[{chain}]", "OUTPUT", "M5", 0.0, 160.0 + 2 * chain, "west"))
-    case["wires"] = {"scan_in_0": [("M2", (1.0, 120.0), (10.5, 120.0), "VIA23"), ("M3", (10.5, 120.0), (10.5, 2.3), None)]}
+    case["wires"] = {"scan_in_0": [("M2", (1.0, 120.0), (10.5, 120.0), "VIA23"), ("M3", (10.5, 120.0), (10.5, 2.3), None)],
+                     "chain1_q0": [("M6", (16.0, 3.0), (16.0, 3.0), "VIA67"), ("M7", (16.0, 3.0), (16.0, 12.0), None)]}
     return case
 
 
