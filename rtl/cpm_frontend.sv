@@ -417,9 +417,13 @@ module cpm_frontend (
       pack_antenna_end <= point_valid && point_antenna_end;
     end
     if (point_valid) begin
-      write_data[32*slot +: 32] <= {point_q[0], point_i[0]};
-      if (point_pair) begin
-        write_data[32*second_slot +: 32] <= {point_q[1], point_i[1]};
+      for (int word_slot = 0; word_slot < 4; word_slot++) begin
+        if (slot == 2'(word_slot)) begin
+          write_data[32*word_slot +: 32] <= {point_q[0], point_i[0]};
+        end
+        if (point_pair && second_slot == 2'(word_slot)) begin
+          write_data[32*word_slot +: 32] <= {point_q[1], point_i[1]};
+        end
       end
       write_buffer <= point_buffer;
       write_bank <= point_antenna[4:2];

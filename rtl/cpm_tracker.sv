@@ -221,7 +221,11 @@ module cpm_tracker (
 
   always_comb begin
     latest_word = latest_data;
-    latest_word[16*bs_comb +: 16] = phase[2];
+    for (int offset = 0; offset < 4; offset++) begin
+      if (bs_comb == 2'(offset)) begin
+        latest_word[16*offset +: 16] = phase[2];
+      end
+    end
   end
 
   always_ff @(posedge gclk) begin
