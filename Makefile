@@ -27,13 +27,14 @@ final: $(FLOW_DIR)/final/archerfish_cpm.gds
 # Each stage keeps a hash of the content of its inputs, which is rewritten only when that content changes.
 # A stage is therefore redone when its inputs change, not when they are merely rebuilt or touched.
 synth_inputs = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v flow/common.tcl flow/floorplan.py flow/floorplan.tcl \
-	flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl constraints/func.sdc
-place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
+floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v flow/common.tcl tools/hooks/estimates.tcl flow/floorplan.py flow/floorplan.tcl \
+	flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/power_sources.py constraints/func.sdc
+place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/place.tcl flow/scan_stitch.tcl \
 	constraints/func.sdc
-cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl flow/cts.tcl constraints/func.sdc
-route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl flow/route.tcl constraints/func.sdc
-final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl flow/final.tcl constraints/func.sdc
+cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/cts.tcl constraints/func.sdc
+route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl constraints/func.sdc
+final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/final.tcl \
+	tools/hooks/routed.tcl constraints/func.sdc
 
 $(FLOW_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -56,6 +57,8 @@ $(FLOW_DIR)/floorplan/archerfish_cpm.odb: $(FLOW_DIR)/floorplan/inputs.sha
 	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
 		| tee $(FLOW_DIR)/floorplan/geometry.txt
 	$(LAYOUT) -log $(FLOW_DIR)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
+	python3 flow/power_sources.py $(FLOW_DIR)/floorplan/archerfish_cpm.def $(FLOW_DIR)/floorplan/geometry.tcl \
+		$(FLOW_DIR)/floorplan/power_sources.toml
 
 $(FLOW_DIR)/place/archerfish_cpm.odb: $(FLOW_DIR)/place/inputs.sha
 	$(LAYOUT) -log $(FLOW_DIR)/place/place.log flow/place.tcl > /dev/null

@@ -35,12 +35,28 @@ proc allow_slvt {} {
     set_dont_use $::barred_cells
 }
 
+# Steps that only our layout tool offers live in its hook folder, which the make include names.
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} return
+    set file $::env(LAYOUT_HOOKS)/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
 proc load_stage {stage} {
     read_libraries
     read_db $::env(FLOW_DIR)/$stage/archerfish_cpm.odb
     read_sdc $::env(SDC_FILE)
     source $::platform/setRC.tcl
+    run_hook estimates
     restrict_cells
+}
+
+# Port budgets count from the register nearest the mean clock arrival, so the constraints are read again
+# once the tree is built and its wires are estimated or extracted, and that register is chosen on them.
+proc time_with_tree {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {

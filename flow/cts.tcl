@@ -73,15 +73,13 @@ dict for {name root_name} $sram_clocks {
     }
     [$macro findITerm clk] connect $target
 }
+repair_clock_nets
 
 # PORT BUDGETS
-# Port delays count from the mean arrival at the registers, which is known only now.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+time_with_tree
 
 # REPAIR
-estimate_parasitics -placement
 allow_slvt
 repair_timing -setup -repair_tns 100
 restrict_cells

@@ -1,8 +1,17 @@
 source $::env(FLOW_ROOT)/flow/common.tcl
 set_thread_count $::env(THREADS)
-set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
+
+# REPAIR ON EXTRACTED WIRES
+# The global-route estimates put the clock tree about 100 ps later than extraction does, which moves
+# the register that port budgets count from and hides hold misses at the ports. Setup and hold are
+# therefore repaired once more here, on extracted wires with the constraints read after them.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+time_with_tree
+allow_slvt
+run_hook routed
+restrict_cells
 
 # FILL
 # Each threshold flavour has its own implant, so every flavour in use brings its own fillers.
@@ -18,4 +27,5 @@ save_stage final
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final/archerfish_cpm.spef
+time_with_tree
 report_stage final
