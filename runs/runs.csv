@@ -4,3 +4,10 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 3,cts,10,14923,-120.3,-58380,1.5,,,17792,runs/clock_tree.rst
 4,place,10,15554,13.4,0,29.0,,,15811,runs/clock_tree.rst
 4,cts,10,15554,-0.3,-0.3,11.3,,,16871,runs/clock_tree.rst
+4,route,10,15554,7.4,0,18.5,0,0,16986,runs/routed_hold.rst
+4,final,10,15554,16.2,0,-57.5,0,0,16986,runs/routed_hold.rst
+5,final,10,15554,8.4,0,-48.3,0,0,17041,runs/routed_hold.rst
+6,cts,10,15554,-80.1,-10161,4.4,,,17045,runs/routed_hold.rst
+6,final,10,15554,27.3,0,-37.5,0,0,17171,runs/routed_hold.rst
+7,final,10,15554,28.1,0,-52.1,0,0,,runs/routed_hold.rst
+8,final,10,15554,2.3,0,19.4,0,0,17030,runs/routed_hold.rst
