@@ -18,10 +18,10 @@ PIN_TOLERANCE_UM = 0.5
 # Metal may lie this far inside the notch's inner edges, where the flow keeps the edge rails and straps whole,
 # so the routing blockages are judged from there on.
 EDGE_BAND_UM = 0.1
-TARGET_PCT = 62.0
+TARGET_PCT = 62.0  # the specification's utilization of the L, for the synthesized cells and macros
 TARGET_WINDOW_PCT = 1.0
-PLACED_LIMIT_PCT = 65.0
-LEG_LIMIT_PCT = 62.0
+PLACED_LIMIT_PCT = 65.0  # the target plus 3 points for repair growth before the clock tree
+LEG_LIMIT_PCT = 62.0  # the specification's budget for each leg's free area
 TOP_SIGNAL_LAYER = "M7"
 CHAINS = 16
 AXI_CHAINS = (14, 15)

@@ -45,6 +45,7 @@ def main(results):
     results.figure("vt_cells", total)
     for flavour in ("L", "R", "SL", "SRAM"):
         results.figure(f"vt_cells_{flavour}", flavours[flavour])
+    results.note("fill, decap and tap cells and the macros are not counted")
     results.figure("vt_skipped_physical", physical)
     results.figure("vt_skipped_macros", macros)
     results.figure("slvt_pct", round(share, 2))
