@@ -30,8 +30,10 @@ phasors. Where an occasion has several comb offsets, the earliest path's phase m
 proportion to a range in carrier cycles, so the integer cycle count comes out near that range.
 ``STEP`` is 256 in most runs, which puts each path on one hypothesis, and 192 in ``partial`` and
 ``smallest``, where paths leak into their neighbours and the lobe sum matters. Each threshold is chosen from
-the model's own power sums so that it finds the intended earliest path. Seeds are fixed, and NumPy is used
-only for the stimulus.
+the model's own power sums so that it finds the intended earliest path. Some runs set it one below
+``PWR[d*]`` or equal to it instead, so that an error of one in a power sum moves the peak. A few antennas
+are weak, and their large normalizing shift lets an error in a low history bit reach the report. Seeds are
+fixed, and NumPy is used only for the stimulus.
 
 ============  ======================================================================================
 file          contents
@@ -97,7 +99,8 @@ run                stimulus and own checks                                      
                    back to back. The first path sits at hypothesis 12, so its
                    lobe spans both profile halves. The first offset of the second
                    occasion has no peak, so that occasion's counts are invalid.
-                   Prints ``symbol_cycles`` and the power window.
+                   A calibration read made in each search must wait for its
+                   end. Prints ``symbol_cycles`` and the power window.
 ``idle``           Registers programmed and enabled, no occasion for 20,000                             21k
                    cycles (the power window). Checks every register's reset
                    value, unused bits, byte strobes, invalid configurations
@@ -108,7 +111,7 @@ run                stimulus and own checks                                      
                    cycles. The middle symbol has no peak, so the next occasion
                    restarts its tracks. Prints the power window.
 ``backpressure``   4 antennas, 8 symbols with different first paths and             R5, S1              95k
-                   thresholds. ``rpt_ready`` is held low for 60,000 cycles from
+                   thresholds, half of them one below ``PWR[d*]``. ``rpt_ready`` is held low for 60,000 cycles from
                    the first word, then toggles. The stall must hold
                    ``est_ready`` low for at least half that time.
 ``cal_midsearch``  Between pass 0 and pass 1 of a search, the next symbol's         R2                  41k
@@ -140,16 +143,19 @@ run                stimulus and own checks                                      
 ``one_antenna``    1 antenna, 1 comb offset, 8 symbols back to back, occasions      R5                  10k
                    61 to 5 with one skipped, so tracks wrap the occasion counter
                    and restart once. All four gain shifts are in use.
-``edges``          First path at hypothesis 0 and at 23, lobes across the halves    R10, R13            32k
+``edges``          First path at hypothesis 0 and at 23, lobes across the halves    R10, R13            70k
                    at 11 and 12, a symbol with no peak, an antenna of zeros
-                   (``n = 15``) and one reaching -32768 (``n = 0``).
+                   (``n = 15``) and one reaching -32768 (``n = 0``). First paths
+                   on every lane meet thresholds one below and equal to
+                   ``PWR[d*]``.
 ``smallest``       32 antennas, 256 subcarriers (``F = 1``), two comb offsets,       R10                 65k
                    with ranges that saturate the cycle count both ways.
 =================  ==============================================================  ==================  ======
 
-Every run also writes history words over older ones in both buffers, which the overwrite models of the
-macros need (R11). The per-antenna bound of 32 cycles from the fit result to the port (R1) cannot be seen at
-the ports. The bench checks the port-level figures above, and the tracker RTL carries its own assertion.
+Every run with more than two symbols writes history words over older ones in both buffers, which the
+overwrite models of the macros need (R11). The per-antenna bound of 32 cycles from the fit result to the port
+(R1) cannot be seen at the ports. The bench checks the port-level figures above, and the tracker RTL carries
+its own assertion.
 
 Running
 -------

@@ -28,6 +28,7 @@ OPT_SYMBOL_CYCLES = 1
 OPT_WINDOW = 2
 OPT_REGISTERS = 4
 OPT_STALL_CHECK = 8
+OPT_CAL_READS = 16
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -328,6 +329,27 @@ def amplitudes(rng, antennas, low=1500.0, high=9000.0):
     return rng.uniform(low, high, antennas)
 
 
+def weak_antennas(scale, levels):
+    # A weak antenna gets a large normalizing shift, so an error in a low history bit shows in its report.
+    scale = scale.copy()
+    for antenna, level in levels.items():
+        scale[antenna] = level
+    return scale
+
+
+def tight_threshold(result, first, mode):
+    """THRESH one below PWR[first] (the peak is found) or equal to it (the strict test passes it over)."""
+    power = result.power[first]
+    if mode == "tight":
+        thresh = power - 1
+        assert model.first_peak(result.power, thresh) == first
+    else:
+        thresh = power
+        later = model.first_peak(result.power, thresh)
+        assert later is not None and later > first, (later, first)
+    return thresh
+
+
 def configure(antennas, average, offsets, step=0x100, thresh=0, gains=0x10061002, ratio=0):
     symbol = antennas | (average << 8) | ((offsets - 1) << 16)
     return model.Config(symbol=symbol, step=step, thresh=thresh, gains=gains, ratio=ratio)
@@ -343,13 +365,13 @@ def tag(occasion, comb):
 
 # RUNS
 def full_load():
-    case = Case("full_load", 101, options=OPT_SYMBOL_CYCLES | OPT_WINDOW)
+    case = Case("full_load", 101, options=OPT_SYMBOL_CYCLES | OPT_WINDOW | OPT_CAL_READS)
     rng = case.rng
     base = configure(32, 12, 4, step=0x100, ratio=256)
     gains = distortion(rng)
     cal = case.add_cal(cal_from_distortion(gains))
     ranges = rng.uniform(20, 100, 32)
-    scale = amplitudes(rng, 32)
+    scale = weak_antennas(amplitudes(rng, 32), {5: 60.0, 13: 40.0, 14: 150.0, 22: 300.0})
     data = []
     results = []
     for comb in range(4):
@@ -409,8 +431,8 @@ def backpressure():
         paths = scene_paths(rng, 4, [first, first + 3, first + 7], [0.5, 1.0, 0.8])
         beats = synthesize(rng, base, paths, gains, scale)
         result = trial_search(case, beats, base, case.calsets[cal])
-        config = with_thresh(base, pick_threshold([result], [first]))
-        case.add_symbol(case.add_data(beats), config, cal, tag(index, 0))
+        thresh = tight_threshold(result, first, "tight") if index % 2 else pick_threshold([result], [first])
+        case.add_symbol(case.add_data(beats), with_thresh(base, thresh), cal, tag(index, 0))
     return case
 
 
@@ -534,23 +556,37 @@ def edges():
     gains = distortion(rng)
     cal = case.add_cal(cal_from_distortion(gains))
     scale = amplitudes(rng, 4, 5000, 12000)
+    # The tight and equal thresholds sit on PWR[d*] itself, so that an error of one in a power sum moves
+    # the peak. The first paths fall on every lane.
     plan = [
-        ([0, 6], [0.6, 1.0], 0, dict(clip_antenna=2)),
-        ([23], [1.0], 23, dict(zero_antenna=3)),
-        ([11, 15], [0.5, 1.0], 11, {}),
-        ([12, 20], [0.5, 1.0], 12, {}),
-        ([5, 9], [0.5, 1.0], None, {}),
-        ([1, 22], [0.7, 1.0], 1, {}),
+        ([0, 6], [0.6, 1.0], 0, dict(clip_antenna=2), ["normal", "equal"]),
+        ([23], [1.0], 23, dict(zero_antenna=3), ["normal", "tight"]),
+        ([11, 15], [0.5, 1.0], 11, {}, ["normal", "equal"]),
+        ([12, 20], [0.5, 1.0], 12, {}, ["normal", "tight"]),
+        ([5, 9], [0.5, 1.0], None, {}, ["none"]),
+        ([1, 22], [0.7, 1.0], 1, {}, ["normal"]),
+        ([4, 8], [0.5, 1.0], 4, {}, ["tight"]),
+        ([7, 13], [0.5, 1.0], 7, {}, ["tight", "equal"]),
+        ([9, 14], [0.5, 1.0], 9, {}, ["tight"]),
+        ([16, 19], [0.5, 1.0], 16, {}, ["tight", "equal"]),
+        ([18, 21], [0.5, 1.0], 18, {}, ["tight"]),
+        ([5, 10], [0.5, 1.0], 5, {}, ["equal"]),
     ]
-    for index, (delays, strengths, first, extra) in enumerate(plan):
+    index = 0
+    for delays, strengths, first, extra, modes in plan:
         paths = scene_paths(rng, 4, delays, strengths)
         beats = synthesize(rng, base, paths, gains, scale, **extra)
+        data = case.add_data(beats)
         result = trial_search(case, beats, base, case.calsets[cal])
-        if first is None:
-            thresh = max(result.power) + 1
-        else:
-            thresh = pick_threshold([result], [first])
-        case.add_symbol(case.add_data(beats), with_thresh(base, thresh), cal, tag(index, 0), gap=index % 2)
+        for mode in modes:
+            if mode == "none":
+                thresh = max(result.power) + 1
+            elif mode == "normal":
+                thresh = pick_threshold([result], [first])
+            else:
+                thresh = tight_threshold(result, first, mode)
+            case.add_symbol(data, with_thresh(base, thresh), cal, tag(index, 0), gap=index % 2)
+            index += 1
     return case
 
 
@@ -564,6 +600,7 @@ def smallest():
     ranges = rng.uniform(5, 60, 32)
     ranges[30] = 150.4
     ranges[31] = -3.3
+    scale = weak_antennas(scale, {13: 50.0, 27: 200.0})
     symbols = []
     for comb in range(2):
         first = comb_phases(ranges, 1024, comb, 2)
