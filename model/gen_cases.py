@@ -557,20 +557,26 @@ def edges():
     cal = case.add_cal(cal_from_distortion(gains))
     scale = amplitudes(rng, 4, 5000, 12000)
     # The tight and equal thresholds sit on PWR[d*] itself, so that an error of one in a power sum moves
-    # the peak. The first paths fall on every lane.
+    # the peak. The first paths put every hypothesis in some lobe and meet both thresholds on every lane.
     plan = [
-        ([0, 6], [0.6, 1.0], 0, dict(clip_antenna=2), ["normal", "equal"]),
+        ([0, 6], [0.6, 1.0], 0, dict(clip_antenna=2), ["normal", "tight", "equal"]),
         ([23], [1.0], 23, dict(zero_antenna=3), ["normal", "tight"]),
-        ([11, 15], [0.5, 1.0], 11, {}, ["normal", "equal"]),
-        ([12, 20], [0.5, 1.0], 12, {}, ["normal", "tight"]),
+        ([11, 15], [0.5, 1.0], 11, {}, ["normal", "tight", "equal"]),
+        ([12, 20], [0.5, 1.0], 12, {}, ["normal", "tight", "equal"]),
         ([5, 9], [0.5, 1.0], None, {}, ["none"]),
-        ([1, 22], [0.7, 1.0], 1, {}, ["normal"]),
-        ([4, 8], [0.5, 1.0], 4, {}, ["tight"]),
+        ([1, 22], [0.7, 1.0], 1, {}, ["normal", "tight", "equal"]),
+        ([2, 7], [0.5, 1.0], 2, {}, ["tight", "equal"]),
+        ([3, 8], [0.5, 1.0], 3, {}, ["tight", "equal"]),
+        ([4, 8], [0.5, 1.0], 4, {}, ["tight", "equal"]),
+        ([5, 10], [0.5, 1.0], 5, {}, ["tight", "equal"]),
+        ([6, 11], [0.5, 1.0], 6, {}, ["tight", "equal"]),
         ([7, 13], [0.5, 1.0], 7, {}, ["tight", "equal"]),
-        ([9, 14], [0.5, 1.0], 9, {}, ["tight"]),
-        ([16, 19], [0.5, 1.0], 16, {}, ["tight", "equal"]),
-        ([18, 21], [0.5, 1.0], 18, {}, ["tight"]),
-        ([5, 10], [0.5, 1.0], 5, {}, ["equal"]),
+        ([8, 14], [0.5, 1.0], 8, {}, ["tight", "equal"]),
+        ([9, 14], [0.5, 1.0], 9, {}, ["tight", "equal"]),
+        ([14, 18], [0.5, 1.0], 14, {}, ["tight", "equal"]),
+        ([17, 22], [0.5, 1.0], 17, {}, ["tight", "equal"]),
+        ([20, 23], [0.5, 1.0], 20, {}, ["tight", "equal"]),
+        ([21], [1.0], 21, {}, ["normal", "tight"]),
     ]
     index = 0
     for delays, strengths, first, extra, modes in plan:
