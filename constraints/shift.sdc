@@ -34,6 +34,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports rpt_*]
 
+# RESETS
+# The tester holds both reset ports steady through every shift, so their paths past the bypassed
+# synchronizers keep only their setup budget below.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]

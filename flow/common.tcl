@@ -3,6 +3,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set sram_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
 
+# Setup is judged and repaired at the slow corner and hold at both, so every step reads both corners'
+# views. The SRAMs have a typical view only, which serves both.
 proc read_libraries {} {
     global platform lib_dir sram_masters
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,13 +14,16 @@ proc read_libraries {} {
     foreach master $sram_masters {
         read_lef $platform/lef/$master.lef
     }
-    foreach vt {LVT RVT SLVT} {
-        foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-            read_liberty $file
+    define_corners slow fast
+    foreach {corner views} {slow SS fast FF} {
+        foreach vt {LVT RVT SLVT} {
+            foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${views}_nldm_*.lib*]] {
+                read_liberty -corner $corner $file
+            }
         }
-    }
-    foreach master $sram_masters {
-        read_liberty $lib_dir/$master.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $lib_dir/$master.lib
+        }
     }
 }
 
@@ -71,9 +76,12 @@ proc report_stage {stage} {
     set folder $::env(FLOW_DIR)/$stage
     report_checks -path_delay max -group_path_count 20 -format end > $folder/setup_ends.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $folder/setup_paths.rpt
-    report_checks -path_delay min -group_path_count 5 -digits 1 > $folder/hold_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $folder/hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
     set summary [open $folder/summary.txt w]
+    foreach corner {slow fast} {
+        puts $summary "hold_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+    }
     puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
     puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
     puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
