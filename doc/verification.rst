@@ -143,11 +143,11 @@ run                stimulus and own checks                                      
 ``one_antenna``    1 antenna, 1 comb offset, 8 symbols back to back, occasions      R5                  10k
                    61 to 5 with one skipped, so tracks wrap the occasion counter
                    and restart once. All four gain shifts are in use.
-``edges``          First path at hypothesis 0 and at 23, lobes across the halves    R10, R13            70k
+``edges``          First path at hypothesis 0 and at 23, lobes across the halves    R10, R13            137k
                    at 11 and 12, a symbol with no peak, an antenna of zeros
-                   (``n = 15``) and one reaching -32768 (``n = 0``). First paths
-                   on every lane meet thresholds one below and equal to
-                   ``PWR[d*]``.
+                   (``n = 15``) and one reaching -32768 (``n = 0``). The first
+                   paths put every hypothesis in some lobe, and every lane
+                   meets thresholds one below and equal to ``PWR[d*]``.
 ``smallest``       32 antennas, 256 subcarriers (``F = 1``), two comb offsets,       R10                 65k
                    with ranges that saturate the cycle count both ways.
 =================  ==============================================================  ==================  ======
@@ -183,9 +183,15 @@ word names its index, symbol and antenna with both words.
 Results
 -------
 
-On the RTL at ``LANES = 10`` every run passes in Verilator and in the four-state simulator. The eleven runs
-take about 5 s of simulation in sign-off, and together they reach 99.6% of the RTL's lines and 98.7% of its
-branches.
+On the RTL at ``LANES = 10`` every run passes in Verilator and in the four-state simulator, also from random
+and all-ones start states. The eleven runs take about 7 s of simulation in sign-off, and together they reach
+99.6% of the RTL's lines and 98.7% of its branches.
+
+Sign-off's mutants catch 19 of 20 in control logic (bar 14) and 24 of 30 over all modules (bar 26), so the
+second stays open in ``tb/pending``. No port shows the six survivors for any input that the bench can build.
+Three change a correlation by less than a twentieth of its output step (an accumulator bit, the lowest
+product slice and a low multiplier input bit). Two only force a clock gate open. The last changes the held
+calibration address after the core has latched it.
 
 ======================  ==========  ==================================
 figure                  value       limit
