@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 8,
     "plusargs": [
       "+test=full_load",
       "+test=idle",
@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/common.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]
