@@ -89,6 +89,9 @@ check-selftest:
 	run $(EXPECT) --name power_missing_figure --fails "CHECK power_ratio FAIL: cannot run" \
 		-- python3 checks/power_ratio.py --full $(CASES)/power/full.json \
 		--idle $(CASES)/power/no_macro_figure.json --partial $(CASES)/power/partial.json; \
+	run $(EXPECT) --name power_other_layout --fails "CHECK power_ratio FAIL: cannot run: the full-load and idle runs" \
+		-- python3 checks/power_ratio.py --full $(CASES)/power/full.json \
+		--idle $(CASES)/power/idle_other_layout.json --partial $(CASES)/power/partial.json; \
 	run $(EXPECT) --name clock_tree_good -- python3 checks/clock_tree.py $(CASES)/clock/balanced.def \
 		--sdc $(CASES)/clock/clocks.sdc --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(SELFTEST_DIR)/clock_good; \
 	run $(EXPECT) --name clock_tree_late_axi --fails "CHECK clock_tree_slow FAIL: the mean latencies" \

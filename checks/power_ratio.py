@@ -22,12 +22,21 @@ def figure(report, name, path):
     return float(value)
 
 
-def cell_power(path, results, label):
-    """Standard-cell power of one run: the total less the macros' share, which holds their fixed estimates."""
+def read_report(path, label):
     try:
-        report = json.loads(need_file(path, f"{label} report").read_text())
+        return json.loads(need_file(path, f"{label} report").read_text())
     except json.JSONDecodeError as error:
         raise CannotRun(f"{path} is not JSON: {error}")
+
+
+def layout_inputs(report):
+    """The layout and netlist files that a run judged, with their hashes."""
+    return {name: digest for name, digest in (report.get("inputs") or {}).items()
+            if name.endswith((".def", ".odb", ".v", ".spef"))}
+
+
+def cell_power(report, path, results, label):
+    """Standard-cell power of one run: the total less the macros' share, which holds their fixed estimates."""
     power_check = (report.get("checks") or {}).get("power")
     if power_check is None:
         raise CannotRun(f"{path} has no power check; run the sign-off layout group on this workload")
@@ -51,9 +60,20 @@ def main(results):
     parser.add_argument("--partial", required=True, help="report.json of the partial-load workload")
     arguments = parser.parse_args()
 
-    full = cell_power(arguments.full, results, "full")
-    idle = cell_power(arguments.idle, results, "idle")
-    partial = cell_power(arguments.partial, results, "partial")
+    reports = {label: read_report(path, label) for label, path in
+               (("full", arguments.full), ("idle", arguments.idle), ("partial", arguments.partial))}
+    full = cell_power(reports["full"], arguments.full, results, "full")
+    idle = cell_power(reports["idle"], arguments.idle, results, "idle")
+    partial = cell_power(reports["partial"], arguments.partial, results, "partial")
+
+    # SAME LAYOUT
+    # A ratio means something only when all three workloads ran on the same netlist and layout.
+    layouts = {label: layout_inputs(report) for label, report in reports.items()}
+    for label in ("idle", "partial"):
+        changed = sorted(name for name in layouts["full"].keys() & layouts[label].keys()
+                         if layouts["full"][name] != layouts[label][name])
+        if changed:
+            raise CannotRun(f"the full-load and {label} runs judged different versions of {', '.join(changed)}")
 
     idle_pct = 100.0 * idle / full
     partial_pct = 100.0 * partial / full
