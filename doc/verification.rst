@@ -185,7 +185,7 @@ Results
 
 On the RTL at ``LANES = 10`` every run passes in Verilator and in the four-state simulator, also from random
 and all-ones start states. The eleven runs take about 7 s of simulation in sign-off, and together they reach
-99.6% of the RTL's lines and 98.7% of its branches.
+99.9% of the RTL's lines and 99.6% of its branches.
 
 Sign-off's mutants catch 19 of 20 in control logic (bar 14) and 24 of 30 over all modules (bar 26), so the
 second stays open in ``tb/pending``. No port shows the six survivors for any input that the bench can build.
