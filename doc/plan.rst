@@ -509,10 +509,17 @@ Throughput
 figure                            value
 ================================  =================================
 front end, full load              1,536 cycles an antenna, 49,152 a symbol
-search at 8 to 11 lanes           3 passes x 8,192 = 24,576 cycles, plus at most 192
+search at 6 lanes (built)         4 passes x 8,192 = 32,768 cycles, plus at most 256
 30 kHz symbol                     53,500 cycles
 back end                          one antenna every 2 cycles, 64 a symbol
 ================================  =================================
+
+We build 6 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
+for the rest, so 10 lanes came to 98,000 synthesized cells and over 100,000
+placed, against the planned 80,000. Six lanes give about 75,000 synthesized
+cells and take four passes, 32,768 cycles, which still leaves the front end's
+49,152 cycles as the bound on a symbol. Eight lanes would save no pass over
+six's throughput limit and cost 11,000 cells more.
 
 The sustained full-load run measures ``symbol_cycles``, the cycles between the
 first beats of consecutive symbols, which must not exceed 53,500.

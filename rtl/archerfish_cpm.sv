@@ -1,6 +1,6 @@
 // Archerfish-CPM: uplink carrier-phase positioning measurement unit.
 module archerfish_cpm #(
-  parameter int LANES = 10
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
