@@ -518,8 +518,9 @@ We build 6 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
 for the rest, so 10 lanes came to 98,000 synthesized cells and over 100,000
 placed, against the planned 80,000. Six lanes give about 75,000 synthesized
 cells and take four passes, 32,768 cycles, which still leaves the front end's
-49,152 cycles as the bound on a symbol. Eight lanes would save no pass over
-six's throughput limit and cost 11,000 cells more.
+49,152 cycles as the bound on a symbol. Eight lanes would take three passes,
+but the front end would still bound a symbol, so they would cost 11,000 cells
+for no throughput.
 
 The sustained full-load run measures ``symbol_cycles``, the cycles between the
 first beats of consecutive symbols, which must not exceed 53,500.
