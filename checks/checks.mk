@@ -6,13 +6,14 @@ CHECK_CTS_DEF ?= $(FLOW_DIR)/cts/archerfish_cpm.def
 CHECK_ROUTED_DEF ?= $(FLOW_DIR)/final/archerfish_cpm.def
 CHECK_SYNTH_NETLIST ?= $(FLOW_DIR)/synth/archerfish_cpm.v
 CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/final/archerfish_cpm.v
-POWER_FULL ?= build/signoff/archerfish_cpm/report.json
-POWER_IDLE ?= build/signoff/archerfish_cpm-idle/report.json
-POWER_PARTIAL ?= build/signoff/archerfish_cpm-partial/report.json
+POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_FULL ?= $(POWER_DIR)/full_load/report.json
+POWER_IDLE ?= $(POWER_DIR)/idle/report.json
+POWER_PARTIAL ?= $(POWER_DIR)/partial/report.json
 
 # CHECKS
-.PHONY: checks check-placed check-routed check-vt check-gating check-power check-clock-tree check-scan-shift \
-	check-xprop check-selftest
+.PHONY: checks check-placed check-routed check-vt check-gating check-power power-runs check-clock-tree \
+	check-scan-shift check-xprop check-selftest
 
 checks: check-placed check-routed check-vt check-gating check-power check-clock-tree check-scan-shift check-xprop
 
@@ -30,6 +31,16 @@ check-gating:
 
 check-power:
 	python3 checks/power_ratio.py --full $(POWER_FULL) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL)
+
+# The sign-off power check measures one bench run, so each workload gets a configuration of its own that
+# adds only the run's name to the project's. These runs take about 15 minutes each.
+power-runs:
+	@mkdir -p $(POWER_DIR)
+	@for run in full_load idle partial; do \
+		printf 'include = "signoff/archerfish_cpm.toml"\nname = "archerfish_cpm"\n\n[power]\nworkload = "test=%s"\n' \
+			$$run > $(POWER_DIR)/$$run.toml; \
+		signoff run $(POWER_DIR)/$$run.toml --only power -j 4 --out $(POWER_DIR)/$$run || exit 1; \
+	done
 
 check-clock-tree:
 	python3 checks/clock_tree.py $(CHECK_CTS_DEF) --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(CHECKS_DIR)/clock_tree
