@@ -151,7 +151,7 @@ def phasor(theta):
 PHASORS = tuple(phasor(theta) for theta in range(65536))
 
 
-def correlate(points, hypothesis, step):
+def accumulate(points, hypothesis, step):
     increment = (hypothesis * step) & 0xFFFF
     acc_i = 0
     acc_q = 0
@@ -162,6 +162,11 @@ def correlate(points, hypothesis, step):
         acc_q += y_i * sin + y_q * cos
         theta = (theta + increment) & 0xFFFF
     assert -(1 << 40) <= acc_i < (1 << 40) and -(1 << 40) <= acc_q < (1 << 40)
+    return acc_i, acc_q
+
+
+def correlate(points, hypothesis, step):
+    acc_i, acc_q = accumulate(points, hypothesis, step)
     return sat(acc_i >> 30, 10), sat(acc_q >> 30, 10)
 
 

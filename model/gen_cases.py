@@ -7,7 +7,7 @@ import numpy as np
 
 import cpm_model as model
 
-LANES = 10
+LANES = 6
 SYMBOL_PERIOD = 49152
 NONE24 = 0xFFFFFF
 
@@ -29,6 +29,10 @@ OPT_WINDOW = 2
 OPT_REGISTERS = 4
 OPT_STALL_CHECK = 8
 OPT_CAL_READS = 16
+OPT_IRQ_RACE = 32
+
+# DIRECTED CHECKS ON ONE SYMBOL
+CHECK_LATER_STARTED = 1  # the symbol after next has started before this one's first word leaves
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -122,7 +126,7 @@ def comb_phases(ranges, ratio, comb, offsets):
 
 # CASE
 class Case:
-    def __init__(self, name, seed, ready=READY_HIGH, options=0, stall=0, bubbles=0, idle=0):
+    def __init__(self, name, seed, ready=READY_HIGH, options=0, stall=0, bubbles=0, idle=0, stall_from=0):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.ready = ready
@@ -130,6 +134,8 @@ class Case:
         self.stall = stall
         self.bubbles = bubbles
         self.idle = idle
+        self.stall_from = stall_from
+        self.settings_checks = []
         self.beats = []
         self.regsets = []
         self.calsets = [[model.CAL_RESET] * model.CAL_WORDS]
@@ -158,10 +164,10 @@ class Case:
         return len(self.regsets) - 1
 
     def add_symbol(self, data, config, cal, tag, flags=0, gap=0, bad_beat=None, bad_antenna=0,
-                   change_beat=None, new_tag=0):
+                   change_beat=None, new_tag=0, absent=0, checks=0):
         symbol = dict(data=data, config=config, regs=self.add_regs(config), cal=cal, tag=tag,
                       flags=flags, gap=gap, bad_beat=bad_beat, bad_antenna=bad_antenna,
-                      change_beat=change_beat, new_tag=new_tag)
+                      change_beat=change_beat, new_tag=new_tag, absent=absent, checks=checks)
         self.symbols.append(symbol)
         return symbol
 
@@ -219,7 +225,10 @@ class Case:
                     assert config.offsets == 1 and flags & WAIT_IDLE
                 continue
             result = core.search(self.offered(symbol), symbol["config"])
+            stale = [list(phases) for phases in core.phases]
             words = core.back_end(result)
+            if symbol["absent"]:
+                self.check_absent(symbol, result, words, stale, core)
             symbol["result"] = result
             symbol["words"] = words
             self.reports.extend(words)
@@ -229,6 +238,36 @@ class Case:
                 assert axi_reset_at is None or index > axi_reset_at + 1
                 tag_errors += 1
         self.counters = dict(symbols=searched, tag_errors=tag_errors, reports=since_core_reset)
+        for index, other in self.settings_checks:
+            self.check_settings(index, other)
+
+    def check_absent(self, symbol, result, words, stale, core):
+        # The words must lack the absent offsets, and an offset-0 phase left from an earlier occasion
+        # would have given a count, so a design that used it shows.
+        config = symbol["config"]
+        absent = symbol["absent"]
+        assert words, f"{self.name}: a symbol with absent offsets gives no words"
+        stale_counts = 0
+        for antenna, word in enumerate(words):
+            assert (word >> 49) & absent == 0
+            if absent & 1:
+                assert (word >> 40) & 0x1FF == 0
+                if result.peak is not None and not result.tag_error:
+                    phase = core.phases[antenna][result.comb]
+                    stale_counts += model.integer_cycles(phase, stale[antenna][0], config.ratio) != 0
+        if absent & 1 and config.offsets >= 2:
+            assert stale_counts >= len(words) // 2, f"{self.name}: stale offset-0 phases give no count"
+
+    def check_settings(self, index, other):
+        # The stalled symbol's words must change if its back end took the gains of a later symbol.
+        core = model.Core()
+        words = None
+        for position, symbol in enumerate(self.symbols[:index + 1]):
+            config = symbol["config"]
+            if position == index:
+                config = model.Config(config.symbol, config.step, config.thresh, other.gains, config.ratio)
+            words = core.symbol(self.offered(symbol), config)
+        assert words != self.symbols[index]["words"], f"{self.name}: later gains leave the words unchanged"
 
     def watchdog(self):
         total = 40000 + self.stall + self.idle
@@ -259,6 +298,8 @@ class Case:
             (NONE24 if symbol["change_beat"] is None else symbol["change_beat"], 176, 24),
             (symbol["new_tag"], 200, 8),
             (config.antennas, 208, 8),
+            (symbol["absent"], 216, 4),
+            (symbol["checks"], 220, 4),
         ]
         word = 0
         for value, low, width in fields:
@@ -285,6 +326,7 @@ class Case:
             len(self.regsets),
             len(self.calsets),
             self.watchdog(),
+            self.stall_from,
         ]
         write_hex(folder / "est.hex", self.beats, 16)
         write_hex(folder / "sym.hex", [self.descriptor(s) for s in self.symbols], 56)
@@ -350,6 +392,96 @@ def tight_threshold(result, first, mode):
     return thresh
 
 
+# ROUNDING BOUNDARIES
+# A lane hands over acc >>> 30, so an error far below one output step shows only where the accumulator
+# sits on a multiple of 2**30. With F = 1, n = 0 and the swept calibration (y = (x * 32767) >>> 15) a
+# sample moves its calibrated point one for one, so the accumulator is a linear form in the samples and
+# can be set exactly.
+OUTPUT_STEP = 1 << 30
+COARSE_MOVE = 120
+FINE_MOVE = 40
+
+
+def lane_phasors(hypothesis, step):
+    increment = (hypothesis * step) & 0xFFFF
+    theta = (np.arange(model.POINTS) * increment) & 0xFFFF
+    cos = np.array([model.PHASORS[t][0] for t in theta], dtype=np.int64)
+    sin = np.array([model.PHASORS[t][1] for t in theta], dtype=np.int64)
+    return cos, sin
+
+
+def swept_accumulator(samples, hypothesis, step, part):
+    cos, sin = lane_phasors(hypothesis, step)
+    y_i = (samples[:model.POINTS] * 32767) >> 15
+    y_q = (samples[model.POINTS:] * 32767) >> 15
+    if part == 0:
+        return int(np.sum(y_i * cos - y_q * sin))
+    return int(np.sum(y_i * sin + y_q * cos))
+
+
+def land_accumulator(samples, hypothesis, step, part, residue):
+    """Moves samples (I then Q) so that accumulator part (0 for I) is residue modulo 2**30."""
+    samples = samples.copy()
+    cos, sin = lane_phasors(hypothesis, step)
+    weight = np.concatenate([cos, -sin]) if part == 0 else np.concatenate([sin, cos])
+    now = swept_accumulator(samples, hypothesis, step, part)
+    target = now - ((now - residue) % OUTPUT_STEP)
+    if now - target > OUTPUT_STEP // 2:
+        target += OUTPUT_STEP
+    delta = target - now
+
+    # Samples keep their sign, so each keeps the calibration's slope, and the largest stays put, so n stays 0.
+    margin = COARSE_MOVE + FINE_MOVE
+    usable = (np.abs(samples) > margin) & (np.abs(samples) < 32767 - margin) & (weight != 0)
+    usable[int(np.argmax(np.abs(samples)))] = False
+    moved = np.zeros(len(samples), dtype=np.int64)
+
+    # coarse steps on the largest weights
+    for index in np.argsort(-np.abs(weight)):
+        if abs(delta) <= 20000:
+            break
+        if usable[index]:
+            count = int(np.clip(round(delta / weight[index]), -COARSE_MOVE, COARSE_MOVE))
+            samples[index] += count
+            moved[index] = count
+            delta -= count * int(weight[index])
+    assert abs(delta) <= 20000, delta
+
+    # exact remainder from two samples
+    candidates = [index for index in np.flatnonzero(usable)]
+    reach = {}
+    for index in candidates:
+        for count in range(-FINE_MOVE, FINE_MOVE + 1):
+            reach.setdefault(int(weight[index]) * count, (index, count))
+    for index in candidates:
+        for count in range(-FINE_MOVE, FINE_MOVE + 1):
+            other = reach.get(delta - int(weight[index]) * count)
+            if other is not None and other[0] != index:
+                samples[index] += count
+                samples[other[0]] += other[1]
+                assert swept_accumulator(samples, hypothesis, step, part) % OUTPUT_STEP == residue
+                return samples
+    raise AssertionError(f"no exact landing for a remainder of {delta}")
+
+
+def boundary_beats(beats, antenna, hypothesis, step, part, residue):
+    """One antenna of an F = 1 symbol with its accumulator landed on a rounding boundary."""
+    per_antenna = model.POINTS // 2
+    block = beats[antenna * per_antenna:(antenna + 1) * per_antenna]
+    points = [point for word in block for point in model.split_beat(word)]
+    samples = np.array([i for i, _ in points] + [q for _, q in points], dtype=np.int64)
+    largest = int(np.argmax(np.abs(samples)))
+    if abs(samples[largest]) < 16384:
+        samples[largest] = 20000 if samples[largest] >= 0 else -20000
+    samples = land_accumulator(samples, hypothesis, step, part, residue)
+    for b in range(per_antenna):
+        words = []
+        for j in (2 * b, 2 * b + 1):
+            words.append((int(samples[j]) & 0xFFFF) | ((int(samples[model.POINTS + j]) & 0xFFFF) << 16))
+        beats[antenna * per_antenna + b] = words[0] | (words[1] << 32)
+    return beats
+
+
 def configure(antennas, average, offsets, step=0x100, thresh=0, gains=0x10061002, ratio=0):
     symbol = antennas | (average << 8) | ((offsets - 1) << 16)
     return model.Config(symbol=symbol, step=step, thresh=thresh, gains=gains, ratio=ratio)
@@ -383,10 +515,12 @@ def full_load():
     thresh = pick_threshold(results, [12] * 4)
     normal = with_thresh(base, thresh)
     deaf = with_thresh(base, (1 << 25) - 1)
+    # Offset 0 of the second occasion has no peak, so that occasion's words lack it and have no count.
     for occasion in (10, 11):
         for comb in range(4):
             config = deaf if (occasion, comb) == (11, 0) else normal
-            case.add_symbol(data[comb], config, cal, tag(occasion, comb))
+            absent = 1 if (occasion, comb) == (11, 3) else 0
+            case.add_symbol(data[comb], config, cal, tag(occasion, comb), absent=absent)
     return case
 
 
@@ -416,28 +550,49 @@ def partial():
     for step, (data, _) in enumerate(symbols):
         config = with_thresh(base, (1 << 25) - 1 if step == 1 else thresh)
         flags = PERIOD if step else 0
-        case.add_symbol(data, config, cal, tag(20 + step, 0), flags=flags, gap=SYMBOL_PERIOD if step else 0)
+        case.add_symbol(data, config, cal, tag(20 + step, 0), flags=flags, gap=SYMBOL_PERIOD if step else 0,
+                        absent=1 if step == 1 else 0)
     return case
 
 
 def backpressure():
-    case = Case("backpressure", 104, ready=READY_STALL, options=OPT_STALL_CHECK, stall=60000, bubbles=5)
+    # The stall starts at the first word of symbol 2. Symbol 3 then fills and symbol 4 starts in the freed
+    # buffer, both with another occasion, offset count, comb offset, gains and ratio.
+    stalled = 2
+    case = Case("backpressure", 104, ready=READY_STALL, options=OPT_STALL_CHECK, stall=60000, bubbles=5,
+                stall_from=8)
     rng = case.rng
-    base = configure(4, 1, 1, step=0x100, gains=0x00040102)
     gains = distortion(rng)
     cal = case.add_cal(cal_from_distortion(gains))
     scale = amplitudes(rng, 4, 4000, 12000)
-    for index, first in enumerate([3, 7, 5, 9, 2, 14, 6, 10]):
+    plan = [
+        (0, 0, 1, 0x00040102, 0),
+        (1, 0, 1, 0x00040102, 0),
+        (2, 0, 1, 0x03050002, 0),
+        (7, 0, 2, 0x10061002, 512),
+        (7, 1, 2, 0x00020301, 640),
+        (8, 0, 2, 0x01040203, 640),
+        (8, 1, 2, 0x05030104, 384),
+        (9, 0, 1, 0x00040102, 0),
+    ]
+    configs = []
+    for index, (first, (occasion, comb, offsets, gain_word, ratio)) in enumerate(zip([3, 7, 5, 9, 2, 14, 6, 10],
+                                                                                  plan)):
+        base = configure(4, 1, offsets, step=0x100, gains=gain_word, ratio=ratio)
         paths = scene_paths(rng, 4, [first, first + 3, first + 7], [0.5, 1.0, 0.8])
         beats = synthesize(rng, base, paths, gains, scale)
         result = trial_search(case, beats, base, case.calsets[cal])
         thresh = tight_threshold(result, first, "tight") if index % 2 else pick_threshold([result], [first])
-        case.add_symbol(case.add_data(beats), with_thresh(base, thresh), cal, tag(index, 0))
+        config = with_thresh(base, thresh)
+        configs.append(config)
+        checks = CHECK_LATER_STARTED if index == stalled else 0
+        case.add_symbol(case.add_data(beats), config, cal, tag(occasion, comb), checks=checks)
+    case.settings_checks.append((stalled, configs[stalled + 2]))
     return case
 
 
 def cal_midsearch():
-    case = Case("cal_midsearch", 105)
+    case = Case("cal_midsearch", 105, bubbles=10)
     rng = case.rng
     base = configure(8, 4, 1, step=0x100, ratio=0)
     before = distortion(rng)
@@ -530,7 +685,7 @@ def malformed():
 
 
 def one_antenna():
-    case = Case("one_antenna", 109)
+    case = Case("one_antenna", 109, options=OPT_IRQ_RACE)
     rng = case.rng
     base = configure(1, 1, 1, step=0x100, gains=0x07040301)
     gains = distortion(rng, 1)
@@ -549,9 +704,39 @@ def one_antenna():
     return case
 
 
+def rounding_symbols(case, rng, firsts, step=0xF3):
+    # Every antenna has one lobe accumulator on a boundary, cycling through the lobe's three hypotheses, I
+    # and Q, and both sides, so an error of one in either direction moves C and the lobe value. The lobes at
+    # 6 and 9, and again at 15 and 18, hold every lane. STEP is odd so that the phasors take many values
+    # and the landing is exact.
+    config = configure(32, 1, 1, step=step)
+    unit = np.ones((model.ANTENNAS, 16), complex)
+    for index, first in enumerate(firsts):
+        paths = scene_paths(rng, 32, [first, first + 5, first + 9], [0.6, 1.0, 0.7])
+        beats = synthesize(rng, config, paths, unit, amplitudes(rng, 32, 5000, 9000))
+        targets = []
+        for antenna in range(32):
+            hypothesis = first - 1 + antenna % 3
+            part = (antenna // 3) % 2
+            residue = 0 if (antenna // 6) % 2 == 0 else OUTPUT_STEP - 1
+            beats = boundary_beats(beats, antenna, hypothesis, step, part, residue)
+            targets.append((hypothesis, part, residue))
+        result = trial_search(case, beats, config, case.calsets[0])
+        assert result.shifts == [0] * 32
+        thresh = pick_threshold([result], [first])
+        for antenna, (hypothesis, part, residue) in enumerate(targets):
+            per_antenna = model.POINTS // 2
+            block = beats[antenna * per_antenna:(antenna + 1) * per_antenna]
+            points = [point for word in block for point in model.split_beat(word)]
+            calibrated = model.calibrate_antenna(points, 0, case.calsets[0], antenna)
+            assert model.accumulate(calibrated, hypothesis, step)[part] % OUTPUT_STEP == residue
+        case.add_symbol(case.add_data(beats), with_thresh(config, thresh), 0, tag(60 + index, 0))
+
+
 def edges():
     case = Case("edges", 110)
     rng = case.rng
+    rounding_symbols(case, np.random.default_rng(1100), [6, 9, 15, 18])
     base = configure(4, 2, 1, step=0x100, gains=0x10061002)
     gains = distortion(rng)
     cal = case.add_cal(cal_from_distortion(gains))
@@ -591,7 +776,8 @@ def edges():
                 thresh = pick_threshold([result], [first])
             else:
                 thresh = tight_threshold(result, first, mode)
-            case.add_symbol(data, with_thresh(base, thresh), cal, tag(index, 0), gap=index % 2)
+            flags = WAIT_IDLE if index == 0 else 0
+            case.add_symbol(data, with_thresh(base, thresh), cal, tag(index, 0), gap=index % 2, flags=flags)
             index += 1
     return case
 
