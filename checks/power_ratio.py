@@ -30,9 +30,8 @@ def read_report(path, label):
 
 
 def layout_inputs(report):
-    """The layout and netlist files that a run judged, with their hashes."""
-    return {name: digest for name, digest in (report.get("inputs") or {}).items()
-            if name.endswith((".def", ".odb", ".v", ".spef"))}
+    """The layout files that a run judged, with their hashes. Power is measured on the netlist written from them."""
+    return {name: digest for name, digest in (report.get("inputs") or {}).items() if name.endswith((".def", ".odb"))}
 
 
 def cell_power(report, path, results, label):
