@@ -783,7 +783,7 @@ def edges():
 
 
 def smallest():
-    case = Case("smallest", 111)
+    case = Case("smallest", 111, ready=READY_RANDOM)
     rng = case.rng
     base = configure(32, 1, 2, step=192, ratio=1024)
     gains = distortion(rng)
