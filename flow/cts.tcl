@@ -78,6 +78,8 @@ repair_clock_nets
 # PORT BUDGETS
 estimate_parasitics -placement
 time_with_tree
+source $::env(FLOW_ROOT)/flow/scan_ends.tcl
+estimate_parasitics -placement
 
 # REPAIR
 allow_slvt
