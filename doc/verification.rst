@@ -226,7 +226,7 @@ Results
 -------
 
 At ``LANES = 6`` every run passes in Verilator and in the four-state simulator, also from random and
-all-ones start states. The eleven runs take about 7 s of simulation in sign-off, and together they reach
+all-ones start states. The eleven runs take 7 to 10 s of simulation in sign-off, and together they reach
 99.9% of the RTL's lines and 99.4% of its branches (sign-off coverage). What they miss is the clamp of a
 pass's last hypothesis, which six lanes never need, the idle arm of the report counter, whose clock runs
 only when it counts, a default state and the test-mode reset bypass.

@@ -434,7 +434,6 @@ def land_accumulator(samples, hypothesis, step, part, residue):
     margin = COARSE_MOVE + FINE_MOVE
     usable = (np.abs(samples) > margin) & (np.abs(samples) < 32767 - margin) & (weight != 0)
     usable[int(np.argmax(np.abs(samples)))] = False
-    moved = np.zeros(len(samples), dtype=np.int64)
 
     # coarse steps on the largest weights
     for index in np.argsort(-np.abs(weight)):
@@ -443,12 +442,11 @@ def land_accumulator(samples, hypothesis, step, part, residue):
         if usable[index]:
             count = int(np.clip(round(delta / weight[index]), -COARSE_MOVE, COARSE_MOVE))
             samples[index] += count
-            moved[index] = count
             delta -= count * int(weight[index])
     assert abs(delta) <= 20000, delta
 
     # exact remainder from two samples
-    candidates = [index for index in np.flatnonzero(usable)]
+    candidates = list(np.flatnonzero(usable))
     reach = {}
     for index in candidates:
         for count in range(-FINE_MOVE, FINE_MOVE + 1):
