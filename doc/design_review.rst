@@ -49,7 +49,9 @@ R9     The east leg would be 70 to 80% full with    serious   The back end moves
        lanes and back end together.                           the corner; each leg is budgeted to at      placed run
                                                               most 62% after growth.
 R10    At 10 lanes pass 1 covers hypotheses 10 to   minor     One read-modify-write per profile word      ``full_load`` against the
-       19, which lie in both profile halves.                  touched, field by ``d mod 12``.             model; ``edges``
+       19, which lie in both profile halves.                  touched, field by ``d mod 12``. At the      model; ``edges``. At 6
+                                                              built 6 lanes no pass spans both halves.    lanes the two-word case is
+                                                                                                          not exercised
 R11    The kit's 256x128 model ORs each write into  minor     Own overwrite models of the four macros,    every bench run on RTL and
        the old word; the others are empty stubs.              named in the sign-off configuration.        netlists
 R12    Sign-off's utilization divides by the        minor     The floorplan check measures over the L.    floorplan check in CI
