@@ -11,3 +11,5 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 6,final,10,15554,27.3,0,-37.5,0,0,17171,runs/routed_hold.rst
 7,final,10,15554,28.1,0,-52.1,0,0,,runs/routed_hold.rst
 8,final,10,15554,2.3,0,19.4,0,0,17030,runs/routed_hold.rst
+9,final,10,15554,6.9,0,8.9,0,0,,runs/scan_ends.rst
+10,final,6,12948,1.8,0,10.6,0,0,14051,runs/scan_ends.rst
