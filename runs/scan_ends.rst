@@ -13,7 +13,9 @@ but failed hold and port skew::
 The flow had read only the slow views, so hold repair never saw the fast corner. Every layout step
 now reads both, and hold is repaired at both (run 9). The shift-mode misses came from the reset
 ports, which reach the registers past the bypassed synchronizers. The tester holds them steady
-through shift, so the shift constraints keep their setup budget and drop their hold check.
+through shift, so shift mode now times them as asynchronous inputs, with a 7 ns bound and no hold
+check. Keeping their port budget with the hold check cut failed the early run, since a clocked port
+must keep its hold check.
 
 The port-skew misses were the first flops of scan chains, which sit on the scan input paths. The
 chains are stitched before the tree, and the tree clocks the history bank registers late on purpose,
