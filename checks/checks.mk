@@ -32,14 +32,12 @@ check-gating:
 check-power:
 	python3 checks/power_ratio.py --full $(POWER_FULL) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL)
 
-# The sign-off power check measures one bench run, so each workload gets a configuration of its own that
-# adds only the run's name to the project's. These runs take about 15 minutes each.
+# The sign-off power check measures one bench run, so each workload is a run of the project's configuration
+# with its own workload variable. These runs take about 15 minutes each.
 power-runs:
 	@mkdir -p $(POWER_DIR)
 	@for run in full_load idle partial; do \
-		printf 'include = "signoff/archerfish_cpm.toml"\nname = "archerfish_cpm"\n\n[power]\nworkload = "test=%s"\n' \
-			$$run > $(POWER_DIR)/$$run.toml; \
-		signoff run $(POWER_DIR)/$$run.toml --only power -j 4 --out $(POWER_DIR)/$$run || exit 1; \
+		signoff run signoff/archerfish_cpm.toml --only power -D workload=$$run -j 4 --out $(POWER_DIR)/$$run || exit 1; \
 	done
 
 check-clock-tree:

@@ -1,5 +1,10 @@
-include = "signoff/archerfish_cpm.limits.toml"
+include = ["signoff/archerfish_cpm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# axi_clk is divided from clk outside the block and enters edge-aligned with it.
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+workload = "full_load"
 
 [files]
 synth = "build/flow/synth/archerfish_cpm.v"
@@ -31,3 +36,35 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are swapped in and stitched during layout; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset port is sampled by a two-flop synchronizer in its own domain, for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the internal resets past the synchronizers"
+
+# POWER
+# The bench prints the window of steady traffic for each workload. The idle and partial-load runs use
+# the same configuration with -D workload=idle or -D workload=partial.
+[power]
+workload = "test=$workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/floorplan/power_sources.toml"
