@@ -37,5 +37,6 @@ run    lanes  change                      setup      hold, fast corner     sign-
 
 Setup and hold in the table are the flow's own, after its extraction. Sign-off on run 10 read
 +5.5 ps setup and +10.2 ps hold as the worst over both modes and the SS, TT and FF corners. Paths
-that touch the SRAMs rest on their typical-only views and are estimates. Only the slack, electrical
-and clocks groups were run; power, IR drop, DRC and LVS have not been run on this layout.
+that touch the SRAMs rest on their typical-only views and are estimates. The placement, macros, grid
+and routing checks also pass on run 10, and the kit has no antenna rules. Power, IR drop, DRC and
+LVS have not been run on this layout.
