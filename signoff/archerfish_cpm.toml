@@ -20,6 +20,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+# The scan ports sit idle in functional mode and keep the estimate port's budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
