@@ -1,0 +1,30 @@
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails, so that one landing shows every failure. The last line
+# counts the steps.
+CI_DIR ?= build/ci
+CI_CONFIG = signoff/archerfish_cpm.toml
+
+CI_STEPS = function flow early layout floorplan equivalence selftest
+
+ci_function = signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+ci_flow = $(MAKE) --no-print-directory final
+ci_early = signoff run $(CI_CONFIG) --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(CI_DIR)/early
+ci_layout = signoff run $(CI_CONFIG) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack \
+	--out $(CI_DIR)/layout
+ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed
+ci_equivalence = $(MAKE) --no-print-directory equivalence
+ci_selftest = $(MAKE) --no-print-directory check-selftest
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	$(foreach step,$(CI_STEPS),echo "== $(step)"; \
+		if $(ci_$(step)) > $(CI_DIR)/$(step).log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $(step)"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $(step), see $(CI_DIR)/$(step).log"; tail -20 $(CI_DIR)/$(step).log; \
+		fi; \
+		grep -h '^SIGNOFF ' $(CI_DIR)/$(step).log || true;) \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
