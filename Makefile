@@ -93,3 +93,5 @@ signoff: final
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+include ci.mk
