@@ -1,0 +1,39 @@
+Trial synthesis and the lane count
+==================================
+
+The first synthesis of the whole RTL ran at the planned 10 lanes, with the project's SDC, LVT and RVT cells
+of the slow corner and every register kept. It gave 98,128 cells and 13,998 um2 of cells, 15,558 of them
+flops. A lane came to about 5,660 cells. The rest of the block was about 41,500 cells, so 10 lanes were well
+above the 80,000 placed cells of the plan before any clock tree, scan or repair growth.
+
+The front end bounds a symbol at 49,152 cycles whatever the lane count, so the search only has to stay
+below it. Six lanes take four passes of 8,192 cycles (32,768). We set ``LANES = 6``, which left 75,866
+synthesized cells. Placement, the clock tree, hold buffers and repair then add about 7% (see the run table).
+
+Cells per unit, from ``flow/unit_area.py`` on each run's synthesized netlist:
+
+==============  ================  ==============  ===========
+unit            10 lanes, cells   6 lanes, cells  6 lanes, um2
+==============  ================  ==============  ===========
+lane, each      5,656             5,849           782
+history         4,521             4,521           1,014
+profile         6,671             5,733           827
+calibrate       4,660             4,822           677
+front end       4,269             4,452           644
+phase           4,261             4,552           562
+tracker         3,755             3,760           565
+first path      3,088             3,100           383
+report          1,548             1,543           316
+registers       1,287             1,282           187
+ingress         878               881             166
+sequencer       834               840             149
+broadcast       327               274             53
+top level       5,456             5,005           694
+total           98,128            75,866          10,927
+==============  ================  ==============  ===========
+
+The 6-lane RTL had gained a pipeline stage in each lane and a register stage in the front-end scaling
+between the two runs, so a lane grew by about 190 cells.
+
+The floorplan script sizes the L from the 6-lane netlist at 62% over the L: 58,683 um2 of core, 41,778 in
+the west leg and 16,905 in the east leg. With the scan flops swapped in the L is at 63.6%.
