@@ -32,8 +32,8 @@ top level       5,456             5,005           694
 total           98,128            75,866          10,927
 ==============  ================  ==============  ===========
 
-The 6-lane RTL had gained a pipeline stage in each lane and a register stage in the front-end scaling
-between the two runs, so a lane grew by about 190 cells.
+The RTL changed between the two runs (timing fixes in the lanes, the front end and the back end), so the
+per-unit figures of the two columns are not a pure lane-count comparison.
 
 The floorplan script sizes the L from the 6-lane netlist at 62% over the L: 58,683 um2 of core, 41,778 in
 the west leg and 16,905 in the east leg. With the scan flops swapped in the L is at 63.6%.
