@@ -9,6 +9,8 @@ export GROUP_STAGE_PATTERN ?= ^broadcast\.group_\w+\[%d\]
 LANES ?= 6
 
 include tools/tools.mk
+include tools/checks.mk
+include checks/checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
