@@ -8,6 +8,8 @@ set_propagated_clock [all_clocks]
 # the register that port budgets count from and hides hold misses at the ports. Setup and hold are
 # therefore repaired once more here, on extracted wires with the constraints read after them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final/routed.spef
+read_spef $::env(FLOW_DIR)/final/routed.spef
 time_with_tree
 allow_slvt
 run_hook routed
@@ -27,5 +29,6 @@ save_stage final
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final/archerfish_cpm.spef
+read_spef $::env(FLOW_DIR)/final/archerfish_cpm.spef
 time_with_tree
 report_stage final
