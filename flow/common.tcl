@@ -47,6 +47,11 @@ proc run_hook {name} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
+# Signals stay on M2 to M7, since M8 and M9 carry only the supply. Clocks keep off the two lowest layers.
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
 proc load_stage {stage} {
     read_libraries
     read_db $::env(FLOW_DIR)/$stage/archerfish_cpm.odb

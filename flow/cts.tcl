@@ -75,6 +75,14 @@ dict for {name root_name} $sram_clocks {
 }
 repair_clock_nets
 
+# The tree is built on M5's wire values. From here on its wires are estimated on their own routing layers
+# with the extraction rules, as in the later stages, so that balance, chain ends and repair see the
+# latencies that extraction will give. On M5 values the clk tree read 40 ps later.
+run_hook estimates
+set_layers
+
+source $::env(FLOW_ROOT)/flow/clock_balance.tcl
+
 # PORT BUDGETS
 estimate_parasitics -placement
 time_with_tree

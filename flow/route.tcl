@@ -4,8 +4,7 @@ load_stage cts
 set_propagated_clock [all_clocks]
 
 # LAYERS
-# Signals stay on M2 to M7, since M8 and M9 carry only the supply. Clocks keep off the two lowest layers.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
