@@ -102,21 +102,18 @@ proc reaches_scan_out {net} {
     return 0
 }
 
-# The load on a flop's output net that leads to a scan output port: the port itself, or the first
-# buffer or inverter on the way to it.
-proc port_load {net} {
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { return $bterm }
-    }
-    foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} continue
-        set inst [$pin getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_scan_out [$out getNet]]} { return $pin }
-        }
-    }
-    return ""
+# The pin that takes a chain's last bit towards its scan output port: the input of the port's own output
+# buffer, or the port itself where a flop drives it directly. A buffer between the flop and the port can also
+# drive functional loads after repair, so only the port's own driver is moved, never a load on the flop's net.
+proc port_input {index} {
+    set bterm [$::block findBTerm "scan_out\[$index\]"]
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $bterm }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return $bterm }
+    if {[llength [$net getITerms]] != 1} { return $bterm }
+    return [$inst findITerm A]
 }
 
 # Buffers left driving nothing after a link moved are taken out, back to the flop that fed them.
@@ -160,8 +157,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
     set head_net [[$first findITerm SI] getNet]
     set old_link [[$head findITerm SI] getNet]
-    set out_pin [port_load [[$last findITerm QN] getNet]]
-    if {$out_pin eq ""} { error "scan ends: chain $chain has no path to its scan output" }
+    set out_pin [port_input $chain]
+    set old_out [$out_pin getNet]
+    if {![reaches_scan_out [[$last findITerm QN] getNet]]} { error "scan ends: chain $chain has no path to its scan output" }
 
     [$head findITerm SI] disconnect
     [$head findITerm SI] connect $head_net
@@ -170,6 +168,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $out_pin disconnect
     $out_pin connect [[$tail findITerm QN] getNet]
     drop_dangling $old_link
+    drop_dangling $old_out
     incr rotated
     puts [format "scan chain %d: ends moved from %s (%.1f ps off the mean) to %s (%.1f ps)" $chain \
         [plain_name [$first getName]] $ends [plain_name [$head getName]] $best]
