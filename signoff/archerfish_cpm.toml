@@ -45,6 +45,12 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
