@@ -5,7 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LIBRARIES
 # LVT comes first so that it sets the units and gives the flops and clock gates their first choice.
