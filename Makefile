@@ -11,6 +11,7 @@ LANES ?= 6
 include tools/tools.mk
 include tools/checks.mk
 include checks/checks.mk
+include tools/equivalence.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
