@@ -18,7 +18,7 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: synth floorplan place cts route final early picture signoff clean FORCE
+.PHONY: synth floorplan place cts route final early picture handoff check-abstract-cases signoff clean FORCE
 synth: $(FLOW_DIR)/synth/archerfish_cpm.v
 floorplan: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
 place: $(FLOW_DIR)/place/archerfish_cpm.odb
@@ -91,6 +91,39 @@ picture: $(FLOW_DIR)/place/archerfish_cpm.odb
 	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	klayout -zz -r flow/picture_scale.py -rd source=$(FLOW_DIR)/layout_full.png -rd target=doc/layout.png -rd width=800
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session with its corner alone loaded, from constraints without the
+# driving cells, which the model would otherwise count into every arc. The constraints of both modes are
+# written out as read on the final layout, with the port budgets counted from its mean clock arrival.
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+
+handoff: $(FLOW_DIR)/final/archerfish_cpm.gds flow/views.tcl flow/abstract_check.py
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
+	cp $(FLOW_DIR)/final/archerfish_cpm.gds $(FLOW_DIR)/final/archerfish_cpm.v $(HANDOFF_DIR)/
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/work/func_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
+		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef VIEW_LIBERTY=$(HANDOFF_DIR)/archerfish_cpm_$$corner.lib \
+		VIEW_CONSTRAINTS= VIEW_ABSTRACT=$$(test $$corner = slow && echo $(HANDOFF_DIR)/archerfish_cpm.lef) \
+		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc VIEW_PARASITICS=$(HANDOFF_DIR)/work/$$mode.spef \
+		VIEW_LIBERTY= VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
+		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	rm -f $(HANDOFF_DIR)/work/*.spef
+	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(FLOW_DIR)/floorplan/geometry.tcl
+
+# The abstract check meets an abstract with an obstruction in the notch, which must fail it.
+check-abstract-cases:
+	@python3 checks/expect.py --name abstract_good -- python3 flow/abstract_check.py \
+		tests/cases/handoff/good.lef tests/cases/handoff/geometry.tcl
+	@python3 checks/expect.py --name abstract_notch --fails "CHECK abstract_notch FAIL: 1 shape lies in the notch" \
+		-- python3 flow/abstract_check.py tests/cases/handoff/notch_obstruction.lef tests/cases/handoff/geometry.tcl
 
 signoff: final
 	signoff run signoff/archerfish_cpm.toml

@@ -1,0 +1,58 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# One session reads one corner, because with several loaded every view gets the slow corner's clock
+# to output. The SRAMs have a typical view only, which serves every corner.
+set corner $::env(VIEW_CORNER)
+set views [dict get {slow SS typical TT fast FF} $corner]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach vt {LVT RVT SLVT} {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${views}_nldm_*.lib*]] {
+        read_liberty $file
+    }
+}
+foreach master $sram_masters {
+    read_liberty $lib_dir/$master.lib
+}
+
+# DESIGN
+read_db $::env(FLOW_DIR)/final/archerfish_cpm.odb
+source $platform/setRC.tcl
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(VIEW_PARASITICS)
+read_spef $::env(VIEW_PARASITICS)
+
+# CONSTRAINTS
+# Read after the tree and its wires, so that port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# VIEWS
+if {$::env(VIEW_LIBERTY) ne ""} {
+    write_timing_model -library_name archerfish_cpm_$corner $::env(VIEW_LIBERTY)
+}
+if {$::env(VIEW_CONSTRAINTS) ne ""} {
+    write_sdc $::env(VIEW_CONSTRAINTS)
+}
+
+# ABSTRACT
+# The notch is kept free by blockages on every layer, which the abstract would hand on as obstructions of
+# ours and so close the notch to the block that sits in it. They are removed in this session first, so
+# that the obstructions are the metal that is really there.
+if {$::env(VIEW_ABSTRACT) ne ""} {
+    set block [ord::get_db_block]
+    foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    write_abstract_lef $::env(VIEW_ABSTRACT)
+}
