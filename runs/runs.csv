@@ -13,4 +13,7 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 8,final,10,15554,2.3,0,19.4,0,0,17030,runs/routed_hold.rst
 9,final,10,15554,6.9,0,8.9,0,0,,runs/scan_ends.rst
 10,final,6,12948,1.8,0,10.6,0,0,14051,runs/scan_ends.rst
-11,final,6,12948,3.4,0,8.2,0,0,,runs/scan_end_rotation.rst
+11,cts,6,12948,7.2,0,6.9,,,13556,runs/clock_balance.rst
+11,route,6,12948,3.9,0,10.1,0,0,13749,runs/clock_balance.rst
+11,final,6,12948,3.4,0,8.2,0,0,13749,runs/scan_end_rotation.rst
+12,final,6,12948,12.4,0,10.3,,,13946,runs/clock_balance.rst
