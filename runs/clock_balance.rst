@@ -47,6 +47,7 @@ DEF from placement with the kit's default wire values, about 51 ohm/um for clock
 extraction rules. On those values the long ``clk`` tree reads 461 ps at the slow corner, about 105 ps
 more than extraction gives, while the compact ``axi_clk`` tree and its buffer string read nearly the
 same (381 ps against 361 ps). No buffer count satisfies both views, since they differ by 85 ps more on
-``clk`` than on ``axi_clk``. We balanced on extraction, which is what sign-off times. The check needs
-the extraction rules or the final SPEF before its figure can pass; that is open. A sign-off run on
-run 11 has not been read yet for this record.
+``clk`` than on ``axi_clk``. We balanced on extraction, which is what sign-off times. A copy of the
+check's script that also reads the extraction rules and the routing layers, as the flow does, gives
+3.5 ps at the slow corner and 7.7 ps at the fast one on the same DEF and passes. The check itself is
+unchanged and fails, which is open until it takes those wire values.
