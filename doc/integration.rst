@@ -110,6 +110,10 @@ um. Blockages on every layer keep our cells and wires out of it. The abstract is
 blockages are removed in the writing session, because it would otherwise report them as obstructions of
 ours and close the notch to the FFT. Its obstructions are therefore the metal that is really there.
 
+LEF gives a block a rectangle, so the abstract's size is the bounding box. An overlap layer could draw
+the L, but the kit's technology LEF defines none. The FFT's placement must therefore be allowed to
+overlap our box in the notch, where the abstract holds no pin and no obstruction.
+
 ``flow/abstract_check.py`` runs at the end of ``make handoff``. It holds the abstract to the die
 outline, finds obstructions on M1 to M7 in both legs and supply pins on VDD and VSS, and fails if any pin
 or obstruction reaches more than 0.024 um into the notch. On the current layout the deepest shape
