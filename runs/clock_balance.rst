@@ -35,8 +35,16 @@ run    buffers   clk mean (ps)      axi_clk mean (ps)  difference (ps)  setup  h
 =====  ========  =================  =================  ===============  =====  =========  ============
 
 Latencies are the flow's own after extraction of the final layout, as means of the register clock pins
-midway between early and late arrival. Sign-off's clock check on run 10 gave the same means (356.2 ps
-and 168.1 ps at SS). Setup and hold are the final stage's figures over all paths. The worst paths
+midway between early and late arrival. Sign-off's clock check gives the same means within a picosecond,
+on run 10 356.2 ps and 168.1 ps at SS, and on run 11::
+
+    port_skew/func/SS/clk      ... mean 0.3568     port_skew/func/SS/axi_clk  ... mean 0.3616
+    port_skew/func/TT/clk      ... mean 0.2622     port_skew/func/TT/axi_clk  ... mean 0.2627
+    port_skew/func/FF/clk      ... mean 0.2092     port_skew/func/FF/axi_clk  ... mean 0.2057
+
+The whole sign-off run on run 11 passed slack (setup +4.9 ps at SS, hold +7.7 ps at FF), clocks, port
+skew (14.0 ps against 33.3 ps), equivalence and gate-level simulation. It failed only static IR drop,
+which the clock trees do not touch. Setup and hold are the final stage's figures over all paths. The worst paths
 between the domains moved as follows on run 11: setup from ``clk`` to ``axi_clk`` from +49.1 to
 +88.1 ps and back from +34.7 to +53.6 ps, and fast-corner hold from +132.5 to +34.4 ps and from
 +35.6 to +22.2 ps. Hold repair put in about 3,000 fewer buffers, and cell area fell by 302 um2.
