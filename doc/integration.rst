@@ -156,4 +156,7 @@ What is estimated
   them by 10%, and the three timing models use the same typical view.
 - The parasitics at the slow and fast corners, which use the one set of extraction rules.
 
-Static IR drop and power have not yet been measured on this layout, so no figure is given here.
+Sign-off on the current layout gives 155.4 mW at the typical corner in the full-load workload, of which
+111.6 mW is the macros' own Liberty power and not the estimate above. At that power it reads a static
+drop of 3.59% (25.1 mV) on VDD and 4.14% (29.0 mV) on VSS, both above the 2.4% limit. The IR drop is
+therefore not met yet, and the figure will change once the macros are taken at their estimated power.
