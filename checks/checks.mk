@@ -41,7 +41,7 @@ power-runs:
 	done
 
 check-clock-tree:
-	python3 checks/clock_tree.py $(CHECK_CTS_DEF) --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(CHECKS_DIR)/clock_tree
+	python3 checks/clock_tree.py $(CHECK_ROUTED_DEF) --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(CHECKS_DIR)/clock_tree
 
 check-scan-shift:
 	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/scan_shift

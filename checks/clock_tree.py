@@ -31,7 +31,7 @@ def main(results):
     # Each corner reads only its own libraries, so every arrival in a session belongs to that corner.
     for corner in arguments.corners:
         environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DEF=str(Path(arguments.def_file).resolve()),
-                           CHECK_SDC=str(Path(arguments.sdc).resolve()))
+                           CHECK_SDC=str(Path(arguments.sdc).resolve()), CHECK_OUT=str(folder.resolve()))
         command = arguments.layout_tool.format(script=shlex.quote(str(Path(SCRIPT).resolve())))
         log = folder / f"{corner}.log"
         try:

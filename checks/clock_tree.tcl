@@ -45,10 +45,20 @@ read_def $def_file
 read_sdc $sdc_file
 source $platform/setRC.tcl
 
-# Latency is read without on-chip variation, so that both corners give the tree's own delays.
+# Latency is read without on-chip variation, so that both corners give the tree's own delays. A routed
+# layout is extracted with the kit's rules; the placement estimate puts the clock wires about 100 ps late.
 unset_timing_derate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[[ord::get_db_block] designIsRouted 0]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef_file [file join [file dirname $def_file] clock_tree_check.$corner.spef]
+    if {[info exists ::env(CHECK_OUT)]} { set spef_file [file join $::env(CHECK_OUT) $corner.spef] }
+    write_spef $spef_file
+    read_spef $spef_file
+} else {
+    estimate_parasitics -placement
+}
 
 # LATENCIES
 # Only flops count: the SRAMs are clocked early on purpose and clock gates are not registers of the tree.
