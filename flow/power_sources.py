@@ -6,6 +6,10 @@ from pathlib import Path
 BUMP_PITCH = 50.0   # supply bumps over the block, alternating VDD and VSS
 PAD_WIDTH = 16.0    # each bump feeds the M9 straps of its net under its pad
 
+# A pad touches each strap under it along its whole 16 um, so each strap gets feed points spread over that
+# length rather than one at the bump's centre.
+PAD_POINTS = (-6.0, -2.0, 2.0, 6.0)
+
 
 def read_straps(def_path):
     text = Path(def_path).read_text()
@@ -47,8 +51,8 @@ def main():
         while x < die[2]:
             if not (x > notch_x and y > notch_y):
                 net = "VDD" if (row + column) % 2 == 0 else "VSS"
-                points = [(sx, y) for sx, low, high in straps[net]
-                          if abs(sx - x) <= PAD_WIDTH / 2 and low <= y <= high]
+                points = [(sx, y + offset) for sx, low, high in straps[net] for offset in PAD_POINTS
+                          if abs(sx - x) <= PAD_WIDTH / 2 and low <= y + offset <= high]
                 if points:
                     sources[net].extend(points)
                     bumps += 1
