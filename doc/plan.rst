@@ -578,3 +578,44 @@ block is fed from bumps on a 50 um grid over the L (none over the notch), so
 the whole budget is the block's own grid from the bumps down. Macro power is
 taken as 2.0 mW for each 256x128 macro and 0.8 mW for each other one, all
 active, which are estimates.
+
+Floorplan
+---------
+
+The outline is an L. The die is the bounding box, ``W x H``, and the channel
+estimator's FFT takes the north-east ``0.4 W x 0.45 H``, which is covered by
+placement blockages and by routing blockages on every layer, so the L is 0.82
+of the box. The floorplan script derives the box from the synthesized area:
+
+================================  ===================================================
+quantity                          value
+================================  ===================================================
+standard cells, synthesized       10,927 um2 (scan flops add 944 um2)
+macros                            25,452 um2 (16 x 1,404 + 2 x 351 + 1,556 + 2 x 361)
+L core at 62%                     58,683 um2
+die                               308.77 x 257.04 um
+notch corner                      (185.27, 141.48) um
+west leg, x < 0.6 W               41,778 um2 of core
+east leg, x >= 0.6 W, y < 0.55 H  16,905 um2 of core
+================================  ===================================================
+
+The west leg holds the front end, the 16 history banks, the read tree, the
+calibration memories and, in its southern part beside the corner, the back end
+with the tracker memories and the register file. The banks stand in six
+columns of three (84 um tall) in facing pairs, so that each pair's pins share
+one channel where the bank registers sit. The east leg holds the last
+broadcast stage, the six lanes and the profile memory. The broadcast's corner
+stage is placed at the corner of the L and its group stages beside their
+lanes, by script.
+
+Estimate pins sit on the inner edge that faces east into the notch, at its
+southern end, next to the front end. Report and AXI pins sit on the south
+edge, next to the report unit and the register file. Signals use M1 to M7.
+M8 and M9 carry only the supply, as 2 um straps every 6.25 um, over M7 straps
+every 12.5 um and M5 and M6 straps every 5.4 um down to the M1 and M2 rails.
+Bumps stand on a 50 um grid over the L, VDD and VSS alternating, none over
+the notch, and each feeds the M9 straps of its net under its 16 um pad.
+
+Sign-off's own utilization divides by the bounding box. Our floorplan check
+measures over the L and per leg; after routing the L is at about 66% and the
+legs at 34% (west, free area) and 42% (east).
