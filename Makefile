@@ -125,8 +125,15 @@ check-abstract-cases:
 	@python3 checks/expect.py --name abstract_notch --fails "CHECK abstract_notch FAIL: 1 shape lies in the notch" \
 		-- python3 flow/abstract_check.py tests/cases/handoff/notch_obstruction.lef tests/cases/handoff/geometry.tcl
 
+# The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
+# checks follow on the same layout. Every step runs, and the target fails if any of them failed.
+SIGNOFF_DIR = build/signoff/archerfish_cpm
 signoff: final
-	signoff run signoff/archerfish_cpm.toml
+	@failed=0; \
+	signoff run signoff/archerfish_cpm.toml --out $(SIGNOFF_DIR) || failed=1; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" || failed=1; \
+	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW_DIR)

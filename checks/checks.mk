@@ -7,6 +7,7 @@ CHECK_ROUTED_DEF ?= $(FLOW_DIR)/final/archerfish_cpm.def
 CHECK_SYNTH_NETLIST ?= $(FLOW_DIR)/synth/archerfish_cpm.v
 CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/final/archerfish_cpm.v
 POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_RUNS ?= full_load idle partial
 POWER_FULL ?= $(POWER_DIR)/full_load/report.json
 POWER_IDLE ?= $(POWER_DIR)/idle/report.json
 POWER_PARTIAL ?= $(POWER_DIR)/partial/report.json
@@ -36,7 +37,7 @@ check-power:
 # with its own workload variable. These runs take about 15 minutes each.
 power-runs:
 	@mkdir -p $(POWER_DIR)
-	@for run in full_load idle partial; do \
+	@for run in $(POWER_RUNS); do \
 		signoff run signoff/archerfish_cpm.toml --only power -D workload=$$run -j 4 --out $(POWER_DIR)/$$run || exit 1; \
 	done
 
