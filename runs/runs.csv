@@ -17,3 +17,4 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 11,route,6,12948,3.9,0,10.1,0,0,13749,runs/clock_balance.rst
 11,final,6,12948,3.4,0,8.2,0,0,13749,runs/scan_end_rotation.rst
 12,final,6,12948,12.4,0,10.3,,,13946,runs/clock_balance.rst
+13,final,6,12948,6.4,0,7.9,0,0,13415,runs/ir_grid.rst
