@@ -124,9 +124,9 @@ FFT should keep its own halo to the notch edges.
 Power
 -----
 
-The block has one supply, VDD with VSS, at 0.70 V at the typical corner and 0.63 V at the slow one. It is fed from bumps on a 50 um grid over the
-L, none over the notch. VDD and VSS bumps alternate in a checkerboard, 13 of each, with 16 um pads on the
-M9 straps that run at a quarter of the bump pitch. The bump centres are at 25 um plus multiples of 50 um
+The block has one supply, VDD with VSS, at 0.70 V at the typical corner and 0.63 V at the slow one. It is
+fed from bumps on a 50 um grid over the L, none over the notch. VDD and VSS bumps alternate in a
+checkerboard, 13 of each, with 16 um pads on the 2 um M9 straps, which run every 6.25 um. The bump centres are at 25 um plus multiples of 50 um
 in x and y, and the grid's lower-left bump (25, 25) um is VDD.
 
 The requirement allows 3% static drop per rail at 1.25 times full-load power. The drop is linear in
@@ -156,7 +156,7 @@ What is estimated
   them by 10%, and the three timing models use the same typical view.
 - The parasitics at the slow and fast corners, which use the one set of extraction rules.
 
-Sign-off on the current layout gives 155.4 mW at the typical corner in the full-load workload, of which
-111.6 mW is the macros' own Liberty power and not the estimate above. At that power it reads a static
-drop of 3.59% (25.1 mV) on VDD and 4.14% (29.0 mV) on VSS, both above the 2.4% limit. The IR drop is
-therefore not met yet, and the figure will change once the macros are taken at their estimated power.
+Sign-off on run 13 gives 155.4 mW at the typical corner in the full-load workload, of which 111.6 mW is
+in the macros: sign-off adds the estimate above to each macro's own Liberty power. At that power it reads
+a static drop of 1.55% (10.9 mV), against the 2.4% limit, with each bump feeding the straps under its
+pad. The figure is an estimate, since the macro power is.

@@ -8,7 +8,7 @@ above the 80,000 placed cells of the plan before any clock tree, scan or repair 
 
 The front end bounds a symbol at 49,152 cycles whatever the lane count, so the search only has to stay
 below it. Six lanes take four passes of 8,192 cycles (32,768). We set ``LANES = 6``, which left 75,866
-synthesized cells. Placement, the clock tree, hold buffers and repair then add about 7% (see the run table).
+synthesized cells.
 
 Cells per unit, from ``flow/unit_area.py`` on each run's synthesized netlist:
 
@@ -37,3 +37,14 @@ per-unit figures of the two columns are not a pure lane-count comparison.
 
 The floorplan script sizes the L from the 6-lane netlist at 62% over the L: 58,683 um2 of core, 41,778 in
 the west leg and 16,905 in the east leg. With the scan flops swapped in the L is at 63.6%.
+
+Growth to the routed block
+--------------------------
+
+From synthesis to the routed block of run 13 the cells grew from 75,866 to 90,514 (19%), with fill, tap
+and decap cells left out. The final netlist holds 6,844 hold buffers, most of them at the SRAM inputs
+(finding R8 of the design review expected 5,000 to 13,000), 4,674 repair buffers and 3,770 clock buffers.
+With that growth, 6 lanes land at 90,500 placed cells rather than the planned 80,000; 5 lanes (five
+passes, 40,960 cycles) would give about 84,000 and 4 lanes (six passes, 49,152 cycles, level with the
+front end) about 77,000. We kept 6 lanes for this layout, and the lane count stays open for the next
+synthesis.
