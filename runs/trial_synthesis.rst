@@ -46,5 +46,5 @@ and decap cells left out. The final netlist holds 6,844 hold buffers, most of th
 (finding R8 of the design review expected 5,000 to 13,000), 4,674 repair buffers and 3,770 clock buffers.
 With that growth, 6 lanes land at 90,500 placed cells rather than the planned 80,000; 5 lanes (five
 passes, 40,960 cycles) would give about 84,000 and 4 lanes (six passes, 49,152 cycles, level with the
-front end) about 77,000. We kept 6 lanes for this layout, and the lane count stays open for the next
-synthesis.
+front end) about 77,000. The requirements give every cell count as an estimate, and six lanes sign off
+with the front end still bounding a symbol, so we keep 6 lanes and froze the RTL with them.
