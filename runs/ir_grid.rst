@@ -36,3 +36,41 @@ run    grid            setup (ps)  hold (ps)  IR drop   sign-off
 
 Run 13's whole sign-off run passed every check, with 0 router violations, DRC and LVS clean, and 1.55%
 (10.9 mV) of static drop. The drop rests on the macros' estimated and Liberty power, and is an estimate.
+
+The whole sign-off run on run 13, check by check::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  bench        15 of 15 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  crossings    4 of 4 items passed, 144 s
+    PASS  macros       19 of 19 items passed, 185 s
+    PASS  equiv        6 of 6 items passed, 188 s
+    PASS  parasitics   3 of 3 items passed, 225 s
+    PASS  electrical   13 of 13 items passed, 226 s
+    PASS  slack        36 of 36 items passed, 233 s
+    PASS  corners      11 of 11 items passed, 236 s
+    PASS  lvs          7 of 7 items passed, 437 s
+    PASS  exceptions   3 of 3 items passed, 885 s
+    PASS  clocks       16 of 16 items passed, 886 s
+    PASS  constrained  19 of 19 items passed, 886 s
+    PASS  sdc          21 of 21 items passed, 887 s
+    PASS  rtl          7 of 7 items passed, 1075 s
+    PASS  routing      5 of 5 items passed, 1274 s
+    PASS  gatesim      22 of 22 items passed, 1311 s
+    PASS  mutants      2 of 2 items passed, 1375 s
+    PASS  drc          3 of 3 items passed, 1452 s
+    PASS  power        4 of 4 items passed, 1602 s
+    PASS  ir           2 of 2 items passed, 1764 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS archerfish_cpm: 29 passed; not applicable: frozen, antenna, levels, faults, record
