@@ -5,8 +5,10 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it. Each row below is a fault they showed with a concrete case, the fix now in
 the specification, and the bench run or flow run that covers it. Rows R1 to
 R13 come from the first review of the plan. Rows S1 to S5 come from a second
-review of the plan. Bench runs are named as ``+test=NAME`` of the top-level
-testbench.
+review of the plan. Rows C1 to C5 come from a review of the changes made
+since (six lanes, the report queue, synchronized reset assertion, the back-end
+register set, the measured-offset flags and the calibration cancel). Bench runs
+are named as ``+test=NAME`` of the top-level testbench.
 
 =====  ===========================================  ========  ==========================================  ===========================
 id     failing case                                 severity  fix                                         test or run
@@ -79,4 +81,24 @@ S5     The ``clk`` and ``axi_clk`` ports arrive     minor     The interface allo
        with unbudgeted skew; 30 ps breaks hold                clock ports; the SDC adds it to setup and   (the constraints carry the
        between the domains while block sign-off               hold uncertainty between the clocks, and    added uncertainty)
        stays clean.                                           chip integration checks it.
+C1     An AXI reset asserts while a calibration     minor     Open. Cancel on the AXI domain's reset      none yet; listed in
+       write waits and the search's last pass ends            itself as well as its registered copy.      signoff/pending
+       within two clk cycles: the core cancels
+       only on the registered AXI reset, so the
+       write can reach the memory with no
+       response.
+C2     rst_n is pulsed while clk is stopped         serious   The integration notes require 4 edges of a  four-state reset check
+       (power-on before lock): a synchronized                 running clock inside each reset and         (outputs known after reset)
+       assertion never samples it, and outputs are            neighbours' valid low meanwhile.
+       undefined until the second edge inside the
+       reset.
+C3     The partial-load search share was the        minor     Specification corrected; the 40% target     power runs on run 13
+       10-lane figure (12%); at 6 lanes it is 17%.            holds (30.6%).
+C4     An occasion tag repeats (restart, or 64      minor     Open. Also clear the flags when a symbol's  none yet; listed in
+       occasions later) with offset 0 unmeasured:             comb is not above the previous back-end     signoff/pending
+       the measured flags are not cleared, so an              symbol's.
+       old offset-0 phase enters the cycle count.
+C5     SYMBOLS counts at the profile hand-over,     minor     Interface notes reworded to say so.         backpressure, core_reset
+       not at the search's end, and a core reset's
+       sweep replaces every calibration word.
 =====  ===========================================  ========  ==========================================  ===========================

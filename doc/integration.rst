@@ -78,10 +78,13 @@ Inputs were closed with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a 4 fF l
 Resets
 ------
 
-``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Both are active low and may be asserted
-and released at any time, since each goes through a two-stage synchronizer in its own domain. A reset
-pulse must last at least 4 cycles of its own clock, 2.67 ns for ``rst_n`` and 5.33 ns for
-``axi_rst_n``. In ``test_mode`` the synchronizers are bypassed and the tester drives the internal resets
+``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Both are active low and go through a
+two-stage synchronizer in their own domain for assertion and release alike, so a reset acts only on
+clock edges. Each must stay low for at least 4 rising edges of its own clock while that clock runs. A
+reset given while the clock is stopped, as at power-on before the PLL locks, does nothing: hold it
+until the clock has run for 4 edges. The block's outputs, ready and valid among them, are undefined
+until the second edge inside the reset, so neighbours must keep their own valid outputs low for that
+time. In ``test_mode`` the synchronizers are bypassed and the tester drives the internal resets
 from the ports, so the resets must then be held steady through each shift.
 
 Pins

@@ -101,7 +101,7 @@ offset       name               type  fields                                    
 0x020        ``STATUS``         RO    0 ``frontend_busy``, 1 ``search_busy``, 2 ``backend_busy``, 3 ``core_reset``, 4 ``config_invalid``, 5 ``sweep``  0x00000008
 0x024        ``IRQ_ENABLE``     RW    0 ``symbol_done``, 1 ``tag_error``                                                                               0x00000000
 0x028        ``IRQ_STATUS``     W1C   0 ``symbol_done``, 1 ``tag_error``                                                                               0x00000000
-0x02C        ``SYMBOLS``        RO    31:0 searches completed (AXI domain)                                                                             0x00000000
+0x02C        ``SYMBOLS``        RO    31:0 symbols handed to the back end (AXI domain)                                                                  0x00000000
 0x030        ``TAG_ERRORS``     RO    31:0 symbols with a tag error (AXI domain)                                                                       0x00000000
 0x034        ``REPORTS``        RO    31:0 report words taken at the port (core)                                                                       0x00000000
 0x038        ``SEARCH_CYCLES``  RO    31:0 length of the last search (core)                                                                            0x00000000
@@ -129,8 +129,9 @@ is used by that search; a search that starts while a write waits uses the old
 phasor in all its passes, and the write completes after the search.
 
 During a core reset an access completes at once with SLVERR. An access that
-was waiting when the core reset asserted completes with SLVERR, and the
-memory word is unchanged. After an AXI reset a waiting access is cancelled
+was waiting when the core reset asserted completes with SLVERR without
+touching the memory. Every core reset is followed by the sweep, so a later
+read returns the unit phasor, not the old word. After an AXI reset a waiting access is cancelled
 and gives no response.
 
 Where requests meet
@@ -147,6 +148,6 @@ back-end configuration: two symbols    copied at the profile hand-over, which wa
 configuration registers and a symbol   captured at the symbol's first beat; later writes act on later symbols
 AXI write and read, one cycle          write first, read returns the new value
 W1C write and event, one cycle         the bit stays set
-core reset and AXI calibration access  SLVERR, memory unchanged
+core reset and AXI calibration access  SLVERR, then the sweep
 AXI reset and waiting calibration      cancelled, no response, memory unchanged
 =====================================  ==============================================

@@ -381,8 +381,9 @@ The report unit holds a queue of 12 words, a port register and 11 slots, so
 the port register's refill, which keeps the 330 ps input budget. The tracker
 gives the first-path unit one credit per queue slot. A credit returns when a
 word leaves at the port, or at once for an antenna that gives no report, and a
-credit takes about 24 cycles to come back, so 12 credits keep the words two
-cycles apart. ``REPORTS`` counts words accepted at the port.
+credit takes at most 24 cycles to come back, so 12 credits keep the words
+exactly two cycles apart. The loop has no spare cycle: a stage added anywhere
+from the first-path unit to the report queue needs another credit and slot. ``REPORTS`` counts words accepted at the port.
 
 Latency
 ~~~~~~~
@@ -537,7 +538,8 @@ from a flop beside the gate, computed one cycle early.
 Idle, with clocks running and no occasion, leaves the root gates' trunk, the
 ungated flops and leakage, and must stay at or below 15% of full-load
 standard-cell power. Partial load (8 antennas, one comb offset) keeps the
-search busy about 12% of a symbol and must stay at or below 40%.
+search busy about 17% of a symbol at six lanes (four passes of 2,048 cycles)
+and must stay at or below 40%.
 
 Synthesis maps to LVT and RVT. SLVT comes only from timing repair on failing
 paths, at most 28% of cells.
