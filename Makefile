@@ -6,7 +6,7 @@ export SDC_FILE := $(CURDIR)/constraints/func.sdc
 export SYNC_PATTERN ?= *reset_sync*
 export CORNER_STAGE_PATTERN ?= ^broadcast\.corner_
 export GROUP_STAGE_PATTERN ?= ^broadcast\.group_\w+\[%d\]
-LANES ?= 6
+LANES ?= 5
 
 include tools/tools.mk
 include tools/checks.mk

@@ -1,6 +1,6 @@
 // Archerfish-CPM: uplink carrier-phase positioning measurement unit.
 module archerfish_cpm #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
