@@ -104,9 +104,15 @@ module cpm_axi_regs (
   endfunction
 
   // RESET MIRROR
+  // The core cancels a waiting calibration access from the reset's first cycle on, not from its
+  // registered copy alone, so that no access can start in the two clk cycles between them.
+  logic axi_rst_seen;
+
   always_ff @(posedge axi_clk) begin
-    axi_in_reset <= axi_rst;
+    axi_rst_seen <= axi_rst;
   end
+
+  assign axi_in_reset = axi_rst || axi_rst_seen;
 
   // AXI CLOCK PHASE
   // The toggle changes on every axi_clk edge, so the core sees it differ from its own copy exactly in

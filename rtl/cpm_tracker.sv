@@ -294,7 +294,9 @@ module cpm_tracker (
   // MEASURED OFFSETS
   logic [3:0] meas [ANTENNAS];
   logic [5:0] last_occasion;
+  logic [1:0] last_comb;
   logic       occasion_known;
+  logic       new_occasion;
   logic [3:0] meas_after;
   logic       count_valid;
 
@@ -315,14 +317,19 @@ module cpm_tracker (
     end
   end
 
+  // A tag seen again with a comb offset not above the last one starts a new occasion, since the tag
+  // repeats after 64 occasions and after a restart.
   always_ff @(posedge gclk) begin
     if (load_pending) begin
       last_occasion <= bs_occasion;
+      last_comb <= bs_comb;
     end
   end
 
+  assign new_occasion = !occasion_known || bs_occasion != last_occasion || bs_comb <= last_comb;
+
   always_ff @(posedge gclk) begin
-    if (load_pending && (!occasion_known || bs_occasion != last_occasion)) begin
+    if (load_pending && new_occasion) begin
       for (int a = 0; a < ANTENNAS; a++) begin
         meas[a] <= '0;
       end
