@@ -18,7 +18,7 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: synth floorplan place cts route final early picture handoff check-abstract-cases signoff clean FORCE
+.PHONY: synth floorplan place cts route final cells early picture handoff check-abstract-cases signoff clean FORCE
 synth: $(FLOW_DIR)/synth/archerfish_cpm.v
 floorplan: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
 place: $(FLOW_DIR)/place/archerfish_cpm.odb
@@ -81,6 +81,11 @@ $(FLOW_DIR)/final/archerfish_cpm.gds: $(FLOW_DIR)/final/archerfish_cpm.def flow/
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(FLOW_DIR)/final/gds.log 2>&1
 
 # CHECKS AND VIEWS
+# Placed cells of the routed block by unit, kind and leg, fill, tap and decap left out.
+cells: $(FLOW_DIR)/final/archerfish_cpm.def
+	cd flow && python3 cell_counts.py --netlist $(abspath $(FLOW_DIR)/final/archerfish_cpm.v) \
+		--def $(abspath $<) --geometry $(abspath $(FLOW_DIR)/floorplan/geometry.tcl) | tee $(abspath $(FLOW_DIR)/final/cells.txt)
+
 # The early sign-off run judges the constraints and taps on the placed layout.
 early: $(FLOW_DIR)/place/archerfish_cpm.odb
 	signoff run signoff/archerfish_cpm.toml --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(FLOW_DIR)/so_early

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+from floorplan import MACROS, read_sizes
+from unit_area import OUTPUT_PINS, read_netlist, unit_of
+
+PHYSICAL = ("FILLER", "TAP", "DECAP", "FILLCELL")
+KINDS = [
+    ("hold buffers", re.compile(r"^hold\d+$")),
+    ("clock buffers", re.compile(r"^(clkbuf_|clkload|axi_clk_balance|clk_balance)")),
+    ("repair buffers", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_length|fanout)\d*")),
+    ("port buffers", re.compile(r"^(input|output)\d+$")),
+]
+
+
+def read_geometry(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"set (\w+) \{([-\d. ]*)\}$", line.strip())
+        if match:
+            values[match.group(1)] = [float(word) for word in match.group(2).split()]
+    if "corner" not in values:
+        sys.exit(f"cell_counts: no corner in {path}")
+    return values
+
+
+def read_placement(path):
+    places = {}
+    inside = False
+    units_per_micron = None
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units_per_micron = float(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            words = line.split()
+            match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if not match:
+                sys.exit(f"cell_counts: no location in '{line.strip()}'")
+            places[words[1]] = (words[2], int(match.group(1)) / units_per_micron,
+                                int(match.group(2)) / units_per_micron)
+    if not places or units_per_micron is None:
+        sys.exit(f"cell_counts: no components in {path}")
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--geometry", required=True)
+    arguments = parser.parse_args()
+
+    sizes = read_sizes()
+    cells = read_netlist(arguments.netlist, sizes)
+    places = read_placement(arguments.def_file)
+    corner_x, corner_y = read_geometry(arguments.geometry)["corner"]
+
+    # UNITS
+    # As in the synthesis count, every gate takes the unit of the registers or macros it feeds.
+    driver = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin.split("[")[0] in OUTPUT_PINS:
+                driver[net] = name
+    unit = {}
+    sequential = [name for name, (master, _) in cells.items()
+                  if master in MACROS or master.startswith(("DFF", "SDF", "ICG"))]
+    for name in sequential:
+        unit[name] = unit_of(name)
+
+    # Clock gates made in synthesis carry no unit in their name, so they take that of a register they clock.
+    clocked = {}
+    for name, (master, pins) in cells.items():
+        if master.startswith(("DFF", "SDF")) and "CLK" in pins:
+            clocked.setdefault(pins["CLK"], unit[name])
+    for name in sequential:
+        master, pins = cells[name]
+        if master.startswith("ICG") and unit[name] == "(top)" and pins.get("GCLK") in clocked:
+            unit[name] = clocked[pins["GCLK"]]
+    pending = [(name, unit[name]) for name in sequential]
+    while pending:
+        name, owner = pending.pop()
+        for pin, net in cells[name][1].items():
+            if pin.split("[")[0] in OUTPUT_PINS:
+                continue
+            source = driver.get(net)
+            if source and source not in unit and not cells[source][0].startswith("ICG"):
+                unit[source] = owner
+                pending.append((source, owner))
+
+    by_unit = Counter()
+    by_kind = Counter()
+    by_leg = defaultdict(Counter)
+    for name, (master, x, y) in places.items():
+        if master in MACROS or master.startswith(PHYSICAL):
+            continue
+        plain = name.replace("\\", "")
+        kind = next((label for label, pattern in KINDS if pattern.match(plain)), "logic")
+        owner = re.sub(r"\[\d+\]$", "[*]", unit.get(name, unit.get(plain, unit_of(plain))))
+        by_unit[owner] += 1
+        by_kind[kind] += 1
+        leg = "west" if x < corner_x else "east" if y < corner_y else "notch"
+        by_leg[leg][kind] += 1
+
+    total = sum(by_kind.values())
+    print(f"{'unit':24s} {'placed':>8s}")
+    for owner, count in by_unit.most_common():
+        print(f"{owner:24s} {count:8d}")
+    print()
+    kinds = [label for label, _ in KINDS] + ["logic"]
+    print(f"{'leg':8s} " + " ".join(f"{kind:>15s}" for kind in kinds) + f" {'total':>8s}")
+    for leg in ("west", "east", "notch"):
+        print(f"{leg:8s} " + " ".join(f"{by_leg[leg][kind]:15d}" for kind in kinds)
+              + f" {sum(by_leg[leg].values()):8d}")
+    print(f"{'all':8s} " + " ".join(f"{by_kind[kind]:15d}" for kind in kinds) + f" {total:8d}")
+    if by_leg["notch"]:
+        sys.exit(f"cell_counts: {sum(by_leg['notch'].values())} cells lie in the notch")
+
+
+if __name__ == "__main__":
+    main()
