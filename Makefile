@@ -85,12 +85,14 @@ $(FLOW_DIR)/final/archerfish_cpm.gds: $(FLOW_DIR)/final/archerfish_cpm.def flow/
 early: $(FLOW_DIR)/place/archerfish_cpm.odb
 	signoff run signoff/archerfish_cpm.toml --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(FLOW_DIR)/so_early
 
-# The picture in doc/ is drawn from the placed layout, or the routed one once it exists.
-PICTURE_SOURCE = $(firstword $(wildcard $(FLOW_DIR)/final/archerfish_cpm.def) $(FLOW_DIR)/place/archerfish_cpm.def)
-picture: $(FLOW_DIR)/place/archerfish_cpm.odb
-	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	klayout -zz -r flow/picture_scale.py -rd source=$(FLOW_DIR)/layout_full.png -rd target=doc/layout.png -rd width=800
+# The picture in doc/ is drawn from the routed layout's DEF and names the run given in PICTURE_RUN. The DEF
+# is read as it stands and not made a prerequisite, because its stage rule would first rebuild every stage
+# whose inputs changed since that layout was made. KLayout runs with -z, since text needs its GUI classes.
+PICTURE_DEF = $(FLOW_DIR)/final/archerfish_cpm.def
+PICTURE_RUN ?= the layout in $(FLOW_DIR)
+picture: flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py -rd def_file=$(PICTURE_DEF) -rd png=doc/layout.png \
+		-rd width=800 -rd run="$(PICTURE_RUN)"
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session with its corner alone loaded, from constraints without the
