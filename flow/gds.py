@@ -1,5 +1,6 @@
 # Run as: klayout -zz -r flow/gds.py -rd def_file=DEF -rd gds_file=GDS
 import os
+import sys
 
 import pya
 
@@ -31,7 +32,9 @@ config.macro_resolution_mode = 0
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()
+# KLayout ends with status 0 on SystemExit with a message, so the failure is printed and the status set.
 if len(top) != 1:
-    raise SystemExit(f"gds.py: {len(top)} top cells in {def_file}")
+    print(f"gds.py: {len(top)} top cells in {def_file}", file=sys.stderr)
+    sys.exit(1)
 layout.write(gds_file)
 print(f"gds.py: wrote {gds_file} with top cell {top[0].name}")
