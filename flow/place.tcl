@@ -18,6 +18,17 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# Timing repair can rebuffer a port's own net and leave logic on the port with no buffer between, as it
+# did on rst_n at five lanes. The nets from the ports to their buffers are therefore kept as they are.
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [get_nets [get_full_name $port]]
+    if {[llength [get_pins -of_objects $net]] == 1} {
+        lappend port_nets $net
+    }
+}
+set_dont_touch $port_nets
 repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
