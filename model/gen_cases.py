@@ -7,7 +7,7 @@ import numpy as np
 
 import cpm_model as model
 
-LANES = 6
+LANES = 5
 SYMBOL_PERIOD = 49152
 NONE24 = 0xFFFFFF
 
