@@ -309,6 +309,7 @@ class Core:
         self.phases = [[0] * 4 for _ in range(ANTENNAS)]
         self.measured = [0] * ANTENNAS
         self.last_occasion = None
+        self.last_comb = None
 
     def write_cal(self, word, value):
         self.cal[word] = value & 0xFFFFFFFF
@@ -320,9 +321,11 @@ class Core:
         config = result.config
         occasion = result.occasion
         comb = result.comb
-        if self.last_occasion is None or occasion != self.last_occasion:
+        # A tag seen again with a comb offset not above the last one is a new occasion, since tags repeat.
+        if self.last_occasion is None or occasion != self.last_occasion or comb <= self.last_comb:
             self.measured = [0] * ANTENNAS
         self.last_occasion = occasion
+        self.last_comb = comb
         measured = result.peak is not None and not result.tag_error
         last = comb == config.offsets - 1
         words = []

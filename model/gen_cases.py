@@ -679,6 +679,12 @@ def malformed():
     for index, (data, _) in enumerate(symbols):
         occasion = 50 + index // 2
         case.add_symbol(data, config, cal, tag(occasion, index % 2), gap=index % 3, **faults.get(index, {}))
+
+    # The last occasion's tag comes again, as after a restart, with offset 0 unmeasured. The flags must be
+    # cleared, or the earlier occasion's offset-0 phase gives the words a count.
+    deaf = with_thresh(config, (1 << 25) - 1)
+    case.add_symbol(symbols[6][0], deaf, cal, tag(53, 0), gap=1)
+    case.add_symbol(symbols[7][0], config, cal, tag(53, 1), absent=1)
     return case
 
 
