@@ -65,6 +65,7 @@
       "+test=cal_midsearch",
       "+test=core_reset",
       "+test=axi_reset",
+      "+test=cal_cancel",
       "+test=malformed",
       "+test=one_antenna",
       "+test=edges",

@@ -33,6 +33,8 @@ OPT_IRQ_RACE = 32
 
 # DIRECTED CHECKS ON ONE SYMBOL
 CHECK_LATER_STARTED = 1  # the symbol after next has started before this one's first word leaves
+CHECK_FREED = 2          # a calibration write waits in this search, and the symbol after next waits for its buffer
+CHECK_CANCEL = 4         # an AXI reset asserts with a calibration write waiting as this search ends
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -234,6 +236,11 @@ class Case:
             self.reports.extend(words)
             since_core_reset += len(words)
             searched += 1
+            if symbol["checks"] & CHECK_CANCEL:
+                # The hand-over follows the search's end at once, inside the AXI reset, so its event is lost.
+                assert not result.tag_error and flags & WAIT_IDLE
+                searched = 0
+                tag_errors = 0
             if result.tag_error:
                 assert axi_reset_at is None or index > axi_reset_at + 1
                 tag_errors += 1
@@ -275,7 +282,7 @@ class Case:
             config = symbol["config"]
             search = model.first_word_bound(config.antennas, LANES) + 2 * config.antennas
             total += max(config.beats * (100 + self.bubbles) // 100, search) + symbol["gap"] + 2000
-            if symbol["flags"] & (WAIT_IDLE | CAL_MID):
+            if symbol["flags"] & (WAIT_IDLE | CAL_MID) or symbol["checks"] & (CHECK_FREED | CHECK_CANCEL):
                 total += search + 6000
         return total * 3 // 2
 
@@ -688,6 +695,29 @@ def malformed():
     return case
 
 
+def cal_cancel():
+    # The first symbol measures how far the end of a search lies from its last beat, where the symbol after
+    # next takes the freed buffer. Each later symbol ends its search as an AXI reset asserts, with a
+    # calibration write waiting. The writes go to antennas outside the symbols, so only a read-back sees them.
+    case = Case("cal_cancel", 112)
+    rng = case.rng
+    base = configure(1, 1, 1, step=0x100)
+    gains = distortion(rng, 1)
+    cal = case.add_cal(cal_from_distortion(gains))
+    plan = [(WAIT_IDLE, CHECK_FREED), (0, 0), (0, 0)]
+    plan += [(WAIT_IDLE, CHECK_CANCEL)] * 4
+    plan += [(WAIT_IDLE, 0)]
+    symbols = []
+    for flags, checks in plan:
+        paths = scene_paths(rng, 1, [4, 9, 16], [0.5, 1.0, 0.6])
+        beats = synthesize(rng, base, paths, gains, np.array([8000.0]))
+        symbols.append((case.add_data(beats), trial_search(case, beats, base, case.calsets[cal]), flags, checks))
+    thresh = pick_threshold([s[1] for s in symbols], [4] * len(symbols))
+    for index, (data, _, flags, checks) in enumerate(symbols):
+        case.add_symbol(data, with_thresh(base, thresh), cal, tag(index, 0), flags=flags, checks=checks)
+    return case
+
+
 def one_antenna():
     case = Case("one_antenna", 109, options=OPT_IRQ_RACE)
     rng = case.rng
@@ -809,7 +839,7 @@ def smallest():
     return case
 
 
-RUNS = [full_load, idle, partial, backpressure, cal_midsearch, core_reset, axi_reset, malformed,
+RUNS = [full_load, idle, partial, backpressure, cal_midsearch, core_reset, axi_reset, cal_cancel, malformed,
         one_antenna, edges, smallest]
 
 
