@@ -356,6 +356,15 @@ class Core:
         return self.back_end(self.search(beats, config))
 
 
+# The built pipeline adds exactly this many cycles to P * NA * 256, whatever the antennas and data. The
+# specification leaves the figure free within its bounds, so it is the design's own and follows its depth.
+SEARCH_EXTRA = {5: 137}
+
+
+def search_cycles(antennas, lanes):
+    return passes(lanes) * antennas * POINTS + SEARCH_EXTRA[lanes]
+
+
 def search_cycle_bounds(antennas, lanes):
     count = passes(lanes)
     return count * antennas * POINTS, count * (antennas * POINTS + 64)

@@ -334,6 +334,7 @@ class Case:
             len(self.calsets),
             self.watchdog(),
             self.stall_from,
+            model.search_cycles(0, LANES),
         ]
         write_hex(folder / "est.hex", self.beats, 16)
         write_hex(folder / "sym.hex", [self.descriptor(s) for s in self.symbols], 56)
