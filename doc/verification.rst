@@ -5,7 +5,7 @@ We verify the block against a bit-exact integer model of the specification. One 
 (``tb/archerfish_cpm_tb.sv``, top ``archerfish_cpm_tb``) drives the ports with generated channel estimates,
 compares every report word with the model's in order, and checks the handshakes, resets, counters and
 latency bounds that the interface notes and the specification state. The same bench runs in Verilator, as
-sign-off builds it, and in the four-state simulator. The block is built and verified with ``LANES = 6``.
+sign-off builds it, and in the four-state simulator. The block is built and verified with ``LANES = 5``.
 
 Model and cases
 ---------------
@@ -14,7 +14,13 @@ Model and cases
 The quarter-wave sine table is the only value built from a formula, once, as the specification defines it.
 The model never sees the lane count, since every hypothesis is computed on its own and the profile merge
 does not change a value. Its ``Core`` object holds what outlives a symbol (calibration memory, tracker
-memories, the measured flags and the last occasion), and a core reset returns it to the swept state.
+memories, the measured flags and the last occasion and comb offset), and a core reset returns it to the
+swept state.
+
+One figure in the model belongs to the built design and not to the specification. Every search at five
+lanes takes exactly ``P * NA * 256 + 137`` cycles (``SEARCH_EXTRA``), whatever the antennas and the data,
+which lies inside the specification's bounds. A change of pipeline depth in the search or the profile must
+update it.
 
 ``model/gen_cases.py`` writes every run's inputs and expected outputs into ``tests/cases/RUN/``:
 
@@ -40,10 +46,10 @@ accumulator sits on a rounding boundary. The first four symbols of ``edges`` the
 normalizing shift of 0 and the swept calibration, where each sample moves its calibrated point one for one.
 The generator raises an antenna's largest sample to 20,000 where that is needed for ``n = 0``, then moves up
 to 142 of its 512 samples by at most 160 each, so that one accumulator of the antenna's lobe is exactly a
-multiple of ``2^30``, or one below it. The antennas cycle through the lobe's
-three hypotheses, I and Q and both sides, and the lobes at 6, 9, 15 and 18 hold every lane twice, so an
-error of one in either direction changes the lobe value of some antenna. ``STEP`` is 243 there so that the
-phasors take many values and the landing is exact. The generator checks every landing with the model.
+multiple of ``2^30``, or one below it. The antennas cycle through the lobe's three hypotheses, I and Q and
+both sides, and the lobes at 6, 9, 15 and 18 hold every lane at least twice, so an error of one in either
+direction changes the lobe value of some antenna. ``STEP`` is 243 there so that the phasors take many values
+and the landing is exact. The generator checks every landing with the model.
 
 ============  ======================================================================================
 file          contents
@@ -55,7 +61,7 @@ file          contents
 ``cal.hex``   calibration sets of 512 words, set 0 being the swept value
 ``rpt.hex``   expected report words in port order
 ``meta.hex``  counts, expected ``SYMBOLS``, ``TAG_ERRORS`` and ``REPORTS``, sink mode, watchdog, the
-              word at which a stall starts
+              word at which a stall starts, the built search's cycles beyond ``P * NA * 256``
 ============  ======================================================================================
 
 Each file starts with a comment line saying that it is generated and by which command. The cases take
@@ -70,7 +76,7 @@ chosen point inside a cycle for the resets. A non-blocking assignment made on th
 reaches a flop of the design on that same edge in Verilator but not in the four-state simulator, and
 driving between edges makes both agree.
 
-The bench keeps ``LANES = 6`` as a local parameter equal to the design's default and uses it only for
+The bench keeps ``LANES = 5`` as a local parameter equal to the design's default and uses it only for
 ``P`` in the bounds. Registers are written before a symbol's first beat and may change as soon as that beat
 has been taken, which the specification allows since a symbol captures its configuration then.
 
@@ -96,7 +102,8 @@ These checks hold in every run:
   the generator expects, ``axi_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE``, and a write of ones clears
   both interrupt bits.
 - ``SEARCH_CYCLES`` lies within the specification's bounds (section Search, Sequencing) for the last
-  symbol searched, at the end and before every symbol that waits for an idle block.
+  symbol searched and equals the built length ``P * NA * 256 + 137``, at the end and before every symbol
+  that waits for an idle block.
 - Where ``rpt_ready`` stays high, the words of one symbol are taken exactly two cycles apart, and where
   the search could start at once (the symbol before it finished its bound plus its words earlier), the
   first word is valid within ``P * (NA * 256 + 64) + 96`` cycles of the last beat (section Latency).
@@ -112,25 +119,26 @@ the run covers, and W1C and first access name the two interface rules checked be
 =================  ==============================================================  =================  =======
 run                stimulus and own checks                                         covers             cycles
 =================  ==============================================================  =================  =======
-``full_load``      32 antennas, 3,072 subcarriers, 4 comb offsets, 2 occasions,     R1, R6, R10, S2    438k
+``full_load``      32 antennas, 3,072 subcarriers, 4 comb offsets, 2 occasions,    R1, R6, R10, S2    446k
                    back to back. The first path sits at hypothesis 12, so its
-                   lobe spans both profile halves. All four offsets are measured
-                   in the first occasion, and offset 0 of the second has no peak,
-                   so that occasion's words lack it and have no count although
-                   the old offset-0 phase would give one. A calibration read made
-                   in each search must wait for its end. Prints
-                   ``symbol_cycles`` and the power window.
-``idle``           Registers programmed and enabled, no occasion for 20,000                            21k
+                   lobe spans both profile halves, and pass 2 (hypotheses 10 to
+                   14) updates both profile words of every antenna. All four
+                   offsets are measured in the first occasion, and offset 0 of
+                   the second has no peak, so that occasion's words lack it and
+                   have no count although the old offset-0 phase would give one.
+                   A calibration read made in each search must wait for its end.
+                   Prints ``symbol_cycles`` and the power window.
+``idle``           Registers programmed and enabled, no occasion for 20,000                           21k
                    cycles (the power window). Checks every register's reset
                    value, unused bits, byte strobes, invalid configurations
                    holding ``est_ready`` low, addresses outside the map, a
                    partial calibration write, a write and a read of one register
                    in one cycle, and ``IRQ_STATUS`` clearing.
-``partial``        8 antennas, one comb offset, ``F = 12``, a symbol every 49,152   S2                 131k
+``partial``        8 antennas, one comb offset, ``F = 12``, a symbol every 49,152  S2                 133k
                    cycles. The middle symbol has no peak, so its words are not
                    measured and the next occasion restarts its tracks. Prints the
                    power window.
-``backpressure``   4 antennas, 8 symbols with different first paths and             R5, S1             102k
+``backpressure``   4 antennas, 8 symbols with different first paths and            R5, S1             109k
                    thresholds, half of them one below ``PWR[d*]``. ``rpt_ready``
                    is held low for 60,000 cycles from the first word of symbol 2,
                    whose track continues with its own gains. Symbol 3 fills and
@@ -140,25 +148,25 @@ run                stimulus and own checks                                      
                    leaves. The generator checks that symbol 4's gains would
                    change symbol 2's words. The stall must hold ``est_ready`` low
                    for at least half its length.
-``cal_midsearch``  Between pass 0 and pass 1 of a search, the next symbol's         R2                 48k
+``cal_midsearch``  Between pass 0 and pass 1 of a search, the next symbol's        R2                 54k
                    phasors are written. The first write must not complete before
                    the search can have ended, the searched symbol uses the old
                    phasors and the next one the new. ``F = 4`` with bubbles in
                    ``est_valid``.
-``core_reset``     Three core resets, each alone: in pass 2 of a search with a      R3, R4, S3,        65k
-                   calibration write waiting (it must end with SLVERR), halfway     first access
+``core_reset``     Three core resets, each alone: in pass 2 of a search with a     R3, R4, S3,        73k
+                   calibration write waiting (it must end with SLVERR), halfway    first access
                    through a symbol's beats, and while a symbol's words wait
                    behind ``rpt_ready`` low. ``rst_n`` falls 0.05, 0.7 and 0.95
                    of a cycle after an edge, with beats offered across the fall,
-                   and some must be taken before it. A
-                   calibration write and read made during the second end at once
-                   with SLVERR. The next symbol's first beat and a calibration
-                   read are offered in the first cycle after each reset ends, and
-                   the read must give SLVERR at once or OKAY with ``0x00007FFF``
-                   after the sweep. ``REPORTS`` and ``SEARCH_CYCLES`` read 0
-                   after it, and the tracks restart.
-``axi_reset``      Three AXI resets alone in one search, falling 0.4, 0.15 and 0.9  R4, R7, S4,        68k
-                   of an ``axi_clk`` cycle after its edge. The first meets a        first access
+                   and some must be taken before it. A calibration write and read
+                   made during the second end at once with SLVERR. The next
+                   symbol's first beat and a calibration read are offered in the
+                   first cycle after each reset ends, and the read must give
+                   SLVERR at once or OKAY with ``0x00007FFF`` after the sweep.
+                   ``REPORTS`` and ``SEARCH_CYCLES`` read 0 after it, and the
+                   tracks restart.
+``axi_reset``      Three AXI resets alone in one search, falling 0.4, 0.15 and     R4, R7, S4,        78k
+                   0.9 of an ``axi_clk`` cycle after its edge. The first meets a   first access
                    calibration write and read waiting in the core, which are
                    never answered and leave both words unchanged. A write and a
                    read offered during it are still offered after it and are
@@ -169,26 +177,35 @@ run                stimulus and own checks                                      
                    and third. A symbol in its front end finishes with its
                    captured configuration, and the next is not taken while
                    ``CTRL.enable`` is 0.
-``malformed``      A wrong antenna tag, a symbol tag that changes inside a symbol   R6                 47k
+``cal_cancel``     1 antenna, ``F = 1``. A reference symbol gives the distance     C1                 15k
+                   from a last beat to the end of its search (below). Four trials
+                   then assert the synchronized AXI reset on the last edge of a
+                   search and one, two and three edges before it, with a
+                   calibration write waiting. The write must not be answered, and
+                   a read after the reset must return the old word.
+``malformed``      A wrong antenna tag, a symbol tag that changes inside a symbol  R6, C4             66k
                    with a wrong antenna right after it, and a wrong tag on a
                    symbol's first beat. Random ``rpt_ready`` and bubbles in
                    ``est_valid``. Three tag errors, reports marked, the offsets
-                   left out of ``MEAS``.
-``one_antenna``    1 antenna, 1 comb offset, 8 symbols back to back, occasions      R5, R6, W1C        12k
-                   61 to 5 with one skipped, so tracks wrap the occasion counter
-                   and restart once. All four gain shifts are in use. Clears of
+                   left out of ``MEAS``. Then the last occasion's tag comes
+                   again, as after a restart, with offset 0 unmeasured, so its
+                   words must have no count although the earlier occasion's
+                   offset-0 phase would give one.
+``one_antenna``    1 antenna, 1 comb offset, 8 symbols back to back, occasions 61  R5, R6, W1C        14k
+                   to 5 with one skipped, so tracks wrap the occasion counter and
+                   restart once. All four gain shifts are in use. Clears of
                    ``IRQ_STATUS.symbol_done`` run back to back through the run,
-                   and once two events have given their period one clear is timed
-                   onto the edge of each next event. Every event must raise
+                   and once three events have given their period one clear is
+                   timed onto the edge of each next event. Every event must raise
                    ``axi_irq``, and at least one must have met a clear.
-``edges``          Four symbols with lobe accumulators on rounding boundaries       R10, R13           314k
+``edges``          Four symbols with lobe accumulators on rounding boundaries      R10, R13           387k
                    (above). Then the first path at hypothesis 0 and at 23, lobes
-                   across the halves at 11 and 12, a symbol with no peak, an
-                   antenna of zeros (``n = 15``) and one reaching -32768
-                   (``n = 0``). The first paths put every hypothesis in some
-                   lobe, and every lane meets thresholds one below and equal to
-                   ``PWR[d*]``.
-``smallest``       32 antennas, 256 subcarriers (``F = 1``), two comb offsets,       R10                82k
+                   across the halves at 11 and 12, whose pass writes both profile
+                   words, a symbol with no peak, an antenna of zeros (``n = 15``)
+                   and one reaching -32768 (``n = 0``). The first paths put every
+                   hypothesis in some lobe, and every lane meets thresholds one
+                   below and equal to ``PWR[d*]``.
+``smallest``       32 antennas, 256 subcarriers (``F = 1``), two comb offsets,     R10                98k
                    with ranges that saturate the cycle count both ways. Random
                    ``rpt_ready``, so the report queue fills and wraps.
 =================  ==============================================================  =================  =======
@@ -197,6 +214,25 @@ Every run with more than two symbols writes history words over older ones in bot
 overwrite models of the macros need (R11). The per-antenna bound of 32 cycles from the fit result to the port
 (R1) cannot be seen at the ports. The bench checks the port-level figures above, and the tracker RTL carries
 its own assertion.
+
+In ``one_antenna`` a symbol period is an odd number of ``clk`` cycles, so it alternates between two lengths
+in ``axi_clk`` cycles. The bench therefore takes the next period to equal the one before the last.
+
+AXI reset at the end of a search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end of a search is not a port event, so ``cal_cancel`` finds it from the freed buffer. The last pass
+frees its buffer, and ``est_ready``, a flop, rises on the next edge for a symbol that waits for a buffer,
+whose first beat is then taken one edge later. In the reference the next symbol fills the other buffer and
+the one after it waits, which puts the end of the search 1,431 edges after the reference's last beat. Every
+symbol of the run has one antenna and starts on an idle block, so each search ends at that distance from
+its own last beat.
+
+The synchronized reset asserts on the second ``axi_clk`` edge that sees ``axi_rst_n`` low, so the bench
+lets the port fall 0.3 of a ``clk`` cycle after the edge three edges before the aimed one. The trials
+alternate the ``axi_clk`` phase of the search's end. The first two put the reset on the last edge of the
+search or one before it, which is the window of design review C1, and the other two put it two and three
+edges before.
 
 Running
 -------
@@ -211,13 +247,13 @@ In Verilator, from the project's root:
    build/verif/obj/bench +test=edges
 
 The four-state simulator takes the same files and plusargs through the ``SIMULATE`` command of
-``tools/tools.mk``, with ``archerfish_cpm_tb`` as top and a 1 ns / 1 ps timescale. Sign-off runs all eleven
+``tools/tools.mk``, with ``archerfish_cpm_tb`` as top and a 1 ns / 1 ps timescale. Sign-off runs all twelve
 runs from ``design.json``, and with mutants when asked:
 
 .. code-block:: sh
 
-   signoff run signoff/archerfish_cpm.toml --only lock,design,bench
-   signoff run signoff/archerfish_cpm.toml --only lock,design,bench,mutants
+   signoff run signoff/archerfish_cpm.toml --only lock,design,bench,coverage
+   signoff run signoff/archerfish_cpm.toml --only lock,design,bench,coverage,mutants
 
 A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL:`` and the reason, which for a report
 word names its index, symbol and antenna with both words.
@@ -225,42 +261,97 @@ word names its index, symbol and antenna with both words.
 Results
 -------
 
-At ``LANES = 6`` every run passes in Verilator and in the four-state simulator, also from random and
-all-ones start states. The eleven runs take 7 to 10 s of simulation in sign-off, and together they reach
-99.9% of the RTL's lines and 99.4% of its branches (sign-off coverage). What they miss is the clamp of a
-pass's last hypothesis, which six lanes never need, the idle arm of the report counter, whose clock runs
-only when it counts, a default state and the test-mode reset bypass.
+At ``LANES = 5`` every run passes in Verilator under sign-off and in the four-state simulator, with the RTL
+at commit 26211cd and the bench, model and cases at commit 0935530. The figures below come from
+``signoff run signoff/archerfish_cpm.toml --only lock,design,bench,coverage,mutants`` on that tree. The
+twelve runs take 8.0 s of simulation there, and together they reach 99.9% of the RTL's lines (1,626 of
+1,628) and 99.6% of its branches (695 of 698). What they miss is the idle arm of the report counter, whose
+clock runs only when it counts, a default state and the test-mode reset bypass. Sign-off's gate-level runs
+from random and all-ones starts were not run at five lanes for this record.
 
 ======================  ==========  ==========================================  ===================
 figure                  value       limit                                       run
 ======================  ==========  ==========================================  ===================
 ``symbol_cycles``       49,152      at most 53,500                              ``full_load``
-first word, full load   32,922      33,120 (``P * (NA * 256 + 64) + 96``)       ``full_load``
-last ``SEARCH_CYCLES``  32,882      32,768 to 33,024                            ``full_load``
+first word, full load   41,137      41,376 (``P * (NA * 256 + 64) + 96``)       ``full_load``
+last ``SEARCH_CYCLES``  41,097      40,960 to 41,280, built 41,097              ``full_load``
 clears on an event      5 of 8      at least 1                                  ``one_antenna``
 mutants, all modules    27 of 30    at least 26                                 sign-off mutants
-mutants, control        19 of 20    at least 14                                 sign-off mutants
+mutants, control        20 of 20    at least 14                                 sign-off mutants
 ======================  ==========  ==========================================  ===================
 
-The first mutant draw at six lanes, with the bench before the rounding symbols and the bubbles at
-``F = 4``, caught 26 of 30 and 18 of 20. Those two changes caught a low multiplier input bit of lane 4 and a
-front-end beat counter that moved on a cycle without a beat. Four mutants survive. None changes a report
-word or a handshake for any input we could build, and none moves a register outside what the specification
-states:
+Profile words at five lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Lane 3's clock gate with its test enable inverted stays open in functional mode. At six lanes every lane
-  works in every pass, so the lane only clocks between searches, where no valid point enters it.
-- The broadcast gate's enable set to 1 in reset opens the gate for one cycle after the reset ends. That
-  cycle loads the pass and step again, which every search reloads before its first point.
-- The held calibration address with bit 0 inverted while no access is launched changes on the edge after
-  the core has taken the request, and the core keeps its own copy, so no memory access sees it.
-- The profile's power-finished flag toggling ends each pass 3 cycles early, before the power sums are
-  complete. The first-path unit takes them several cycles later, so every word is unchanged, and the
-  search (``SEARCH_CYCLES`` 32,870 against 32,882 in ``full_load``) stays inside the specification's
-  bounds, which are all that it states.
+Pass 2 holds hypotheses 10 to 14, which lie in both profile halves, so every antenna's pass-2 update reads
+and writes both of its words (R10). ``full_load`` (lobe 11 to 13) and ``edges`` (lobes across 11 and 12,
+and others that need the words kept by the second write) compare the results with the model. Pass 4 holds
+hypotheses 20 to 24, so the clamp of a pass's last hypothesis, which six lanes never reached, is now
+covered. Sign-off's line and branch coverage cannot tell the one-word and two-word updates apart, because
+the second access is a term of an expression and not a branch. We therefore ran a copy of the RTL whose
+profile skips the second word, and both runs failed::
 
-The sign-off proof did not show any of them equivalent. Three timed out, and for the lane gate the proof,
-which leaves every input free, found a difference.
+   full_load: BENCH FAIL: report word 0 (symbol 3, antenna 0) is 015fce2000004705, the model gives 015f622040001e11
+   edges: BENCH FAIL: report word 64 (symbol 2, antenna 0) is 07c2000030011010, the model gives 07c2000020011010
+
+Review rows C1 and C4
+~~~~~~~~~~~~~~~~~~~~~
+
+We ran this bench on the RTL before the fixes (commit b047096) and after them (commit 26211cd). Both new
+cases fail on the first and pass on the second:
+
+=====  ===============  ==========================================================  ===========
+row    run              b047096                                                     26211cd
+=====  ===============  ==========================================================  ===========
+C1     ``cal_cancel``   fails in trial 0, the reset on the search's last edge       BENCH PASS
+C4     ``malformed``    fails at the first word after the repeated tag              BENCH PASS
+=====  ===============  ==========================================================  ===========
+
+The failing lines at b047096 were::
+
+   BENCH FAIL: calibration word 145 after an AXI reset 0 edges before the search end reads 5a001234, expected 00007fff (run cal_cancel, clk cycle 6738)
+   BENCH FAIL: report word 16 (symbol 9) marks offsets 0001 measured, which had no peak this occasion (run malformed, clk cycle 63602)
+
+A sweep of the reset against the end of the search, made with a copy of the bench, shows the window. At
+b047096 the waiting write reached the memory with the reset on the search's last edge or one edge before
+it, and was cancelled for every earlier reset. At 26211cd it was cancelled for every reset up to and
+including the last edge. With the reset one edge or more after the last edge the access has already
+started, and at both commits it writes the word without a response.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The draw at five lanes with the bench of commit 42c0d19 caught 27 of 30 and 19 of 20, with the same four
+survivors as at six lanes. One of them, the profile's power-finished flag toggling, ends each pass before
+its last power sums are added. The first-path unit reads them several cycles later, so no report word
+changes, but every search is 9 cycles short. The bench now holds ``SEARCH_CYCLES`` to the built length, and
+every run with a search catches it (``SEARCH_CYCLES is 1408 after symbol 2, not the built pipeline's
+1417`` in ``cal_cancel``). Three survivors stand, and none of them reaches a port:
+
+- Lane 3's clock gate with its test enable inverted at the cell keeps the lane's clock running. At five
+  lanes lane 3 has work in every pass (hypotheses 3 to 23), so the clock differs only between searches,
+  where no point enters the lane and its hypothesis and phase step reload the values they hold.
+- The broadcast gate's enable reset to 1 opens the gate for the first cycle after a core reset. During the
+  reset the open gate has already loaded pass 0 and the held step into both stages, so that cycle loads
+  the same values again and no register changes.
+- The held calibration address with bit 0 toggling while no access is launched changes on the ``axi_clk``
+  edge on which the core takes the request, after the core has sampled it. The core keeps its own copy,
+  so no memory access sees the change.
+
+The sign-off proof did not show these three equivalent. For the lane gate it found a difference with every
+input free, and the other two timed out. Sign-off draws its mutants from the RTL without its assertions, and
+the bench does not reach inside the design, so only an assertion in the RTL can catch them. We checked on
+a copy of the RTL that each of these properties holds in all twelve runs and fails at once with its mutant
+written in:
+
+- ``cpm_lane``: at every edge of the lane's gated clock, ``gate_enable``, ``core_rst`` or ``test_en`` is
+  high.
+- ``cpm_broadcast``: ``gate_enable`` is high only in a cycle that follows one with ``search_run`` high and
+  ``core_rst`` low.
+- ``cpm_axi_regs``: while ``cal_owner`` is ``OWNER_WRITE``, ``cal_addr`` equals ``write_index[8:0]``, and
+  while it is ``OWNER_READ``, ``read_index[8:0]``.
+- ``cpm_profile``: when ``pass_done`` is high, no power sum is in flight (``job_valid``, ``power_active``,
+  ``select_valid`` and ``square_valid`` are low). This one also fails with the power-finished mutant.
 
 Each check was seen to fail once. A changed bit in one expected word stops ``edges`` at that word. A
 behavioural stand-in of the block, written only to bring the bench up, was broken on purpose in turn, and
@@ -275,13 +366,22 @@ readies left out of the reset gate (``axi_reset``, which passed with the bench b
 requests), a clear that wins over an event (``one_antenna``, 3 rises for 8 events), and a cycle count
 that ignores the offset-0 flag (``full_load``). A gap before symbol 4 in the backpressure case, a
 calibration read offered 3 cycles after the core reset ends, beats offered only after the reset, and a
-sweep bound 40 cycles longer each failed their check.
+sweep bound 40 cycles longer each failed their check. At five lanes the RTL before the review fixes failed
+``cal_cancel`` and ``malformed``, a profile that skips the second word failed ``full_load`` and ``edges``,
+and a pass that ends before its last power sum failed the exact ``SEARCH_CYCLES`` check (all above).
 
 Decisions where the specification is silent
 -------------------------------------------
 
 - The measured flags are cleared when the back end starts any symbol of a new occasion, including one with
-  a tag error or no peak.
+  a tag error or no peak. A symbol whose tag equals the previous back-end symbol's but whose comb offset is
+  not above it starts a new occasion, as the RTL does since design review C4.
+- A calibration access that has started when the AXI reset asserts may write the memory without a
+  response. Only an access still waiting is cancelled, so ``cal_cancel`` aims its resets at the last edge
+  of the search and before it.
+- The end of a search is seen at the ports as ``est_ready`` rising, one edge later, for a symbol that waits
+  for the freed buffer.
+- ``SEARCH_CYCLES`` is held to the built length, which the specification leaves free within its bounds.
 - The exponent field carries the antenna's ``n`` in every word, measured or not.
 - A symbol with a tag error or no peak still counts in ``SYMBOLS`` and sets ``symbol_done``. So does a
   symbol whose words a core reset drops at the port, because its search had completed.
@@ -300,6 +400,6 @@ Not checked
 
 - The phase of ``clk`` against ``axi_clk`` at which an event crosses is not seen at the ports. The runs
   vary it with gaps and bubbles, and the counters would show a lost or doubled event.
-- At six lanes no pass spans both profile halves, so the second read-modify-write of a pass never runs.
-- The exact value of ``SEARCH_CYCLES``, beyond the specification's bounds.
+- Lane 3's clock between searches, the broadcast gate in the first cycle after a core reset and the held
+  calibration address after the core has taken it are not seen at the ports (Mutant survivors).
 - Scan shift and the test mode bypass belong to the scan checks, not to this bench.
