@@ -81,11 +81,11 @@ S5     The ``clk`` and ``axi_clk`` ports arrive     minor     The interface allo
        with unbudgeted skew; 30 ps breaks hold                clock ports; the SDC adds it to setup and   (the constraints carry the
        between the domains while block sign-off               hold uncertainty between the clocks, and    added uncertainty)
        stays clean.                                           chip integration checks it.
-C1     An AXI reset asserts while a calibration     minor     Open. Cancel on the AXI domain's reset      none yet; listed in
-       write waits and the search's last pass ends            itself as well as its registered copy.      signoff/pending
-       within two clk cycles: the core cancels
-       only on the registered AXI reset, so the
-       write can reach the memory with no
+C1     An AXI reset asserts while a calibration     minor     Fixed (commit 26211cd): the core cancels a  ``cal_cancel``, with the
+       write waits and the search's last pass ends            waiting access on the AXI domain's reset    reset on the search's last
+       within two clk cycles: the core cancels                itself as well as its registered copy.      edge and up to three edges
+       only on the registered AXI reset, so the                                                           before it and the word read
+       write can reach the memory with no                                                                 back. Fails at b047096.
        response.
 C2     rst_n is pulsed while clk is stopped         serious   The integration notes require 4 edges of a  four-state reset check
        (power-on before lock): a synchronized                 running clock inside each reset and         (outputs known after reset)
@@ -94,10 +94,10 @@ C2     rst_n is pulsed while clk is stopped         serious   The integration no
        reset.
 C3     The partial-load search share was the        minor     Specification corrected; the 40% target     power runs on run 13
        10-lane figure (12%); at 6 lanes it is 17%.            holds (30.6%).
-C4     An occasion tag repeats (restart, or 64      minor     Open. Also clear the flags when a symbol's  none yet; listed in
-       occasions later) with offset 0 unmeasured:             comb is not above the previous back-end     signoff/pending
-       the measured flags are not cleared, so an              symbol's.
-       old offset-0 phase enters the cycle count.
+C4     An occasion tag repeats (restart, or 64      minor     Fixed (commit 26211cd): the flags are also  ``malformed``, with the
+       occasions later) with offset 0 unmeasured:             cleared when a symbol's comb is not above   last occasion's tag again
+       the measured flags are not cleared, so an              the previous back-end symbol's.             and offset 0 unmeasured.
+       old offset-0 phase enters the cycle count.                                                         Fails at b047096.
 C5     SYMBOLS counts at the profile hand-over,     minor     Interface notes reworded to say so.         backpressure, core_reset
        not at the search's end, and a core reset's
        sweep replaces every calibration word.
