@@ -697,17 +697,17 @@ def malformed():
 
 
 def cal_cancel():
-    # The first symbol measures how far the end of a search lies from its last beat, where the symbol after
-    # next takes the freed buffer. Each later symbol ends its search as an AXI reset asserts, with a
-    # calibration write waiting. The writes go to antennas outside the symbols, so only a read-back sees them.
+    # A reference symbol measures how far the end of a search lies from its last beat, where the symbol after
+    # next takes the freed buffer. Each trial ends its search as an AXI reset asserts, with a calibration
+    # write waiting, and a second reference after the trials must find the same distance. The writes go to
+    # antennas outside the symbols, so only a read-back sees them.
     case = Case("cal_cancel", 112)
     rng = case.rng
     base = configure(1, 1, 1, step=0x100)
     gains = distortion(rng, 1)
     cal = case.add_cal(cal_from_distortion(gains))
-    plan = [(WAIT_IDLE, CHECK_FREED), (0, 0), (0, 0)]
-    plan += [(WAIT_IDLE, CHECK_CANCEL)] * 4
-    plan += [(WAIT_IDLE, 0)]
+    reference = [(WAIT_IDLE, CHECK_FREED), (0, 0), (0, 0)]
+    plan = reference + [(WAIT_IDLE, CHECK_CANCEL)] * 4 + reference
     symbols = []
     for flags, checks in plan:
         paths = scene_paths(rng, 1, [4, 9, 16], [0.5, 1.0, 0.6])
