@@ -177,12 +177,13 @@ run                stimulus and own checks                                      
                    and third. A symbol in its front end finishes with its
                    captured configuration, and the next is not taken while
                    ``CTRL.enable`` is 0.
-``cal_cancel``     1 antenna, ``F = 1``. A reference symbol gives the distance     C1                 15k
+``cal_cancel``     1 antenna, ``F = 1``. A reference symbol gives the distance     C1                 18k
                    from a last beat to the end of its search (below). Four trials
                    then assert the synchronized AXI reset on the last edge of a
                    search and one, two and three edges before it, with a
                    calibration write waiting. The write must not be answered, and
-                   a read after the reset must return the old word.
+                   a read after the reset must return the old word. A second
+                   reference closes the run.
 ``malformed``      A wrong antenna tag, a symbol tag that changes inside a symbol  R6, C4             66k
                    with a wrong antenna right after it, and a wrong tag on a
                    symbol's first beat. Random ``rpt_ready`` and bubbles in
@@ -226,7 +227,7 @@ frees its buffer, and ``est_ready``, a flop, rises on the next edge for a symbol
 whose first beat is then taken one edge later. In the reference the next symbol fills the other buffer and
 the one after it waits, which puts the end of the search 1,431 edges after the reference's last beat. Every
 symbol of the run has one antenna and starts on an idle block, so each search ends at that distance from
-its own last beat.
+its own last beat. A second reference after the trials must find the same distance.
 
 The synchronized reset asserts on the second ``axi_clk`` edge that sees ``axi_rst_n`` low, so the bench
 lets the port fall 0.3 of a ``clk`` cycle after the edge three edges before the aimed one. The trials
@@ -262,9 +263,9 @@ Results
 -------
 
 At ``LANES = 5`` every run passes in Verilator under sign-off and in the four-state simulator, with the RTL
-at commit 26211cd and the bench, model and cases at commit 0935530. The figures below come from
+at commit 26211cd and the bench, model and cases at commit 940c2ea. The figures below come from
 ``signoff run signoff/archerfish_cpm.toml --only lock,design,bench,coverage,mutants`` on that tree. The
-twelve runs take 8.0 s of simulation there, and together they reach 99.9% of the RTL's lines (1,626 of
+twelve runs take 8.4 s of simulation there, and together they reach 99.9% of the RTL's lines (1,626 of
 1,628) and 99.6% of its branches (695 of 698). What they miss is the idle arm of the report counter, whose
 clock runs only when it counts, a default state and the test-mode reset bypass. Sign-off's gate-level runs
 from random and all-ones starts were not run at five lanes for this record.
@@ -368,7 +369,9 @@ that ignores the offset-0 flag (``full_load``). A gap before symbol 4 in the bac
 calibration read offered 3 cycles after the core reset ends, beats offered only after the reset, and a
 sweep bound 40 cycles longer each failed their check. At five lanes the RTL before the review fixes failed
 ``cal_cancel`` and ``malformed``, a profile that skips the second word failed ``full_load`` and ``edges``,
-and a pass that ends before its last power sum failed the exact ``SEARCH_CYCLES`` check (all above).
+and a pass that ends before its last power sum failed the exact ``SEARCH_CYCLES`` check (all above). A
+second ``cal_cancel`` reference of two antennas failed the comparison of the two references (2,711 cycles
+against 1,431).
 
 Decisions where the specification is silent
 -------------------------------------------
