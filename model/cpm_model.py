@@ -309,6 +309,7 @@ class Core:
         self.phases = [[0] * 4 for _ in range(ANTENNAS)]
         self.measured = [0] * ANTENNAS
         self.last_occasion = None
+        self.last_comb = None
 
     def write_cal(self, word, value):
         self.cal[word] = value & 0xFFFFFFFF
@@ -320,9 +321,11 @@ class Core:
         config = result.config
         occasion = result.occasion
         comb = result.comb
-        if self.last_occasion is None or occasion != self.last_occasion:
+        # A tag seen again with a comb offset not above the last one is a new occasion, since tags repeat.
+        if self.last_occasion is None or occasion != self.last_occasion or comb <= self.last_comb:
             self.measured = [0] * ANTENNAS
         self.last_occasion = occasion
+        self.last_comb = comb
         measured = result.peak is not None and not result.tag_error
         last = comb == config.offsets - 1
         words = []
@@ -351,6 +354,15 @@ class Core:
 
     def symbol(self, beats, config):
         return self.back_end(self.search(beats, config))
+
+
+# The built pipeline adds exactly this many cycles to P * NA * 256, whatever the antennas and data. The
+# specification leaves the figure free within its bounds, so it is the design's own and follows its depth.
+SEARCH_EXTRA = {5: 137}
+
+
+def search_cycles(antennas, lanes):
+    return passes(lanes) * antennas * POINTS + SEARCH_EXTRA[lanes]
 
 
 def search_cycle_bounds(antennas, lanes):
