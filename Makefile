@@ -101,27 +101,48 @@ picture: $(FLOW_DIR)/place/archerfish_cpm.odb
 # Each timing model is written in a session with its corner alone loaded, from constraints without the
 # driving cells, which the model would otherwise count into every arc. The constraints of both modes are
 # written out as read on the final layout, with the port budgets counted from its mean clock arrival.
+# The views come from the layout in HANDOFF_FLOW, which make rebuilds only where it is the flow's own
+# folder. The power and IR reports come from the sign-off runs that judged that layout: the whole run for
+# full load and IR, and the power runs for idle and partial load.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
+HANDOFF_POWER ?= $(POWER_DIR)
+HANDOFF_LAYOUT = $(HANDOFF_FLOW)/final/archerfish_cpm
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
+POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
-handoff: $(FLOW_DIR)/final/archerfish_cpm.gds flow/views.tcl flow/abstract_check.py
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
-	cp $(FLOW_DIR)/final/archerfish_cpm.gds $(FLOW_DIR)/final/archerfish_cpm.v $(HANDOFF_DIR)/
+handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/power_report.tcl flow/power_report.py \
+		flow/ir_report.py
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/power
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/work/func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
+		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
 		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef VIEW_LIBERTY=$(HANDOFF_DIR)/archerfish_cpm_$$corner.lib \
 		VIEW_CONSTRAINTS= VIEW_ABSTRACT=$$(test $$corner = slow && echo $(HANDOFF_DIR)/archerfish_cpm.lef) \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-		VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc VIEW_PARASITICS=$(HANDOFF_DIR)/work/$$mode.spef \
-		VIEW_LIBERTY= VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
+		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc \
+		VIEW_PARASITICS=$(HANDOFF_DIR)/work/$$mode.spef VIEW_LIBERTY= \
+		VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	rm -f $(HANDOFF_DIR)/work/*.spef
-	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(FLOW_DIR)/floorplan/geometry.tcl
+	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_FLOW)/floorplan/geometry.tcl
+
+# power and IR reports
+	for workload in $(POWER_WORKLOADS); do \
+		POWER_DATABASE=$(HANDOFF_LAYOUT).odb POWER_RUN=$${workload#*=} POWER_SDC=constraints/func.sdc \
+		POWER_OUT=$(HANDOFF_DIR)/work/power/$${workload%%=*} \
+		$(LAYOUT) -log $(HANDOFF_DIR)/work/power/$${workload%%=*}.log flow/power_report.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/power_report.py $(addprefix --run ,$(POWER_WORKLOADS)) --tables $(HANDOFF_DIR)/work/power \
+		--limits signoff/archerfish_cpm.limits.toml --def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/power
+	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
+		--def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/ir
 
 # The abstract check meets an abstract with an obstruction in the notch, which must fail it.
 check-abstract-cases:

@@ -23,7 +23,7 @@ foreach master $sram_masters {
 }
 
 # DESIGN
-read_db $::env(FLOW_DIR)/final/archerfish_cpm.odb
+read_db $::env(VIEW_DATABASE)
 source $platform/setRC.tcl
 
 # PARASITICS
