@@ -102,8 +102,9 @@ picture: $(FLOW_DIR)/place/archerfish_cpm.odb
 # driving cells, which the model would otherwise count into every arc. The constraints of both modes are
 # written out as read on the final layout, with the port budgets counted from its mean clock arrival.
 # The views come from the layout in HANDOFF_FLOW, which make rebuilds only where it is the flow's own
-# folder. The power and IR reports come from the sign-off runs that judged that layout: the whole run for
-# full load and IR, and the power runs for idle and partial load.
+# folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run
+# for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
+# first, because it fails unless the whole run judged this layout.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -113,10 +114,19 @@ VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
-handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/power_report.tcl flow/power_report.py \
-		flow/ir_report.py
+handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py flow/power_report.tcl \
+		flow/power_report.py flow/ir_report.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/power
+	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
+		--def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/ir
 	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/
+	python3 flow/strip_netlist.py $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/archerfish_cpm_logic.v
+	for corner in $(VIEW_CORNERS); do \
+		cp $(HANDOFF_SIGNOFF)/parasitics/$$(echo $$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/').spef \
+			$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef || exit 1; \
+	done
+
+# views
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/work/func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
@@ -126,14 +136,13 @@ handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/power_
 	done
 	for mode in $(VIEW_MODES); do \
 		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc \
-		VIEW_PARASITICS=$(HANDOFF_DIR)/work/$$mode.spef VIEW_LIBERTY= \
+		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_slow.spef VIEW_LIBERTY= \
 		VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
-	rm -f $(HANDOFF_DIR)/work/*.spef
 	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_FLOW)/floorplan/geometry.tcl
 
-# power and IR reports
+# power reports
 	for workload in $(POWER_WORKLOADS); do \
 		POWER_DATABASE=$(HANDOFF_LAYOUT).odb POWER_RUN=$${workload#*=} POWER_SDC=constraints/func.sdc \
 		POWER_OUT=$(HANDOFF_DIR)/work/power/$${workload%%=*} \
@@ -141,8 +150,6 @@ handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/power_
 	done
 	python3 flow/power_report.py $(addprefix --run ,$(POWER_WORKLOADS)) --tables $(HANDOFF_DIR)/work/power \
 		--limits signoff/archerfish_cpm.limits.toml --def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/power
-	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
-		--def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/ir
 
 # The abstract check meets an abstract with an obstruction in the notch, which must fail it.
 check-abstract-cases:

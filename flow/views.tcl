@@ -3,7 +3,8 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # One session reads one corner, because with several loaded every view gets the slow corner's clock
-# to output. The SRAMs have a typical view only, which serves every corner.
+# to output. The SRAMs have a typical view only, which serves every corner. Each cell group is read from
+# one file, as sign-off reads it: the kit ships a second SIMPLE library at FF alone.
 set corner $::env(VIEW_CORNER)
 set views [dict get {slow SS typical TT fast FF} $corner]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -14,8 +15,8 @@ foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
 }
 foreach vt {LVT RVT SLVT} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${views}_nldm_*.lib*]] {
-        read_liberty $file
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${views}_nldm_*.lib*]] 0]
     }
 }
 foreach master $sram_masters {
@@ -27,9 +28,9 @@ read_db $::env(VIEW_DATABASE)
 source $platform/setRC.tcl
 
 # PARASITICS
-# The kit has one set of extraction rules, so every corner gets the same wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(VIEW_PARASITICS)
+# The views rest on the parasitics that sign-off extracted from this layout and timed it with. Our layout
+# tool's own extraction from the same rules gives more wire capacitance, and its port timing would not
+# match sign-off's. The kit has one set of extraction rules, so every corner reads the same wires.
 read_spef $::env(VIEW_PARASITICS)
 
 # CONSTRAINTS
