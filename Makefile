@@ -114,8 +114,8 @@ VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
-handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py flow/power_report.tcl \
-		flow/power_report.py flow/ir_report.py
+handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py checks/timing_model.py \
+		checks/timing_model.tcl flow/power_report.tcl flow/power_report.py flow/ir_report.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/power
 	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
 		--def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/ir
@@ -142,6 +142,13 @@ handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_
 	done
 	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_FLOW)/floorplan/geometry.tcl
 
+# timing models against the flat layout
+	python3 checks/timing_model.py --model slow=$(HANDOFF_DIR)/archerfish_cpm_slow.lib \
+		--model fast=$(HANDOFF_DIR)/archerfish_cpm_fast.lib --netlist $(HANDOFF_DIR)/archerfish_cpm.v \
+		--spef slow=$(HANDOFF_DIR)/archerfish_cpm_slow.spef --spef fast=$(HANDOFF_DIR)/archerfish_cpm_fast.spef \
+		--sdc $(HANDOFF_DIR)/work/func_model.sdc --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(HANDOFF_DIR)/work/timing_model \
+		> $(HANDOFF_DIR)/timing_model.rpt; status=$$?; grep -v '^FIGURE' $(HANDOFF_DIR)/timing_model.rpt; exit $$status
+
 # power reports
 	for workload in $(POWER_WORKLOADS); do \
 		POWER_DATABASE=$(HANDOFF_LAYOUT).odb POWER_RUN=$${workload#*=} POWER_SDC=constraints/func.sdc \
@@ -157,6 +164,17 @@ check-abstract-cases:
 		tests/cases/handoff/good.lef tests/cases/handoff/geometry.tcl
 	@python3 checks/expect.py --name abstract_notch --fails "CHECK abstract_notch FAIL: 1 shape lies in the notch" \
 		-- python3 flow/abstract_check.py tests/cases/handoff/notch_obstruction.lef tests/cases/handoff/geometry.tcl
+
+# The timing-model check meets a model whose setup arc on est_valid was moved by 15 ps, which must fail it.
+.PHONY: check-timing-model-cases
+MODEL_CASES = tests/cases/handoff/timing_model
+check-timing-model-cases:
+	@python3 checks/expect.py --name timing_model_good -- python3 checks/timing_model.py \
+		--model slow=$(MODEL_CASES)/good.lib --model fast=$(MODEL_CASES)/good.lib \
+		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
+	@python3 checks/expect.py --name timing_model_arc_moved --fails "CHECK timing_model FAIL: slow: setup of est_valid" \
+		-- python3 checks/timing_model.py --model slow=$(MODEL_CASES)/arc_moved.lib --model fast=$(MODEL_CASES)/good.lib \
+		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
 # checks follow on the same layout. Every step runs, and the target fails if any of them failed.
