@@ -287,23 +287,26 @@ def read_flat(path):
 # COMPARISON
 
 def compare(corner, model, flat, results):
+    """Reasons to fail, each with its weight (the difference in ps, or infinity for a missing arc)."""
     reasons = []
     worst = {}
     for key in sorted(set(model) | set(flat)):
         port, figure, transition, clock = key
         group, _ = group_of(port)
         if key not in model:
-            reasons.append(f"{corner}: the model has no {figure} arc for {port} ({transition}, {clock}), "
-                           f"which the flat analysis gives {flat[key]:.1f} ps")
+            reasons.append((float("inf"), f"{corner}: the model has no {figure} arc for {port} ({transition}, {clock}), "
+                                          f"which the flat analysis gives {flat[key]:.1f} ps"))
             continue
         if key not in flat:
-            reasons.append(f"{corner}: the model gives {port} a {figure} arc ({transition}, {clock}) that the flat analysis does not time")
+            reasons.append((float("inf"), f"{corner}: the model gives {port} a {figure} arc ({transition}, {clock}) "
+                                          f"that the flat analysis does not time"))
             continue
         difference = model[key] - flat[key]
         tolerance = CHECK_TOLERANCE_PS if figure in ("setup", "hold") else DELAY_TOLERANCE_PS
         if abs(difference) > tolerance:
-            reasons.append(f"{corner}: {figure} of {port} ({transition}, {clock}) is {model[key]:.1f} ps in the model "
-                           f"and {flat[key]:.1f} ps flat, {difference:+.1f} ps against {tolerance} ps allowed")
+            reasons.append((abs(difference), f"{corner}: {figure} of {port} ({transition}, {clock}) is {model[key]:.1f} ps "
+                                             f"in the model and {flat[key]:.1f} ps flat, {difference:+.1f} ps against "
+                                             f"{tolerance} ps allowed"))
         entry = worst.setdefault((group, figure), {"model": None, "flat": None, "difference": 0.0, "ports": set()})
         entry["ports"].add(port)
         pick = min if figure == "early" else max
@@ -318,7 +321,7 @@ def compare(corner, model, flat, results):
         for figure in FIGURES[direction]:
             entry = worst.get((name, figure))
             if entry is None:
-                reasons.append(f"{corner}: no {figure} figure of the group {name} was compared")
+                reasons.append((float("inf"), f"{corner}: no {figure} figure of the group {name} was compared"))
                 continue
             print(f"{corner:6}  {name:9}  {figure:6}  {len(entry['ports']):5}  {entry['model']:9.2f}  {entry['flat']:9.2f}  "
                   f"{entry['difference']:+21.2f}", flush=True)
@@ -364,7 +367,9 @@ def main(results):
         flat_table = flats.get(corner) or run_flat(corner, arguments, folder)
         flat, loads = read_flat(flat_table)
         reasons += compare(corner, model_figures(arcs, loads), flat, results)
-    shown = reasons[:6] + ([f"and {len(reasons) - 6} more"] if len(reasons) > 6 else [])
+    # The largest disagreements are named first.
+    ordered = [text for _, text in sorted(reasons, key=lambda reason: -reason[0])]
+    shown = ordered[:5] + ([f"and {len(ordered) - 5} more"] if len(ordered) > 5 else [])
     results.verdict("timing_model", shown)
 
 
