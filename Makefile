@@ -99,7 +99,7 @@ picture: $(FLOW_DIR)/place/archerfish_cpm.odb
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session with its corner alone loaded, from constraints without the
-# driving cells, which the model would otherwise count into every arc. The constraints of both modes are
+# driving cells, which a model writer may count into every arc. The constraints of both modes are
 # written out as read on the final layout, with the port budgets counted from its mean clock arrival.
 # The views come from the layout in HANDOFF_FLOW, which make rebuilds only where it is the flow's own
 # folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run

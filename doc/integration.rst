@@ -55,9 +55,10 @@ Each view rests on the following.
   under the notch below.
 - The timing models are written in the functional mode, one corner in a session of its own, because with
   several corners loaded every model would get the slow corner's clock-to-output. They are written from
-  the functional constraints without the ``set_driving_cell`` lines, which the model would otherwise
-  count into every arc, and from the sign-off SPEF. Every path into or out of an SRAM rests on the
-  macros' typical-only timing views, derated by 10% at every corner.
+  the functional constraints without the ``set_driving_cell`` lines, because a model writer may count
+  the clock port's driver into every arc (our layout tool writes the same model either way on run 13),
+  and from the sign-off SPEF. Every path into or out of an SRAM rests on the macros' typical-only timing
+  views, derated by 10% at every corner.
 - The power and IR reports rest on the SRAMs' estimated power, described under power below.
 
 Timing models
@@ -85,8 +86,9 @@ arc on one side only.
   lines between them, where the flat analysis follows the output buffer's own tables, which bend in
   between. On run 13 this leaves every model figure on the safe side (later for the late arc, earlier
   for the early one), by at most 0.93 ps at SS and 0.52 ps at FF. 2 ps is twice the largest of these,
-  and it is far below the faults that the check must catch. A driving cell counted into the arcs adds
-  about 25 ps, and a fast model given the slow corner's clock-to-output is 280 ps late.
+  and it is far below the faults that the check must catch. Models written on our layout tool's own
+  extraction of run 13 fail at 1,544 port figures, by up to 13 ps, and a fast model given the slow
+  corner's clock-to-output would be 280 ps late.
 
 ``make check-timing-model-cases`` runs the check on a small model that agrees with its flat figures and
 on the same model with the setup arc of ``est_valid`` moved by 15 ps, which must fail it.
