@@ -101,29 +101,64 @@ picture: flow/picture.py
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session with its corner alone loaded, from constraints without the
-# driving cells, which the model would otherwise count into every arc. The constraints of both modes are
+# driving cells, which a model writer may count into every arc. The constraints of both modes are
 # written out as read on the final layout, with the port budgets counted from its mean clock arrival.
+# The views come from the layout in HANDOFF_FLOW, which make rebuilds only where it is the flow's own
+# folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run
+# for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
+# first, because it fails unless the whole run judged this layout.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
+HANDOFF_POWER ?= $(POWER_DIR)
+HANDOFF_LAYOUT = $(HANDOFF_FLOW)/final/archerfish_cpm
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
+POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
-handoff: $(FLOW_DIR)/final/archerfish_cpm.gds flow/views.tcl flow/abstract_check.py
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
-	cp $(FLOW_DIR)/final/archerfish_cpm.gds $(FLOW_DIR)/final/archerfish_cpm.v $(HANDOFF_DIR)/
+handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py checks/timing_model.py \
+		checks/timing_model.tcl flow/power_report.tcl flow/power_report.py flow/ir_report.py
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/power
+	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
+		--def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/ir
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/
+	python3 flow/strip_netlist.py $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/archerfish_cpm_logic.v
+	for corner in $(VIEW_CORNERS); do \
+		cp $(HANDOFF_SIGNOFF)/parasitics/$$(echo $$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/').spef \
+			$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef || exit 1; \
+	done
+
+# views
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/work/func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
+		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
 		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef VIEW_LIBERTY=$(HANDOFF_DIR)/archerfish_cpm_$$corner.lib \
 		VIEW_CONSTRAINTS= VIEW_ABSTRACT=$$(test $$corner = slow && echo $(HANDOFF_DIR)/archerfish_cpm.lef) \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-		VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc VIEW_PARASITICS=$(HANDOFF_DIR)/work/$$mode.spef \
-		VIEW_LIBERTY= VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
+		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc \
+		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_slow.spef VIEW_LIBERTY= \
+		VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
-	rm -f $(HANDOFF_DIR)/work/*.spef
-	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(FLOW_DIR)/floorplan/geometry.tcl
+	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_FLOW)/floorplan/geometry.tcl
+
+# timing models against the flat layout
+	python3 checks/timing_model.py --model slow=$(HANDOFF_DIR)/archerfish_cpm_slow.lib \
+		--model fast=$(HANDOFF_DIR)/archerfish_cpm_fast.lib --netlist $(HANDOFF_DIR)/archerfish_cpm.v \
+		--spef slow=$(HANDOFF_DIR)/archerfish_cpm_slow.spef --spef fast=$(HANDOFF_DIR)/archerfish_cpm_fast.spef \
+		--sdc $(HANDOFF_DIR)/work/func_model.sdc --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(HANDOFF_DIR)/work/timing_model \
+		> $(HANDOFF_DIR)/timing_model.rpt; status=$$?; grep -v '^FIGURE' $(HANDOFF_DIR)/timing_model.rpt; exit $$status
+
+# power reports
+	for workload in $(POWER_WORKLOADS); do \
+		POWER_DATABASE=$(HANDOFF_LAYOUT).odb POWER_RUN=$${workload#*=} POWER_SDC=constraints/func.sdc \
+		POWER_OUT=$(HANDOFF_DIR)/work/power/$${workload%%=*} \
+		$(LAYOUT) -log $(HANDOFF_DIR)/work/power/$${workload%%=*}.log flow/power_report.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/power_report.py $(addprefix --run ,$(POWER_WORKLOADS)) --tables $(HANDOFF_DIR)/work/power \
+		--limits signoff/archerfish_cpm.limits.toml --def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/power
 
 # The abstract check meets an abstract with an obstruction in the notch, which must fail it.
 check-abstract-cases:
@@ -131,6 +166,17 @@ check-abstract-cases:
 		tests/cases/handoff/good.lef tests/cases/handoff/geometry.tcl
 	@python3 checks/expect.py --name abstract_notch --fails "CHECK abstract_notch FAIL: 1 shape lies in the notch" \
 		-- python3 flow/abstract_check.py tests/cases/handoff/notch_obstruction.lef tests/cases/handoff/geometry.tcl
+
+# The timing-model check meets a model whose setup arc on est_valid was moved by 15 ps, which must fail it.
+.PHONY: check-timing-model-cases
+MODEL_CASES = tests/cases/handoff/timing_model
+check-timing-model-cases:
+	@python3 checks/expect.py --name timing_model_good -- python3 checks/timing_model.py \
+		--model slow=$(MODEL_CASES)/good.lib --model fast=$(MODEL_CASES)/good.lib \
+		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
+	@python3 checks/expect.py --name timing_model_arc_moved --fails "CHECK timing_model FAIL: slow: setup of est_valid" \
+		-- python3 checks/timing_model.py --model slow=$(MODEL_CASES)/arc_moved.lib --model fast=$(MODEL_CASES)/good.lib \
+		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
 # checks follow on the same layout. Every step runs, and the target fails if any of them failed.
