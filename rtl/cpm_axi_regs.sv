@@ -591,4 +591,8 @@ module cpm_axi_regs (
   assert property (@(posedge axi_clk) disable iff (axi_rst) done_event |-> cal_owner != OWNER_NONE);
   assert property (@(posedge clk) disable iff (axi_rst) take_request |-> !cal_busy);
 
+  // The calibration address stays put while its access is outstanding.
+  assert property (@(posedge axi_clk) disable iff (axi_rst) cal_owner == OWNER_WRITE |-> cal_addr == write_index[8:0]);
+  assert property (@(posedge axi_clk) disable iff (axi_rst) cal_owner == OWNER_READ |-> cal_addr == read_index[8:0]);
+
 endmodule

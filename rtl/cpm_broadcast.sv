@@ -113,4 +113,8 @@ module cpm_broadcast #(
     end
   end
 
+  // CHECKS
+  // The gate opens only in the cycle after a search cycle, never straight out of a reset.
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) gate_enable |-> $past(search_run && !core_rst));
+
 endmodule

@@ -81,6 +81,9 @@ module cpm_lane #(
     end
   end
 
+  // The lane clock runs only while the lane has work or the reset is in force.
+  assert property (@(posedge gated_clk) $isunknown(core_rst) || core_rst || gate_enable || test_en);
+
   cpm_clock_gate lane_gate (
     .clk(clk),
     .en(gate_enable | core_rst),

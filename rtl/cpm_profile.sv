@@ -293,4 +293,9 @@ module cpm_profile #(
 
   assign pass_done = rmw_finished && power_finished && !pass_finished;
 
+  // A pass ends only once its last power sum and profile word are written, since the first-path unit may
+  // read them as soon as the profile is handed over.
+  assert property (@(posedge gated_clk) disable iff (core_rst !== 1'b0)
+                   pass_done |-> !(job_valid || power_active || select_valid || square_valid));
+
 endmodule
