@@ -51,9 +51,9 @@ R9     The east leg would be 70 to 80% full with    serious   The back end moves
        lanes and back end together.                           the corner; each leg is budgeted to at      placed run
                                                               most 62% after growth.
 R10    At 10 lanes pass 1 covers hypotheses 10 to   minor     One read-modify-write per profile word      ``full_load`` against the
-       19, which lie in both profile halves.                  touched, field by ``d mod 12``. At the      model; ``edges``. At 6
-                                                              built 6 lanes no pass spans both halves.    lanes the two-word case is
-                                                                                                          not exercised
+       19, which lie in both profile halves.                  touched, field by ``d mod 12``. At the      model; ``edges``. At 5
+                                                              built 5 lanes pass 2 spans both halves.     lanes pass 2 uses the
+                                                                                                          two-word case
 R11    The kit's 256x128 model ORs each write into  minor     Own overwrite models of the four macros,    every bench run on RTL and
        the old word; the others are empty stubs.              named in the sign-off configuration.        netlists
 R12    Sign-off's utilization divides by the        minor     The floorplan check measures over the L.    floorplan check in CI
@@ -93,7 +93,7 @@ C2     rst_n is pulsed while clk is stopped         serious   The integration no
        undefined until the second edge inside the
        reset.
 C3     The partial-load search share was the        minor     Specification corrected; the 40% target     power runs on run 13
-       10-lane figure (12%); at 6 lanes it is 17%.            holds (30.6%).
+       10-lane figure (12%); at 6 lanes it is 17%.            holds (30.6%), 21% at 5 lanes.
 C4     An occasion tag repeats (restart, or 64      minor     Fixed (commit 26211cd): the flags are also  ``malformed``, with the
        occasions later) with offset 0 unmeasured:             cleared when a symbol's comb is not above   last occasion's tag again
        the measured flags are not cleared, so an              the previous back-end symbol's.             and offset 0 unmeasured.

@@ -132,7 +132,9 @@ During a core reset an access completes at once with SLVERR. An access that
 was waiting when the core reset asserted completes with SLVERR without
 touching the memory. Every core reset is followed by the sweep, so a later
 read returns the unit phasor, not the old word. After an AXI reset a waiting access is cancelled
-and gives no response.
+from the reset's first synchronized cycle on and gives no response, and the memory keeps its word. An
+access that the core had already started when the reset arrived still reaches the memory, but its
+response is lost with the reset.
 
 Where requests meet
 -------------------

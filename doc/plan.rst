@@ -301,9 +301,11 @@ Measured offsets
 ~~~~~~~~~~~~~~~~
 
 Flops ``MEAS[a][c]`` mark which comb offsets were measured in the current
-occasion. When the back end starts a symbol whose occasion differs from the
-previous back-end symbol's, or the first after a core reset, all are cleared.
-A measured antenna sets ``MEAS[a][comb]``.
+occasion. All are cleared when the back end starts a symbol that begins a new
+occasion: the first after a core reset, one whose occasion differs from the
+previous back-end symbol's, or one with the same occasion whose comb offset is
+not above the previous one's. The last case is a tag seen again, after a
+restart or 64 occasions later. A measured antenna sets ``MEAS[a][comb]``.
 
 State
 ~~~~~
@@ -510,18 +512,21 @@ Throughput
 figure                            value
 ================================  =================================
 front end, full load              1,536 cycles an antenna, 49,152 a symbol
-search at 6 lanes (built)         4 passes x 8,192 = 32,768 cycles, plus at most 256
+search at 5 lanes (built)         5 passes x 8,192 = 40,960 cycles, plus at most 320
 30 kHz symbol                     53,500 cycles
 back end                          one antenna every 2 cycles, 64 a symbol
 ================================  =================================
 
-We build 6 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
+We build 5 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
 for the rest, so 10 lanes came to 98,000 synthesized cells and over 100,000
-placed, against the planned 80,000. Six lanes give about 75,000 synthesized
-cells and take four passes, 32,768 cycles, which still leaves the front end's
-49,152 cycles as the bound on a symbol. Eight lanes would take three passes,
-but the front end would still bound a symbol, so they would cost 11,000 cells
-for no throughput.
+placed, against the planned 80,000. The layout adds about a fifth to the
+synthesized count (hold buffers at the SRAM inputs, timing repair and the
+clock tree). Five lanes give 68,272 synthesized and 80,939 placed cells (run
+14) and take five passes, 40,960 cycles, which leaves the front end's 49,152
+cycles as the bound on a symbol. Four lanes would come about as near 80,000
+placed cells, but their six passes, 49,152 cycles, would make the search as
+long as the front end. More lanes cost about 6,500 placed cells each for no
+throughput.
 
 The sustained full-load run measures ``symbol_cycles``, the cycles between the
 first beats of consecutive symbols, which must not exceed 53,500.
@@ -538,7 +543,7 @@ from a flop beside the gate, computed one cycle early.
 Idle, with clocks running and no occasion, leaves the root gates' trunk, the
 ungated flops and leakage, and must stay at or below 15% of full-load
 standard-cell power. Partial load (8 antennas, one comb offset) keeps the
-search busy about 17% of a symbol at six lanes (four passes of 2,048 cycles)
+search busy about 21% of a symbol at five lanes (five passes of 2,048 cycles)
 and must stay at or below 40%.
 
 Synthesis maps to LVT and RVT. SLVT comes only from timing repair on failing
@@ -587,18 +592,22 @@ Floorplan
 The outline is an L. The die is the bounding box, ``W x H``, and the channel
 estimator's FFT takes the north-east ``0.4 W x 0.45 H``, which is covered by
 placement blockages and by routing blockages on every layer, so the L is 0.82
-of the box. The floorplan script derives the box from the synthesized area:
+of the box. The floorplan script derives the box from the synthesized area,
+and widens it where the west leg would leave less than 30 um of logic beside
+the bank block. At five lanes that width binds: 62% over the L alone would
+give a 301.03 um wide die, and the 30 um strip takes it to 302.78 um, so the
+L is at 61.6% at synthesis.
 
 ================================  ===================================================
 quantity                          value
 ================================  ===================================================
-standard cells, synthesized       10,927 um2 (scan flops add 944 um2)
+standard cells, synthesized       9,931 um2 (scan flops add 897 um2)
 macros                            25,452 um2 (16 x 1,404 + 2 x 351 + 1,556 + 2 x 361)
-L core at 62%                     58,683 um2
-die                               308.77 x 257.04 um
-notch corner                      (185.27, 141.48) um
-west leg, x < 0.6 W               41,778 um2 of core
-east leg, x >= 0.6 W, y < 0.55 H  16,905 um2 of core
+L core at 62%                     57,070 um2 needed, 57,438 um2 built
+die                               302.78 x 257.04 um (77,826 um2)
+notch corner                      (181.66, 141.48) um
+west leg, x < 0.6 W               40,864 um2 of core
+east leg, x >= 0.6 W, y < 0.55 H  16,574 um2 of core
 ================================  ===================================================
 
 The west leg holds the front end, the 16 history banks, the read tree, the
@@ -606,7 +615,7 @@ calibration memories and, in its southern part beside the corner, the back end
 with the tracker memories and the register file. The banks stand in six
 columns of three (84 um tall) in facing pairs, so that each pair's pins share
 one channel where the bank registers sit. The east leg holds the last
-broadcast stage, the six lanes and the profile memory. The broadcast's corner
+broadcast stage, the five lanes and the profile memory. The broadcast's corner
 stage is placed at the corner of the L and its group stages beside their
 lanes, by script.
 
