@@ -13,10 +13,10 @@ set_clock_uncertainty -hold 18 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 18 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # MODE
-# Shift mode holds the test pins high, which selects the scan data of every scan flop, opens every clock gate
-# and lets the tester drive the internal resets past their synchronizers.
+# Shift mode holds test_mode high, which lets the tester drive the internal resets past their synchronizers.
+# scan_en is left free and has a port budget below, so that its tree to the scan flops and to the clock
+# gates' test enables is timed, and with it the capture paths at the tester's period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -45,8 +45,10 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set axi_edge [at_mean_arrival axi_clk]
 
-# core clock ports and chains 0 to 13
-set core_input_names {est_valid est_data* est_antenna* est_symbol* rpt_ready}
+# core clock ports, chains 0 to 13 and scan_en
+# scan_en also reaches the axi_clk flops and clock gates. Those paths are timed from clk across the skew
+# between the clock ports, which the uncertainty between the clocks covers.
+set core_input_names {est_valid est_data* est_antenna* est_symbol* rpt_ready scan_en}
 set core_output_names {est_ready rpt_valid rpt_data*}
 for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_input_names "scan_in\[$chain\]"
