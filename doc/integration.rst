@@ -75,6 +75,18 @@ ports                  clock        budget  neighbour
 Inputs were closed with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a 4 fF load (10 fF on
 ``rpt_*``). A stronger load or a weaker driver comes out of the budget.
 
+Scan enable
+-----------
+
+In ``func`` the constraints hold ``test_mode`` and ``scan_en`` low. In ``shift`` only ``test_mode`` is
+held, high, and ``scan_en`` is timed as an input of ``clk`` with the 3.0 ns shift budget, counted from the
+mean clock arrival like the other ports. Its buffer tree reaches the scan select of every scan flop and the
+test enable of every clock gate, and sign-off checks setup and hold on these paths at the 10 ns shift
+period at every corner, together with the capture paths that follow a change of ``scan_en``. The
+``axi_clk`` flops and gates take ``scan_en`` across the skew allowed between the two clock ports, which
+the uncertainty between the clocks covers. The tester must therefore change ``scan_en`` no earlier than
+the rising edge of ``clk`` at the block's port and no later than 3.0 ns after it.
+
 Resets
 ------
 
