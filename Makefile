@@ -36,10 +36,11 @@ place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl tools/ho
 	constraints/func.sdc
 cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/cts.tcl flow/clock_balance.tcl \
 	flow/scan_ends.tcl \
-	constraints/func.sdc
-route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl constraints/func.sdc
+	constraints/func.sdc constraints/layout.sdc
+route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl constraints/func.sdc \
+	constraints/layout.sdc
 final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/final.tcl \
-	tools/hooks/routed.tcl constraints/func.sdc
+	tools/hooks/routed.tcl constraints/func.sdc constraints/layout.sdc
 
 $(FLOW_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)

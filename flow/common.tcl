@@ -63,9 +63,11 @@ proc load_stage {stage} {
 
 # Port budgets count from the register nearest the mean clock arrival, so the constraints are read again
 # once the tree is built and its wires are estimated or extracted, and that register is chosen on them.
+# From then on scan_en is also freed, so that every hold repair covers its tree.
 proc time_with_tree {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+    read_sdc $::env(FLOW_ROOT)/constraints/layout.sdc
     set_propagated_clock [all_clocks]
 }
 

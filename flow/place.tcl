@@ -19,6 +19,9 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 estimate_parasitics -placement
 buffer_ports
 
+# buffer_ports passes by scan_en, which the functional constraints hold low.
+insert_buffer -net scan_en -buffer_cell BUFx3_ASAP7_75t_L -buffer_name scan_en_input
+
 # Timing repair can rebuffer a port's own net and leave logic on the port with no buffer between, as it
 # did on rst_n at five lanes. The nets from the ports to their buffers are therefore kept as they are.
 set port_nets {}
