@@ -181,10 +181,12 @@ check-timing-model-cases:
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
 # checks follow on the same layout. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS passes --release for a release, or --record after a change that moves the recorded figures.
 SIGNOFF_DIR = build/signoff/archerfish_cpm
+SIGNOFF_ARGS ?=
 signoff: final
 	@failed=0; \
-	signoff run signoff/archerfish_cpm.toml --out $(SIGNOFF_DIR) || failed=1; \
+	signoff run signoff/archerfish_cpm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" || failed=1; \
 	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
 	test $$failed -eq 0
