@@ -341,9 +341,10 @@ every run with a search catches it (``SEARCH_CYCLES is 1408 after symbol 2, not 
 
 The sign-off proof did not show these three equivalent. For the lane gate it found a difference with every
 input free, and the other two timed out. Sign-off draws its mutants from the RTL without its assertions, and
-the bench does not reach inside the design, so only an assertion in the RTL can catch them. We checked on
-a copy of the RTL that each of these properties holds in all twelve runs and fails at once with its mutant
-written in:
+the bench does not reach inside the design, so no test that sign-off counts can catch them. The RTL now
+carries each of these properties as an assertion (commit a7663fd), so a later change that breaks one fails
+the bench. Each holds in all twelve runs (sign-off bench at that commit) and failed at once with its mutant
+written into a copy of the RTL:
 
 - ``cpm_lane``: at every edge of the lane's gated clock, ``gate_enable``, ``core_rst`` or ``test_en`` is
   high.
