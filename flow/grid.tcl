@@ -9,10 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the power-only M8 and M9 straps. M8 and M9 carry no signals, so their straps are as wide as the kit
 # allows (2 um) and twice as dense as M7's: at 1.6 um every 12.5 um the SRAM current of the west leg
 # dropped 3.6% on VDD.
+# The M5 pairs stand 2.7 um apart. Rows end at each bank's halo and at the notch wherever the strap pitch
+# leaves them, and past the last pair a row is fed only along its M1 and M2 rails. At 5.4 um such a row end
+# held 4.5 um of rail beyond the last pair, and a clock buffer there dropped 3.0% on VSS (run 16); at
+# 2.7 um no rail end lies more than 2.7 um from a pair.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
