@@ -1,4 +1,4 @@
-Five lanes with the review fixes (runs 14 to 16)
+Five lanes with the review fixes (runs 14 to 17)
 ================================================
 
 Run 13 signed off at six lanes, but placed 90,514 cells against the planned 80,000. We set
@@ -11,19 +11,21 @@ layout of commit d5ba3cd, whose later commits change documents only. The flow wa
 machine from an empty ``build/`` with eight threads, and gave the same placed cells, buffers and slack
 as run 16, so its database is the one judged below.
 
-=============================  ==============  ==============
-figure                         run 13 (six)    run 16 (five)
-=============================  ==============  ==============
-synthesized cells              75,866          68,272
-placed cells (no fill or tap)  90,514          82,003
-hold buffers                   6,844           6,471
-die area                       79,367 um2      77,826 um2
-setup slack, sign-off          +6.4 ps         +12.1 ps
-hold slack, sign-off           +7.9 ps         +9.2 ps
-full-load power                155.4 mW        158.4 mW
-static drop, worst rail        1.55% (VDD)     2.98% (VSS)
-sign-off verdict               PASS            FAIL (ir)
-=============================  ==============  ==============
+===============================  ==============  ==============  ==============
+figure                           run 13 (six)    run 16 (five)   run 17 (five)
+===============================  ==============  ==============  ==============
+synthesized cells                75,866          68,272          68,272
+placed cells (no fill or tap)    90,514          82,003          82,958
+hold buffers                     6,844           6,471           7,625
+clock buffers                    3,770           3,808           3,393
+die area                         79,367 um2      77,826 um2      77,826 um2
+cell area, sign-off              13,415 um2      12,260 um2      12,431 um2
+setup slack, sign-off            +6.4 ps         +12.1 ps        +10.2 ps
+hold slack, sign-off             +7.9 ps         +9.2 ps         +9.6 ps
+full-load power                  155.4 mW        158.4 mW        160.2 mW
+static drop, worst rail          1.55% (VDD)     2.98% (VSS)     1.60% (VSS)
+sign-off verdict                 PASS            FAIL (ir)       PASS
+===============================  ==============  ==============  ==============
 
 Placed cells per leg on run 16 (``make cells``):
 
@@ -59,15 +61,46 @@ row is fed along the M1 and M2 rails alone, and here a level-4 clock buffer and 
 at that end. The next worst squares, at the notch corner (14.4 mV), have the same shape at the rows cut
 back to the notch.
 
-The fix is in the grid, not in the bumps: an M5 strap pair just inside each row end that meets a macro
-halo or the notch, so that every row end has a via stack within about a micron.
-It needs a new floorplan and a new layout, and was not run in this session. Halving the M5 pitch
-everywhere would also shorten the rail ends, at twice the M5 tracks, and was not tried.
+Run 17: the M5 pitch halved
+---------------------------
+
+A strap pair inside each row end would need straps placed per row end, which the grid generator does
+not offer. We tried a ring on M4 and M5 around each SRAM's grid, which put a pair on every row end at a
+bank, but the generator then took the core's M5 straps off the macros and left the banks fed only by
+the ring. We halved the M5 pitch instead (5.4 to 2.7 um, commit 1640206), so that no rail end lies more
+than 2.7 um from a via stack, at the banks' halos and at the notch alike. The flow took under three
+minutes, and detailed routing ended with no violations.
+
+The whole sign-off run on run 17 passed every check, with the drop at the rows cut back to the notch::
+
+    PASS  ir   drop/VDD: 1.5809 % (at most 2.4), 11.1 mV at input6383 (181.359, 153.63)
+    PASS  ir   drop/VSS: 1.6017 % (at most 2.4), 11.2 mV at input6410 (181.359, 164.16)
+    SIGNOFF PASS archerfish_cpm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup slack is +10.2 ps (func, SS, in the tracker) and hold slack +9.6 ps (func and shift, FF, a scan
+path in the report queue), both above run 13's margins. The idle and partial-load power runs and every
+own check passed on the same layout.
+
+The placement moved slightly with the new routing capacity on M5, and the tree builder then made 415
+fewer clock buffers, with the latest register 10 ps later at the slow corner. Hold repair after the
+tree found 1,933 failing endpoints against 1,390 on run 16, mostly at the west leg's SRAM inputs, and
+added 1,154 more hold buffers in all. The count follows small changes of placement, as runs 14 to 16
+already showed (5,930 to 7,200), and is recorded, not tuned. The extra buffers and the longer
+strap wire add 1.9 mW (1.2%) at full load.
+
+Placed cells per leg on run 17 (``make cells``):
+
+=====  ============  =============  ==============  ============  ======  ======
+leg    hold buffers  clock buffers  repair buffers  port buffers  logic   total
+=====  ============  =============  ==============  ============  ======  ======
+west   6,926         2,141          2,632           243           28,581  40,523
+east   699           1,252          1,819           31            38,634  42,435
+all    7,625         3,393          4,451           274           67,215  82,958
+=====  ============  =============  ==============  ============  ======  ======
 
 What was not run
 ----------------
 
-- No layout with the grid fix exists, so the five-lane block is not signed off, and the release run
-  in a fresh clone was not made.
-- ``runs/signoff.csv`` holds run 16's recorded figures, from the run that failed on IR drop.
-- The hand-off views, power reports and timing-model check have not been rebuilt on run 16.
+- The ring around each SRAM's grid was judged only from the shapes that the grid generator wrote on
+  the floorplan, not by a layout or an IR run.
+- The M5 pitch was not tuned between 2.7 and 5.4 um, nor was M5's share of routing tracks measured.

@@ -21,3 +21,4 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 14,final,5,12307,8.2,0,6.4,0,0,12271,80939,5930,runs/five_lanes.rst
 15,final,5,12307,16.4,0,8.3,0,,12399,82626,7200,runs/five_lanes.rst
 16,final,5,12307,6.5,0,9.4,0,0,12260,82003,6471,runs/five_lanes.rst
+17,final,5,12307,5.6,0,9.6,0,0,12431,82958,7625,runs/five_lanes.rst
