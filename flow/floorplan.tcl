@@ -35,12 +35,15 @@ foreach row [$block getRows] {
 }
 odb::dbBlockage_create $block [to_dbu $notch_x0] [to_dbu $notch_y0] [to_dbu $notch_x1] [to_dbu $notch_y1]
 
-# On M1 to M4 the obstructions start 0.1 um inside the notch, so that the rails along its edges stay whole
-# and the estimate pins on M4 can be reached. From M5 up they start 1 um short of it, so that the supply
-# straps, which the grid generator stops at an obstruction, end clear of the notch.
+# Our metal may reach at most 24 nm (half the M4 pitch) into the notch. On M1 to M3 the obstructions
+# start 24 nm inside it, so that the rails along its edges stay whole. On M4 they start 96 nm inside,
+# because the router keeps 72 nm from an obstruction there and the estimate pins end on the notch edge.
+# At 0.1 um on M2 and M3 the router laid signal wires on the tracks just inside the edge, 54 nm deep.
+# From M5 up they start 1 um short of it, so that the supply straps, which the grid generator stops at an
+# obstruction, end clear of the notch.
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    set margin [expr {[$layer getRoutingLevel] <= 4 ? 0.1 : -1.0}]
+    set margin [dict get {1 0.024 2 0.024 3 0.024 4 0.096 5 -1.0} [expr {min([$layer getRoutingLevel], 5)}]]
     odb::dbObstruction_create $block $layer [to_dbu [expr {$notch_x0 + $margin}]] [to_dbu [expr {$notch_y0 + $margin}]] \
         [to_dbu $notch_x1] [to_dbu $notch_y1]
 }
