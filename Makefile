@@ -168,7 +168,8 @@ check-abstract-cases:
 	@python3 checks/expect.py --name abstract_notch --fails "CHECK abstract_notch FAIL: 1 shape lies in the notch" \
 		-- python3 flow/abstract_check.py tests/cases/handoff/notch_obstruction.lef tests/cases/handoff/geometry.tcl
 
-# The timing-model check meets a model whose setup arc on est_valid was moved by 15 ps, which must fail it.
+# The timing-model check meets a model whose setup arc on est_valid was moved by 15 ps, which must fail it,
+# and the same arc 0.4 ps to the safe side, which may pass, and 0.4 ps to the unsafe side, which must fail.
 .PHONY: check-timing-model-cases
 MODEL_CASES = tests/cases/handoff/timing_model
 check-timing-model-cases:
@@ -177,6 +178,12 @@ check-timing-model-cases:
 		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
 	@python3 checks/expect.py --name timing_model_arc_moved --fails "CHECK timing_model FAIL: slow: setup of est_valid" \
 		-- python3 checks/timing_model.py --model slow=$(MODEL_CASES)/arc_moved.lib --model fast=$(MODEL_CASES)/good.lib \
+		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
+	@python3 checks/expect.py --name timing_model_safe_side -- python3 checks/timing_model.py \
+		--model slow=$(MODEL_CASES)/safe_side.lib --model fast=$(MODEL_CASES)/good.lib \
+		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
+	@python3 checks/expect.py --name timing_model_unsafe_side --fails "CHECK timing_model FAIL: slow: setup of est_valid" \
+		-- python3 checks/timing_model.py --model slow=$(MODEL_CASES)/unsafe_side.lib --model fast=$(MODEL_CASES)/good.lib \
 		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own

@@ -13,6 +13,10 @@ from common import CannotRun, need_file, run_main
 SCRIPT = "checks/timing_model.tcl"
 PORT_PATTERNS = "est_* rpt_* axi_*"
 CHECK_TOLERANCE_PS = 0.1  # setup and hold, read at the same table point on both sides
+# The flat analysis takes at each gate the worst slew of all its inputs, and the model the slew of the
+# port's own path. Where a slower side input shares the last gate, a flop's setup and hold differ by a
+# few tenths of a picosecond, always to the model's safe side (0.24 ps at most on run 17).
+SAFE_SIDE_PS = 1.0
 DELAY_TOLERANCE_PS = 2.0  # clock to output, read between the model's load points
 
 # The models' setup and hold hold the block's on-chip variation, but their clock-to-output arcs hold none.
@@ -302,11 +306,14 @@ def compare(corner, model, flat, results):
                                           f"that the flat analysis does not time"))
             continue
         difference = model[key] - flat[key]
-        tolerance = CHECK_TOLERANCE_PS if figure in ("setup", "hold") else DELAY_TOLERANCE_PS
-        if abs(difference) > tolerance:
+        if figure in ("setup", "hold"):
+            low, high = -CHECK_TOLERANCE_PS, SAFE_SIDE_PS
+        else:
+            low, high = -DELAY_TOLERANCE_PS, DELAY_TOLERANCE_PS
+        if not low <= difference <= high:
             reasons.append((abs(difference), f"{corner}: {figure} of {port} ({transition}, {clock}) is {model[key]:.1f} ps "
                                              f"in the model and {flat[key]:.1f} ps flat, {difference:+.1f} ps against "
-                                             f"{tolerance} ps allowed"))
+                                             f"{low:+g} to {high:+g} ps allowed"))
         entry = worst.setdefault((group, figure), {"model": None, "flat": None, "difference": 0.0, "ports": set()})
         entry["ports"].add(port)
         pick = min if figure == "early" else max
