@@ -15,7 +15,8 @@ PORT_PATTERNS = "est_* rpt_* axi_*"
 CHECK_TOLERANCE_PS = 0.1  # setup and hold, read at the same table point on both sides
 # The flat analysis takes at each gate the worst slew of all its inputs, and the model the slew of the
 # port's own path. Where a slower side input shares the last gate, a flop's setup and hold differ by a
-# few tenths of a picosecond, always to the model's safe side (0.24 ps at most on run 17).
+# few tenths of a picosecond (0.24 ps at most on run 17, to the model's safe side). A difference to the
+# unsafe side still fails beyond the rounding.
 SAFE_SIDE_PS = 1.0
 DELAY_TOLERANCE_PS = 2.0  # clock to output, read between the model's load points
 
