@@ -1,4 +1,4 @@
-Five lanes with the review fixes (runs 14 to 17)
+Five lanes with the review fixes (runs 14 to 18)
 ================================================
 
 Run 13 signed off at six lanes, but placed 90,514 cells against the planned 80,000. We set
@@ -11,21 +11,21 @@ layout of commit d5ba3cd, whose later commits change documents only. The flow wa
 machine from an empty ``build/`` with eight threads, and gave the same placed cells, buffers and slack
 as run 16, so its database is the one judged below.
 
-===============================  ==============  ==============  ==============
-figure                           run 13 (six)    run 16 (five)   run 17 (five)
-===============================  ==============  ==============  ==============
-synthesized cells                75,866          68,272          68,272
-placed cells (no fill or tap)    90,514          82,003          82,958
-hold buffers                     6,844           6,471           7,625
-clock buffers                    3,770           3,808           3,393
-die area                         79,367 um2      77,826 um2      77,826 um2
-cell area, sign-off              13,415 um2      12,260 um2      12,431 um2
-setup slack, sign-off            +6.4 ps         +12.1 ps        +10.2 ps
-hold slack, sign-off             +7.9 ps         +9.2 ps         +9.6 ps
-full-load power                  155.4 mW        158.4 mW        160.2 mW
-static drop, worst rail          1.55% (VDD)     2.98% (VSS)     1.60% (VSS)
-sign-off verdict                 PASS            FAIL (ir)       PASS
-===============================  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============
+figure                           run 13 (six)    run 16 (five)   run 17 (five)   run 18 (five)
+===============================  ==============  ==============  ==============  ==============
+synthesized cells                75,866          68,272          68,272          68,272
+placed cells (no fill or tap)    90,514          82,003          82,958          82,530
+hold buffers                     6,844           6,471           7,625           6,817
+clock buffers                    3,770           3,808           3,393           3,720
+die area                         79,367 um2      77,826 um2      77,826 um2      77,826 um2
+cell area, sign-off              13,415 um2      12,260 um2      12,431 um2      12,299 um2
+setup slack, sign-off            +6.4 ps         +12.1 ps        +10.2 ps        +10.0 ps
+hold slack, sign-off             +7.9 ps         +9.2 ps         +9.6 ps         +9.6 ps
+full-load power                  155.4 mW        158.4 mW        160.2 mW        158.2 mW
+static drop, worst rail          1.55% (VDD)     2.98% (VSS)     1.60% (VSS)     1.68% (VDD)
+sign-off verdict                 PASS            FAIL (ir)       PASS            PASS
+===============================  ==============  ==============  ==============  ==============
 
 Placed cells per leg on run 16 (``make cells``):
 
@@ -96,6 +96,37 @@ leg    hold buffers  clock buffers  repair buffers  port buffers  logic   total
 west   6,926         2,141          2,632           243           28,581  40,523
 east   699           1,252          1,819           31            38,634  42,435
 all    7,625         3,393          4,451           274           67,215  82,958
+=====  ============  =============  ==============  ============  ======  ======
+
+Run 18: signal wires kept out of the notch
+------------------------------------------
+
+The hand-off's abstract check failed on run 17: M2 and M3 signal wires ran on the tracks just inside
+the notch edge, 54 nm deep, because the notch's obstructions on M1 to M4 started 0.1 um inside it. We
+moved them to 24 nm on M1 to M3 and 96 nm on M4, where the router keeps 72 nm from an obstruction and
+the estimate pins end on the edge (commit 31b146f). A first try at
+24 nm on M4 left 79 spacing faults at the estimate pins. Run 18's abstract reaches 9 nm into the notch,
+which is the rails along its south edge.
+
+The whole sign-off run on run 18 passed every check::
+
+    PASS  ir   drop/VDD: 1.6774 % (at most 2.4), 11.7 mV at calibrate.partial_i[4][11]$_DFFE_PP_ (191.943, 140.67)
+    PASS  ir   drop/VSS: 1.508 % (at most 2.4), 10.6 mV at input6541 (181.413, 164.7)
+    SIGNOFF PASS archerfish_cpm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup slack is +10.0 ps (func, SS, in the phase unit) and hold slack +9.6 ps (func and shift, FF, at a
+calibration memory's write data). The idle and partial-load runs read 5.3% and 30.2% of full-load
+standard-cell power, SLVT is 9.5% of cells, 97.8% of flops are gated, and every own check passed.
+The placement moved again, and the hold buffers came back to 6,817.
+
+Placed cells per leg on run 18 (``make cells``):
+
+=====  ============  =============  ==============  ============  ======  ======
+leg    hold buffers  clock buffers  repair buffers  port buffers  logic   total
+=====  ============  =============  ==============  ============  ======  ======
+west   6,191         2,430          2,711           242           28,464  40,038
+east   626           1,290          2,021           31            38,524  42,492
+all    6,817         3,720          4,732           273           66,988  82,530
 =====  ============  =============  ==============  ============  ======  ======
 
 What was not run

@@ -22,3 +22,4 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 15,final,5,12307,16.4,0,8.3,0,,12399,82626,7200,runs/five_lanes.rst
 16,final,5,12307,6.5,0,9.4,0,0,12260,82003,6471,runs/five_lanes.rst
 17,final,5,12307,5.6,0,9.6,0,0,12431,82958,7625,runs/five_lanes.rst
+18,final,5,12307,5.5,0,9.3,0,0,12299,82530,6817,runs/five_lanes.rst
