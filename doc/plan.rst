@@ -521,8 +521,8 @@ We build 5 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
 for the rest, so 10 lanes came to 98,000 synthesized cells and over 100,000
 placed, against the planned 80,000. The layout adds about a fifth to the
 synthesized count (hold buffers at the SRAM inputs, timing repair and the
-clock tree). Five lanes give 68,272 synthesized and 80,939 placed cells (run
-14) and take five passes, 40,960 cycles, which leaves the front end's 49,152
+clock tree). Five lanes give 68,272 synthesized and 82,530 placed cells (run
+18) and take five passes, 40,960 cycles, which leaves the front end's 49,152
 cycles as the bound on a symbol. Four lanes would come about as near 80,000
 placed cells, but their six passes, 49,152 cycles, would make the search as
 long as the front end. More lanes cost about 6,500 placed cells each for no
@@ -623,10 +623,12 @@ Estimate pins sit on the inner edge that faces east into the notch, at its
 southern end, next to the front end. Report and AXI pins sit on the south
 edge, next to the report unit and the register file. Signals use M1 to M7.
 M8 and M9 carry only the supply, as 2 um straps every 6.25 um, over M7 straps
-every 12.5 um and M5 and M6 straps every 5.4 um down to the M1 and M2 rails.
+every 12.5 um, M6 straps every 5.4 um and M5 straps every 2.7 um down to the
+M1 and M2 rails. The M5 pitch keeps every row end, at a bank's halo or at the
+notch, within 2.7 um of a via stack.
 Bumps stand on a 50 um grid over the L, VDD and VSS alternating, none over
 the notch, and each feeds the M9 straps of its net under its 16 um pad.
 
 Sign-off's own utilization divides by the bounding box. Our floorplan check
-measures over the L and per leg; after routing the L is at about 66% and the
-legs at 34% (west, free area) and 42% (east).
+measures over the L and per leg. After routing (run 18) the L is at 65.7% and
+the legs' free area at 31.9% (west) and 41.0% (east).

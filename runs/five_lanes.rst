@@ -119,6 +119,31 @@ calibration memory's write data). The idle and partial-load runs read 5.3% and 3
 standard-cell power, SLVT is 9.5% of cells, 97.8% of flops are gated, and every own check passed.
 The placement moved again, and the hold buffers came back to 6,817.
 
+Cells per unit on run 18, synthesized (``flow/unit_area.py``) and placed (``make cells``, fill, tap
+and decap left out). The placed counts take in each unit's repair and hold buffers, while the clock
+tree and the port buffers stand at the top level.
+
+==============  ===========  ==========  ==========
+unit            synthesized  synth um2   placed
+==============  ===========  ==========  ==========
+lanes, all 5    28,628       3,834.7     30,654
+history         4,527        1,015.3     7,517
+profile         5,325        778.0       6,695
+calibrate       4,746        659.6       5,215
+front end       4,345        633.3       5,047
+tracker         3,621        554.8       4,549
+phase           4,308        536.9       4,547
+first path      3,071        379.5       2,822
+report          1,527        316.2       1,883
+registers       1,296        187.9       1,782
+ingress         877          165.6       1,478
+sequencer       819          148.0       1,118
+broadcast       273          52.8        377
+synchronizers   8            1.4         8
+top level       4,901        667.2       8,838
+total           68,272       9,931.2     82,530
+==============  ===========  ==========  ==========
+
 Placed cells per leg on run 18 (``make cells``):
 
 =====  ============  =============  ==============  ============  ======  ======
