@@ -6,8 +6,8 @@ channel estimator's FFT sits in the notch at the north-east corner. The SoC carr
 carrier. Ports, registers and their behaviour are given in the Archerfish-CPM interface notes, and these
 notes cover what chip integration needs beyond them.
 
-The figures below come from run 13 (six lanes, bounding box 308.772 um by 257.04 um), the last layout
-that signed off. The five-lane layout will change them, and each one names the run it came from.
+The figures below come from run 18, the five-lane layout of release 1.0 (commit d53a0ed), with a bounding
+box of 302.778 um by 257.04 um. Each figure names the run it came from.
 
 Views
 -----
@@ -45,8 +45,8 @@ Each view rests on the following.
 - The SPEF files are sign-off's extraction of the final layout, the parasitics that the block was timed
   and signed off with. The kit has one set of extraction rules, so the three files hold the same wires
   and the corners differ only in their cells. Our layout tool's own extraction from the same rules gives
-  9% more wire capacitance (113.6 pF against 104.1 pF on run 13) and port figures up to 12 ps apart, so
-  it is not used for the views.
+  more wire capacitance and port timing that does not match sign-off's, so it is not used for the views.
+  That difference was measured on the six-lane layout and not again on run 18.
 - The two SDC files are the mode constraints as a timer reads them on the final layout, with the slow
   SPEF. Every port delay counts from one register next to the mean clock arrival (``-reference_pin``),
   chosen in that session, as the block was closed. They stand in for the source constraints, which can
@@ -55,10 +55,9 @@ Each view rests on the following.
   under the notch below.
 - The timing models are written in the functional mode, one corner in a session of its own, because with
   several corners loaded every model would get the slow corner's clock-to-output. They are written from
-  the functional constraints without the ``set_driving_cell`` lines, because a model writer may count
-  the clock port's driver into every arc (our layout tool writes the same model either way on run 13),
-  and from the sign-off SPEF. Every path into or out of an SRAM rests on the macros' typical-only timing
-  views, derated by 10% at every corner.
+  the functional constraints without the ``set_driving_cell`` lines, as a precaution, because a model
+  writer may count the clock port's driver into every arc, and from the sign-off SPEF. Every path into
+  or out of an SRAM rests on the macros' typical-only timing views, derated by 10% at every corner.
 - The power and IR reports rest on the SRAMs' estimated power, described under power below.
 
 Timing models
@@ -70,48 +69,63 @@ pulse width. The setup and hold values hold the block's 5% on-chip variation. Th
 hold none, so the SoC must derate the block's arcs as it derates its own cells. With 5% late and early it
 then gives the block's own flat figures.
 
-The timing-model check (``checks/timing_model.py``, run at the end of ``make handoff``) holds the SS and
-FF models to a flat analysis of the same layout. It reads the routed netlist and the corner's SPEF with
-the same constraints without driving cells, and finds for every port of each group the setup and hold
-requirement of its inputs and the latest and earliest clock-to-output of its outputs, for a rising and a
-falling transition. It evaluates the model at the same conditions (ideal edges at the ports, the
-constraints' loads) and fails on any port whose figures differ by more than the tolerance, or that has an
-arc on one side only.
+The timing-model check (``checks/timing_model.py``, run in ``make handoff`` once the views are written)
+holds the SS and FF models to a flat analysis of the same layout. It reads the routed netlist and the
+corner's SPEF with the same constraints without driving cells, and finds for every port of each group the
+setup and hold requirement of its inputs and the latest and earliest clock-to-output of its outputs, for
+a rising and a falling transition. It evaluates the model at the same conditions (ideal edges at the
+ports, the constraints' loads) and fails on any port whose figures differ by more than the tolerance, or
+that has an arc on one side only.
 
-- Setup and hold must agree to 0.1 ps. Without driving cells the ports see ideal edges, and the model
+- Setup and hold may lie at most 0.1 ps below the flat figure, on the model's unsafe side, and at most
+  1.0 ps above it, on its safe side. Without driving cells the ports see ideal edges, and the model
   gives the requirement for ideal edges in the first entry of each table, so both sides read the same
-  point and differ only by the file's rounding to 0.01 ps (at most 0.005 ps on run 13).
-- Clock-to-output must agree to 2 ps. The model tables each output at a few loads only (0.94, 11.52,
-  46.08 and 92.16 fF on ``rpt_valid``), and a timer reads the constraints' 4 fF and 10 fF by straight
-  lines between them, where the flat analysis follows the output buffer's own tables, which bend in
-  between. On run 13 this leaves every model figure on the safe side (later for the late arc, earlier
-  for the early one), by at most 0.93 ps at SS and 0.52 ps at FF. 2 ps is twice the largest of these,
-  and it is far below the faults that the check must catch. Models written on our layout tool's own
-  extraction of run 13 fail at 1,544 port figures, by up to 13 ps, and a fast model given the slow
-  corner's clock-to-output would be 280 ps late.
+  point and mostly differ only by the file's rounding to 0.01 ps.
+- Clock-to-output must agree to 2 ps either way. The model tables each output at a few loads only
+  (0.91, 5.76, 46.08 and 92.16 fF for the rising arc of ``rpt_valid`` in run 18's slow model), and a
+  timer reads the constraints' 4 fF and 10 fF by straight lines between them, where the flat analysis
+  follows the output buffer's own tables, which bend in between. On run 18 this leaves every model
+  figure on the safe side (later for the late arc, earlier for the early one), by at most 0.93 ps at SS
+  and 0.53 ps at FF. 2 ps is about twice the largest of these, and it is far below the faults that the
+  check must catch, such as a fast model given the slow corner's clock-to-output, which would be off by
+  the whole difference between the SS and FF rows of the table below.
+
+The safe side of setup and hold needs more room than the rounding, because the two analyses do not
+take the same slew. The flat analysis takes at each gate the worst slew of all its inputs, and the model
+the slew of the port's own path. On run 17 the path of ``rpt_ready`` ended at an AND3 gate whose other
+input had the slower slew, and the flop's setup and hold read 0.14 to 0.24 ps smaller flat, both on the
+model's safe side. 1 ps is about four times that, and still far below an arc moved by 15 ps or a model
+of the wrong corner, which the check must catch. The unsafe side keeps the 0.1 ps that covers the
+rounding alone.
+
+On run 18 no setup or hold figure lies more than 0.005 ps on the unsafe side. Seven lie more than 0.1 ps
+on the safe side, by at most 0.19 ps, at ``rpt_ready`` and at the setup of ``axi_awvalid``,
+``axi_wvalid`` and ``axi_arvalid``. We did not trace the AXI paths.
 
 ``make check-timing-model-cases`` runs the check on a small model that agrees with its flat figures and
-on the same model with the setup arc of ``est_valid`` moved by 15 ps, which must fail it.
+on the same model with the setup arc of ``est_valid`` moved by 15 ps, which must fail it. It also runs
+the same arc moved by 0.4 ps to each side. The move to the safe side must pass and the move to the
+unsafe side must fail.
 
-The check passed on run 13. The table gives each group's worst model figure, with the model's largest
-difference from the flat figure of the same port:
+The check passed on run 18. The table gives each group's worst model figure, with the model's largest
+difference from the flat figure of the same port (model less flat):
 
 ======  ===================  =====  ===========  ==========  ===========  ==========
 corner  group                ports  setup or     difference  hold or      difference
                                     late (ps)    (ps)        early (ps)   (ps)
 ======  ===================  =====  ===========  ==========  ===========  ==========
-SS      ``est_*`` inputs        78       -14.83       +0.01       262.75       -0.01
-SS      ``est_ready``            1       693.48       +0.70       577.83       -0.33
-SS      ``rpt_*`` outputs       65       634.93       +0.93       476.66       -0.51
-SS      ``rpt_ready``            1      -170.07        0.00       297.89        0.00
-SS      AXI inputs              61        32.43       +0.01       285.70        0.00
-SS      AXI outputs             42       615.46       +0.69       481.95       -0.29
-FF      ``est_*`` inputs        78       -18.61       +0.01       166.45       +0.01
-FF      ``est_ready``            1       379.41       +0.36       328.45       -0.18
-FF      ``rpt_*`` outputs       65       355.95       +0.52       269.89       -0.29
-FF      ``rpt_ready``            1      -119.31        0.00       185.65        0.00
-FF      AXI inputs              61       -18.50       +0.01       175.66       -0.01
-FF      AXI outputs             42       339.85       +0.39       264.67       -0.15
+SS      ``est_*`` inputs        78       -18.98       -0.01       255.35       -0.01
+SS      ``est_ready``            1       644.14       +0.66       528.74       -0.27
+SS      ``rpt_*`` outputs       65       583.85       +0.93       443.80       -0.48
+SS      ``rpt_ready``            1      -150.90       +0.14       267.26       +0.19
+SS      AXI inputs              61        36.70       +0.18       285.21       -0.01
+SS      AXI outputs             42       686.40       +0.54       497.17       -0.47
+FF      ``est_*`` inputs        78       -18.20       +0.01       158.51       -0.01
+FF      ``est_ready``            1       360.71       +0.36       302.49       -0.17
+FF      ``rpt_*`` outputs       65       332.15       +0.53       248.06       -0.26
+FF      ``rpt_ready``            1      -105.68       +0.04       165.26       +0.03
+FF      AXI inputs              61       -20.16       +0.17       175.13        0.00
+FF      AXI outputs             42       379.30       +0.40       272.98       -0.15
 ======  ===================  =====  ===========  ==========  ===========  ==========
 
 A negative setup requirement means that the data may arrive after the clock edge at the port, because
@@ -132,10 +146,11 @@ period from a ``clk`` edge to the next ``axi_clk`` edge. The SoC must deliver th
 clocks within 10 ps of each other at the block's ports, at every corner. The block has budgeted that
 skew on every path between the clocks, and integration must check it on the SoC's own trees.
 
-Inside the block the two trees are balanced against each other. On run 13, after extraction and without
-on-chip variation, the mean register latency is 355.9 ps for ``clk`` and 361.0 ps for ``axi_clk`` at the
-slow corner, and 208.3 ps and 205.4 ps at the fast corner. The timing models carry these delays, so the
-SoC tree can be balanced to them.
+Inside the block the two trees are balanced against each other. The project's clock-tree check measures
+them on the routed layout after our layout tool's own extraction and without on-chip variation. On run
+18 it gives a mean register latency of 372.9 ps for ``clk`` and 372.4 ps for ``axi_clk`` at the slow
+corner, and 215.8 ps and 213.7 ps at the fast corner. The timing models carry the insertion delay as
+timed with sign-off's parasitics, so the SoC tree can be balanced to them.
 
 Port budgets
 ------------
@@ -202,36 +217,42 @@ pin                        in test
 
 ASAP7's scan flop has only an inverted output, and every flop passes it to the next flop's scan input,
 so a bit is inverted once for every flop that it passes. A chain of odd length therefore gives out the
-complement of what was shifted in. The chain lengths of run 13 (12,944 scan flops in all) are:
+complement of what was shifted in. The chain lengths of run 18 (12,307 scan flops in all) are:
 
 ==================  ===========  ======  ================================
 chains              clock        length  from ``scan_in`` to ``scan_out``
 ==================  ===========  ======  ================================
-0, 2, 4 ... 12      ``clk``      905     inverted
-1, 3, 5 ... 13      ``clk``      904     not inverted
+0 to 13             ``clk``      859     inverted
 14                  ``axi_clk``  141     inverted
 15                  ``axi_clk``  140     not inverted
 ==================  ===========  ======  ================================
 
-A pattern therefore takes 905 shift cycles to load. The first and last flop of every chain sit near the
-mean clock arrival, as sign-off requires of every register on a port path. Sign-off times shift at 10 ns
-with both test pins held high. It does not time a capture cycle (``test_mode`` high, ``scan_en`` low),
-and on run 13 ``scan_en`` was held by case analysis in both modes, so its own buffer tree and the clock
-gates' test enables were not timed.
+A pattern therefore takes 859 shift cycles to load. The project's scan-shift check simulates the routed
+netlist of run 18 for 923 shift cycles, 64 beyond the longest chain, and every chain gives out its bits
+after its own length with the inversion in the table. The first and last flop of every chain sit near
+the mean clock arrival, as sign-off requires of every register on a port path.
+
+Sign-off times the shift mode at 10 ns with ``test_mode`` held high and ``scan_en`` timed as an input, as
+described under scan enable above. The shift paths, the ``scan_en`` tree to the scan selects and the
+clock gates' test enables, and the capture cycle (``scan_en`` low) are therefore all timed, at the
+tester's period and not at speed. On run 18 the worst setup slack at a register in shift mode is
+5.21 ns, from ``scan_en`` to the test enable of ``frontend.frontend_gate.gate`` at SS, and paths to the
+output ports keep at least 3.64 ns. The worst hold slack in shift mode is +9.6 ps at FF, at a calibration
+memory's write data, the same path as in ``func``.
 
 Pins
 ----
 
-On run 13:
+On run 18:
 
 =======================================  ==============================================  =====  ======
 ports                                    edge and span                                   layer  count
 =======================================  ==============================================  =====  ======
-``est_*``                                notch edge at x = 185.274 um, facing east,      M4     79
+``est_*``                                notch edge at x = 181.656 um, facing east,      M4     79
                                          y from 143.47 to 177.19 um
-``rpt_*``                                south, x from 168.62 to 181.13 um               M5     66
-``axi_*``, ``axi_clk``, ``axi_rst_n``    south, x from 62.26 to 150.98 um                M5     109
-``clk``, ``rst_n``, ``test_mode``,       south, x from 205.30 to 205.90 um               M5     4
+``rpt_*``                                south, x from 166.70 to 179.21 um               M5     66
+``axi_*``, ``axi_clk``, ``axi_rst_n``    south, x from 62.26 to 156.74 um                M5     109
+``clk``, ``rst_n``, ``test_mode``,       south, x from 201.65 to 202.25 um               M5     4
 ``scan_en``
 ``scan_in``, ``scan_out``                west, y from 12.34 to 244.87 um                 M4     32
 =======================================  ==============================================  =====  ======
@@ -242,11 +263,16 @@ and M9 carry only the supply.
 The notch
 ---------
 
-On run 13 the notch is the north-east corner of the bounding box, from (185.274, 141.48) um to
-(308.772, 257.04) um. Blockages on every layer keep our cells and wires out of it. The abstract is
-written after those blockages are removed in the writing session, because it would otherwise report them
-as obstructions of ours and close the notch to the FFT. Its obstructions are therefore the metal that is
-really there.
+On run 18 the notch is the north-east corner of the bounding box, from (181.656, 141.48) um to
+(302.778, 257.04) um. A placement blockage and obstructions on every metal layer keep our cells and wires
+out of it. On M1 to M3 the obstructions start 24 nm inside the notch, so that the rails along its edges
+stay whole. On M4 they start 96 nm inside, because the router keeps 72 nm from an obstruction there and
+the estimate pins end on the edge. From M5 up they start 1 um short of the edge, so that the supply
+straps end clear of the notch.
+
+The abstract is written after those blockages and obstructions are removed in the writing session,
+because it would otherwise report them as obstructions of ours and close the notch to the FFT. Its
+obstructions are therefore the metal that is really there.
 
 LEF gives a block a rectangle, so the abstract's size is the bounding box. An overlap layer could draw
 the L, but the kit's technology LEF defines none. The FFT's placement must therefore be allowed to
@@ -254,17 +280,17 @@ overlap our box in the notch, where the abstract holds no pin and no obstruction
 
 ``flow/abstract_check.py`` runs in ``make handoff``. It holds the abstract to the die outline, finds
 obstructions on M1 to M7 in both legs and supply pins on VDD and VSS, and fails if any pin or obstruction
-reaches more than 0.024 um into the notch. On run 13 the deepest shape reaches 0.011 um past the edge.
-These shapes are the M1 and M2 rails along the notch's south edge, which are shared with the rows below
-and reach 9 nm into it, and two wire ends at the estimate pins. The FFT should keep its own halo to the
-notch edges.
+reaches more than 0.024 um into the notch. On run 18 the deepest shape reaches 0.009 um past the edge.
+These are the M1 and M2 rails along the notch's south edge, which are shared with the rows below. Three
+short M3 shapes on the same edge reach 0.005 um into it. The FFT should keep its own halo to the notch
+edges.
 
 Power
 -----
 
 The block has one supply, VDD with VSS, at 0.70 V at the typical corner and 0.63 V at the slow one. It is
 fed from bumps on a 50 um grid over the L, none over the notch. VDD and VSS bumps alternate in a
-checkerboard, 13 of each on run 13, with 16 um pads on the 2 um M9 straps, which run every 6.25 um. The
+checkerboard, 13 of each on run 18, with 16 um pads on the 2 um M9 straps, which run every 6.25 um. The
 bump centres are at 25 um plus multiples of 50 um in x and y, and the grid's lower-left bump (25, 25) um
 is VDD.
 
@@ -289,15 +315,15 @@ The power reports take the gate-level activity that sign-off's power runs record
 simulation of that workload's own bench run on the routed netlist, and the typical-corner parasitics that
 sign-off extracted. From these the layout tool reports the power of each cell group, with the fixed
 macro figures added. The clock network is the clock tree's buffers and the clock gates, and the
-registers include the power at their own clock pins. The reports of run 13 agree with sign-off's totals
-to 0.01 mW:
+registers include the power at their own clock pins. The reports of run 18 agree with sign-off's totals
+to 0.003 mW:
 
 ===========  =======  =========  =====  ===============  ======  ==============  ============
 workload     clock    registers  logic  macros           total   standard cells  of full load
 ===========  =======  =========  =====  ===============  ======  ==============  ============
-full load    16.46    10.87      16.48  111.59 (est.)    155.41  43.82           100%
-idle         2.04     0.49       0.13   38.71 (est.)     41.37   2.66            6.1%
-partial      6.10     3.14       4.18   67.88 (est.)     81.29   13.41           30.6%
+full load    16.65    11.46      16.45  113.65 (est.)    158.21  44.56           100%
+idle         1.73     0.49       0.13   38.71 (est.)     41.06   2.35            5.3%
+partial      6.00     3.28       4.16   71.12 (est.)     84.57   13.45           30.2%
 ===========  =======  =========  =====  ===============  ======  ==============  ============
 
 All figures are in mW at the typical corner. Standard-cell power is the total less the macros, which is
@@ -314,15 +340,17 @@ the bumps down. Any drop in the package and the bumps must come out of the SoC's
 must hold the bumps at the nominal supply.
 
 The IR reports summarize sign-off's static analysis of each rail at the full-load power, with each bump
-feeding the straps under its pad. On run 13, at 155.4 mW of which 111.6 mW are the macros' estimates:
+feeding the straps under its pad. A pad covers two or three straps of its own net and feeds each at four
+points along its length (104 points on VDD and 152 on VSS on run 18). On run 18, at 158.2 mW of which
+113.6 mW are the macros' estimates:
 
 ====  ==========  ==============  ==============  ========================
 rail  worst drop  average drop    at 1.25 times   worst place
 ====  ==========  ==============  ==============  ========================
-VDD   10.86 mV    4.37 mV         1.94%           (74.09, 225.45) um
-      (1.55%)     (0.62%)
-VSS   9.04 mV     3.06 mV         1.62%           (184.54, 164.16) um
-      (1.29%)     (0.44%)
+VDD   11.74 mV    4.39 mV         2.10%           (191.94, 140.67) um
+      (1.68%)     (0.63%)
+VSS   10.56 mV    3.03 mV         1.89%           (181.60, 164.70) um
+      (1.51%)     (0.43%)
 ====  ==========  ==============  ==============  ========================
 
 Each report also gives the worst drop at every macro. All IR figures are estimates, since the macro power
