@@ -17,7 +17,38 @@ and partial-load runs, own checks)
 The sign-off run compared the lock and the recorded figures, and passed every check that applies::
 
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  bench        16 of 16 items passed, 77 s
+    PASS  crossings    6 of 6 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  macros       19 of 19 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  parasitics   3 of 3 items passed, 202 s
+    PASS  electrical   13 of 13 items passed, 203 s
+    PASS  slack        36 of 36 items passed, 209 s
+    PASS  corners      11 of 11 items passed, 218 s
+    PASS  lvs          7 of 7 items passed, 387 s
+    PASS  exceptions   3 of 3 items passed, 705 s
+    PASS  constrained  19 of 19 items passed, 706 s
+    PASS  clocks       16 of 16 items passed, 706 s
+    PASS  sdc          21 of 21 items passed, 706 s
+    PASS  routing      5 of 5 items passed, 994 s
+    PASS  mutants      2 of 2 items passed, 1247 s
+    PASS  gatesim      24 of 24 items passed, 1345 s
+    PASS  drc          3 of 3 items passed, 1355 s
+    PASS  rtl          7 of 7 items passed, 1393 s
+    PASS  power        4 of 4 items passed, 1544 s
     PASS  ir           2 of 2 items passed, 1685 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS archerfish_cpm: 30 passed; not applicable: frozen, antenna, levels, faults
 
