@@ -92,8 +92,10 @@ C2     rst_n is pulsed while clk is stopped         serious   The integration no
        assertion never samples it, and outputs are            neighbours' valid low meanwhile.
        undefined until the second edge inside the
        reset.
-C3     The partial-load search share was the        minor     Specification corrected; the 40% target     power runs on run 13
-       10-lane figure (12%); at 6 lanes it is 17%.            holds (30.6%), 21% at 5 lanes.
+C3     The partial-load search share was the        minor     Specification corrected; the share is 21%   power runs on run 13
+       10-lane figure (12%); at 6 lanes it is 17%.            at 5 lanes. The 40% target holds: 30.6% on  and on run 18
+                                                              run 13 (6 lanes), 30.2% on run 18 (5        (release 1.0)
+                                                              lanes, release 1.0).
 C4     An occasion tag repeats (restart, or 64      minor     Fixed (commit 26211cd): the flags are also  ``malformed``, with the
        occasions later) with offset 0 unmeasured:             cleared when a symbol's comb is not above   last occasion's tag again
        the measured flags are not cleared, so an              the previous back-end symbol's.             and offset 0 unmeasured.
