@@ -363,3 +363,15 @@ What is estimated
 - Every path into or out of an SRAM, since the macros have typical-only timing views. Sign-off derates
   them by 10%, and the three timing models use the same typical view.
 - The parasitics at the slow and fast corners, which use the one set of extraction rules.
+
+What was not run
+----------------
+
+- No SoC-level run has used the views. Neither the timing models nor the block's netlist and SPEF have
+  been timed inside an SoC, flat or hierarchical.
+- A flat SoC analysis reads the block's netlist with its SPEF under the block's instance path. It can give
+  hold inside the block a few picoseconds worse than the block's own analysis, since the clock ports are
+  driven by the SoC's tree rather than by the block's constraints. The block keeps +9.6 ps of hold at FF
+  (release 1.0, run 18) for that difference; we have not measured how much of it a flat run uses.
+- The timing-model check compares the SS and FF models only. The TT model is written the same way, in a
+  session of its own, and is not compared.
