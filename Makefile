@@ -18,7 +18,7 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: synth floorplan place cts route final cells early picture handoff check-abstract-cases signoff clean FORCE
+.PHONY: synth floorplan place cts route final cells hold-causes early picture handoff check-abstract-cases signoff clean FORCE
 synth: $(FLOW_DIR)/synth/archerfish_cpm.v
 floorplan: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
 place: $(FLOW_DIR)/place/archerfish_cpm.odb
@@ -82,10 +82,22 @@ $(FLOW_DIR)/final/archerfish_cpm.gds: $(FLOW_DIR)/final/archerfish_cpm.def flow/
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(FLOW_DIR)/final/gds.log 2>&1
 
 # CHECKS AND VIEWS
-# Placed cells of the routed block by unit, kind and leg, fill, tap and decap left out.
+# Placed cells of the routed block by unit, kind and leg, fill, tap and decap left out, and the hold buffers
+# by the class of pin where they end. A tee would hide the scripts' exit codes, so each report is printed after it.
 cells: $(FLOW_DIR)/final/archerfish_cpm.def
 	cd flow && python3 cell_counts.py --netlist $(abspath $(FLOW_DIR)/final/archerfish_cpm.v) \
-		--def $(abspath $<) --geometry $(abspath $(FLOW_DIR)/floorplan/geometry.tcl) | tee $(abspath $(FLOW_DIR)/final/cells.txt)
+		--def $(abspath $<) --geometry $(abspath $(FLOW_DIR)/floorplan/geometry.tcl) > $(abspath $(FLOW_DIR)/final/cells.txt); \
+		status=$$?; cat $(abspath $(FLOW_DIR)/final/cells.txt); exit $$status
+	cd flow && python3 hold_buffers.py --netlist $(abspath $(FLOW_DIR)/final/archerfish_cpm.v) \
+		--def $(abspath $<) --geometry $(abspath $(FLOW_DIR)/floorplan/geometry.tcl) \
+		--data-pins $(abspath $(FLOW_DIR)/final/hold_data_pins.txt) > $(abspath $(FLOW_DIR)/final/hold_buffers.txt); \
+		status=$$?; cat $(abspath $(FLOW_DIR)/final/hold_buffers.txt); exit $$status
+
+# Hold paths into the functional data pins that the hold buffers reach, with their causes, at the fast corner.
+hold-causes: cells
+	HOLD_PINS=$(FLOW_DIR)/final/hold_data_pins.txt HOLD_REPORT=$(FLOW_DIR)/final/hold_causes.tsv \
+		$(LAYOUT) -log $(FLOW_DIR)/final/hold_causes.log flow/hold_causes.tcl > /dev/null
+	grep '^HOLD_CAUSES' $(FLOW_DIR)/final/hold_causes.log
 
 # The early sign-off run judges the constraints and taps on the placed layout.
 early: $(FLOW_DIR)/place/archerfish_cpm.odb

@@ -52,11 +52,14 @@ check-xprop:
 
 # SELF-TEST
 # Each check meets the inputs in tests/cases/checks/ that must fail it, with the reason it must give, and
-# the ones that must pass. The broken scan netlists are made here from the stitched one.
+# the ones that must pass. The broken scan netlists are made here from the stitched one. The hold-buffer
+# count meets its cases in tests/cases/hold_buffers/, and its passing case must give each class's figure.
 CASES := tests/cases/checks
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 EXPECT := python3 checks/expect.py
 FLOORPLAN := python3 checks/floorplan_check.py --flow $(CASES)/flow_settings.tcl
+HOLD_CASES := tests/cases/hold_buffers
+HOLD_BUFFERS := python3 flow/hold_buffers.py --geometry $(HOLD_CASES)/geometry.tcl
 
 check-selftest:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/scan_broken $(SELFTEST_DIR)/scan_stuck
@@ -122,4 +125,15 @@ check-selftest:
 	run $(EXPECT) --name scan_shift_stuck --fails "CHECK scan_shift FAIL: chain 8 gives" \
 		-- python3 checks/scan_shift.py $(SELFTEST_DIR)/scan_stuck/stitched.v \
 		--simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/scan_stuck; \
+	run $(EXPECT) --name hold_buffers_good --prints "FIGURE hold_buffers_macro 1" --prints "FIGURE hold_buffers_scan 2" \
+		--prints "FIGURE hold_buffers_data 1" --prints "FIGURE hold_buffers_other 2" --prints "FIGURE hold_buffers 6" \
+		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/good.def; \
+	run $(EXPECT) --name hold_buffers_cut_off --fails "CHECK hold_buffers FAIL: the netlist is cut off" \
+		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/cut_off.v --def $(HOLD_CASES)/good.def; \
+	run $(EXPECT) --name hold_buffers_empty --fails "CHECK hold_buffers FAIL: the netlist holds no cells" \
+		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/empty.v --def $(HOLD_CASES)/good.def; \
+	run $(EXPECT) --name hold_buffers_dangling --fails "CHECK hold_buffers FAIL: hold6 cannot be traced" \
+		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/dangling.v --def $(HOLD_CASES)/good.def; \
+	run $(EXPECT) --name hold_buffers_missing --fails "CHECK hold_buffers FAIL: the DEF does not match the netlist: 1 only in the netlist (hold3)" \
+		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/missing_hold.def; \
 	exit $$status

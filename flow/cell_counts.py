@@ -50,19 +50,7 @@ def read_placement(path):
     return places
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--geometry", required=True)
-    arguments = parser.parse_args()
-
-    sizes = read_sizes()
-    cells = read_netlist(arguments.netlist, sizes)
-    places = read_placement(arguments.def_file)
-    corner_x, corner_y = read_geometry(arguments.geometry)["corner"]
-
-    # UNITS
+def assign_units(cells):
     # As in the synthesis count, every gate takes the unit of the registers or macros it feeds.
     driver = {}
     for name, (master, pins) in cells.items():
@@ -94,6 +82,22 @@ def main():
             if source and source not in unit and not cells[source][0].startswith("ICG"):
                 unit[source] = owner
                 pending.append((source, owner))
+    return unit
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--geometry", required=True)
+    arguments = parser.parse_args()
+
+    sizes = read_sizes()
+    cells = read_netlist(arguments.netlist, sizes)
+    places = read_placement(arguments.def_file)
+    corner_x, corner_y = read_geometry(arguments.geometry)["corner"]
+
+    unit = assign_units(cells)
 
     by_unit = Counter()
     by_kind = Counter()

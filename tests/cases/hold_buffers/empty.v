@@ -1,0 +1,3 @@
+module archerfish_cpm (clk);
+ input clk;
+endmodule
