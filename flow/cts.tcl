@@ -4,10 +4,8 @@ load_stage place
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well apart from their flops. Their
-# clock pins are taken off before the tree is built and each is joined afterwards one buffer above the leaf
-# net of its nearest flop on the same clock, so the macro is clocked a little ahead of its bank registers,
-# which eases hold into the macro and the macro's read path alike.
+# The tree builder would give the SRAMs a tree of their own, clocked well apart from their registers. Their
+# clock pins are taken off before the tree is built and joined afterwards by flow/sram_clock.tcl.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -48,31 +46,6 @@ proc distance {inst x y} {
     return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
-dict for {name root_name} $sram_clocks {
-    set macro [$block findInst $name]
-    lassign [[$macro findITerm clk] getAvgXY] found x y
-    set best ""
-    set best_distance inf
-    foreach net [tree_nets [$block findNet $root_name]] {
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {![[$inst getMaster] isSequential] || [$pin getMTerm] eq "NULL" || [[$pin getMTerm] getName] ne "CLK"} continue
-            set gap [distance $inst $x $y]
-            if {$gap < $best_distance} {
-                set best_distance $gap
-                set best $net
-            }
-        }
-    }
-    set target [$block findNet $root_name]
-    if {$best ne ""} {
-        set driver [[$best getFirstOutput] getInst]
-        if {[regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-            set target [[$driver findITerm A] getNet]
-        }
-    }
-    [$macro findITerm clk] connect $target
-}
 repair_clock_nets
 
 # The tree is built on M5's wire values. From here on its wires are estimated on their own routing layers
@@ -81,6 +54,7 @@ repair_clock_nets
 run_hook estimates
 set_layers
 
+source $::env(FLOW_ROOT)/flow/sram_clock.tcl
 source $::env(FLOW_ROOT)/flow/clock_balance.tcl
 
 # PORT BUDGETS
