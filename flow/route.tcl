@@ -14,7 +14,10 @@ time_with_tree
 allow_slvt
 repair_timing -setup -repair_tns 100
 restrict_cells
-repair_timing -hold -hold_margin 10
+
+# Hold is left to the repair on extracted wires. The global-route estimates put the clock tree about
+# 100 ps later than extraction does, and hold repair on them put 1,600 buffers on skew that extraction
+# does not show (release 1.0, run 18).
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
