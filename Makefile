@@ -35,7 +35,7 @@ floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v flow/common.tcl tools/hook
 place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/place.tcl flow/scan_stitch.tcl \
 	constraints/func.sdc
 cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/cts.tcl flow/sram_clock.tcl flow/clock_balance.tcl \
-	flow/scan_ends.tcl \
+	flow/scan_order.tcl flow/scan_chains.tcl flow/scan_ends.tcl \
 	constraints/func.sdc constraints/layout.sdc
 route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl constraints/func.sdc \
 	constraints/layout.sdc

@@ -56,6 +56,7 @@ set_layers
 
 source $::env(FLOW_ROOT)/flow/sram_clock.tcl
 source $::env(FLOW_ROOT)/flow/clock_balance.tcl
+source $::env(FLOW_ROOT)/flow/scan_order.tcl
 
 # PORT BUDGETS
 estimate_parasitics -placement
