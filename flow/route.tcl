@@ -9,15 +9,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_DIR)/route/congestion.rpt
-estimate_parasitics -global_routing
+
+# REPAIR
+# Repair here works on the estimates that the clock-tree stage uses, which foretell extraction. The
+# global-route estimates put the clock tree about 100 ps later than extraction does. Hold repair on
+# them put 1,600 buffers on skew that extraction does not show (run 18), and setup repair resized
+# 14,000 cells for four endpoints at -9 ps (run 19). Hold is left to the repair on extracted wires.
+estimate_parasitics -placement
 time_with_tree
 allow_slvt
 repair_timing -setup -repair_tns 100
 restrict_cells
-
-# Hold is left to the repair on extracted wires. The global-route estimates put the clock tree about
-# 100 ps later than extraction does, and hold repair on them put 1,600 buffers on skew that extraction
-# does not show (release 1.0, run 18).
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
