@@ -13,7 +13,8 @@ ci_layout = signoff run $(CI_CONFIG) --only constrained,sdc,exceptions,macros,gr
 	--out $(CI_DIR)/layout
 ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed
 ci_equivalence = $(MAKE) --no-print-directory equivalence
-ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases
+ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases \
+	check-sram-gate-case
 
 .PHONY: ci
 ci:

@@ -137,3 +137,13 @@ check-selftest:
 	run $(EXPECT) --name hold_buffers_missing --fails "CHECK hold_buffers FAIL: the DEF does not match the netlist: 1 only in the netlist (hold3)" \
 		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/missing_hold.def; \
 	exit $$status
+
+# The SRAM clock's gate check meets a macro whose tap was moved behind a clock gate other than its own,
+# on the placed layout, which must fail it.
+.PHONY: check-sram-gate-case
+check-sram-gate-case:
+	@mkdir -p $(SELFTEST_DIR)
+	@awk '{ print } /^source.*sram_clock\.tcl/ { exit }' flow/cts.tcl > $(SELFTEST_DIR)/sram_gate.tcl
+	@cat tests/cases/sram_clock/tap_behind_gate.tcl >> $(SELFTEST_DIR)/sram_gate.tcl
+	@$(EXPECT) --name sram_gate_moved --fails "CHECK sram_gates FAIL: " \
+		-- $(LAYOUT) -log $(SELFTEST_DIR)/sram_gate.log $(SELFTEST_DIR)/sram_gate.tcl

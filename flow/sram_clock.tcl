@@ -210,3 +210,24 @@ for {set step 0} {$step <= $sram_clock_steps + 1} {incr step} {
     }
     if {!$moved} break
 }
+
+# GATE CHECK
+# Each macro must keep exactly the clock gate that the netlist gave it, so its clock is traced back
+# through buffers to the net it was taken from.
+proc check_sram_gates {} {
+    dict for {name root_name} $::sram_clocks {
+        set root [$::block findNet $root_name]
+        set net [[[$::block findInst $name] findITerm clk] getNet]
+        while {$net ne $root} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+                set message "[string map {\\ ""} $name] is no longer clocked from [string map {\\ ""} $root_name]"
+                puts "CHECK sram_gates FAIL: $message"
+                error "sram clock: $message"
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    puts "CHECK sram_gates PASS"
+}
+check_sram_gates
