@@ -7,8 +7,11 @@ the specification, and the bench run or flow run that covers it. Rows R1 to
 R13 come from the first review of the plan. Rows S1 to S5 come from a second
 review of the plan. Rows C1 to C5 come from a review of the changes made
 since (six lanes, the report queue, synchronized reset assertion, the back-end
-register set, the measured-offset flags and the calibration cancel). Bench runs
-are named as ``+test=NAME`` of the top-level testbench.
+register set, the measured-offset flags and the calibration cancel). Rows H1
+to H5 come from a review of the changed clock plan for release 1.1 (the SRAM
+clock arrival and the scan chain order in the specification's clock tree and
+test sections). Bench runs are named as ``+test=NAME`` of the top-level
+testbench.
 
 =====  ===========================================  ========  ==========================================  ===========================
 id     failing case                                 severity  fix                                         test or run
@@ -103,4 +106,29 @@ C4     An occasion tag repeats (restart, or 64      minor     Fixed (commit 2621
 C5     SYMBOLS counts at the profile hand-over,     minor     Interface notes reworded to say so.         backpressure, core_reset
        not at the search's end, and a core reset's
        sweep replaces every calibration word.
+H1     A macro's input registers all sit behind     serious   The flow already took no net behind         ``CHECK sram_gates`` in
+       one register-group gate, and the tap                   another gate, but the specification         every clock-tree stage;
+       reaches that gate's output net: the macro              allowed it. It now says the tap is always   self-test case with a tap
+       then misses every edge the group gate                  a net of the buffered tree between the      moved behind another gate;
+       blocks, and each read or write lands one               macro's own gate and the next gate or       equivalence and every bench
+       access late.                                           register, and the clock-tree stage traces   run on the routed netlist
+                                                              each macro's clock back to its own gate     in sign-off
+                                                              and stops with an error otherwise.
+H2     Rotating a reordered chain's ends adds one   serious   The rotation stays, because the scan ports  hold at FF in ``shift`` in
+       link from its earliest leaf to its latest,             keep a port budget in ``func`` and sign-    sign-off; hold buffers at
+       so that step carries the band's whole                  off holds port registers near the mean      scan inputs counted by
+       arrival range and fails hold at FF in                  arrival. Hold repair gives the closing      ``make cells`` (59 in run
+       ``shift``.                                             link delay cells, which the specification   19)
+                                                              now says.
+H3     The hold table mixed rows from different     serious   The table now follows one measured path at  sign-off hold at FF and SS
+       macros and gave a derate spread at SS                  both corners, states that the derate        in both modes; per-macro
+       smaller than at FF, so its worst rows                  applies to the macros' delays and not to    hold report of the release
+       combine to +2 ps, not the +10.9 ps stated,             their setup and hold times, and gives the   layout (run record)
+       and it did not say whether the 10% derate              lead and worst hold slack by macro group.
+       applies to the hold time.
+H4     The Throughput section still counted hold    minor     Section updated to the release layout.      specification
+       buffers at the SRAM inputs in the cells the
+       layout adds, with run 18's counts.
+H5     "The lead adds to every read path" can be    minor     Reworded: the lead gives every read path    specification
+       read as a loss of time on the read paths.              more time.
 =====  ===========================================  ========  ==========================================  ===========================

@@ -420,6 +420,74 @@ them, so each acts exactly once. AXI-to-core requests (calibration access) are
 held in AXI flops until the core answers, and the core takes each request on
 one ``clk`` edge only, qualified by the phase.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree of LVT buffers, built after placement over its
+registers and clock gates. The ``axi_clk`` tree is then delayed at its root
+until the mean register arrivals of the two clocks meet within 5 ps at both
+corners, and port budgets count from that mean.
+
+The 21 macros are taken off the tree while it is built. Each is then clocked
+ahead of the registers that drive its inputs, so that their clock-to-output
+covers the macro's hold time without delay cells:
+
+- The macro's clock taps a net of its own gate's output tree, the buffered
+  net between that gate and the next gate or register. It never taps a net
+  behind a register-group gate, so the macro keeps exactly the gate that the
+  netlist gave it, and the stage stops with an error if a macro's clock no
+  longer traces back to its gate through buffers.
+- The tap starts at the net of that tree common to the leaves of the
+  macro's input registers, through a small buffer at the tap and a strong one
+  halfway to the macro, so the registers below the tap see little extra load.
+  Where those registers sit behind group gates, the common net is the one
+  that feeds the gates.
+- The tap moves up one net at a time until the macro leads its earliest
+  input register by 45 ps at the fast corner, on the estimated arrivals
+  without derates. Where the gate's output tree ends first, the net that gave
+  the largest lead is kept.
+- This covers all 21 macros: the 16 history banks and the calibration and
+  tracker memories in the west leg, and the profile memory in the east leg.
+  ``shift`` uses the same tree with every gate open, and hold does not depend
+  on the period, so the same arithmetic holds in both modes.
+
+The macros' 10% derate applies to their delays. Their setup and hold times
+are used as characterized, 50 ps each. The worst macro input of run 19
+(history bank 14, write data bit 30, extracted) shows the arithmetic:
+
+===================================================  =========  =========
+hold at the macro input                              FF         SS
+===================================================  =========  =========
+register clock arrival, early                        214.0 ps   370.1 ps
+register CLK to QN (SDFHx1), inverter and wire       54.9 ps    114.7 ps
+macro clock arrival, late, less reconvergence        200.1 ps   329.3 ps
+hold uncertainty                                     8.0 ps     8.0 ps
+library hold time                                    50.0 ps    50.0 ps
+slack                                                +10.9 ps   +97.5 ps
+===================================================  =========  =========
+
+The macro needs a derated lead of 58 ps less the data path, 3 ps at FF,
+and none at SS. The derates and the lost reconvergence credit take about
+17 ps of the estimated lead at FF and 26 ps at SS, so the 45 ps aim leaves
+margin for the macros whose trees end first. By macro, after routing:
+
+==========================  =====  ====================  =================  =================
+macros                      leg    lead built, FF / SS   worst hold, FF     worst hold, SS
+==========================  =====  ====================  =================  =================
+16 history banks            west   31 to 59 / 67 to 106  +10.9 to +48.4 ps  +97.5 to +147 ps
+2 calibration memories      west   22, 31 / 40, 52       +23.3, +24.6 ps    +101.2 ps
+2 tracker memories          west   29, 32 / 51, 55       +20.4, +22.3 ps    +95.4, +97.6 ps
+profile memory              east   41 / 74               +30.5 ps           +113.7 ps
+==========================  =====  ====================  =================  =================
+
+The lead costs setup from register to macro, where a register with one
+inverter needs about 115 ps of the 597 ps left after uncertainty and the
+macro's setup time. The worst such path keeps +161 ps at SS (calibration
+address, +190 ps in run 18). A macro read launches 240 ps after the macro's
+clock (218 ps derated by 10%), so the lead gives every read path more time.
+The worst read path, from a history bank through the AND-OR tree, keeps
++148 ps at SS (+95 ps in run 18).
+
 Resets
 ~~~~~~
 
@@ -479,11 +547,26 @@ Test
 ~~~~
 
 The design has full scan with 16 chains stitched by location after global
-placement. ``axi_clk`` flops have chains of their own, so no chain crosses a
-clock. The chains invert at every stage, since ASAP7's scan flop has only QN.
+placement, each through one horizontal band of flops. ``axi_clk`` flops have
+chains of their own, so no chain crosses a clock. The chains invert at every stage, since ASAP7's scan flop has only QN.
 Every clock gate is an ICGx1 with its test enable on ``scan_en``. No chain
 ends on a synchronizer's first stage. The RTL carries ``scan_in`` and
 ``scan_out`` (driven low) so that its ports match the netlist.
+
+Once the tree is built, each chain is put in a new order inside its band.
+The flops of one clock leaf stay together, and the leaves follow latest
+first, in tiers 3 ps wide, each tier run along the band. No shift step then
+goes to a leaf clocked more than 3 ps later than the one that launches it,
+so the fast corner's hold is met without delay cells. Steps between leaves
+that part far up the tree lose most of the reconvergence credit, so the
+order charges them as extra wire. The chain's ends are then rotated to two
+neighbouring flops near the mean clock arrival, because the scan ports keep
+a port budget in ``func`` and sign-off holds port registers near the mean.
+The link that closes the old ends joins the chain's earliest leaf to its
+latest, so it is the one step that goes to a later leaf, and hold repair
+gives it delay cells (most of the 59 hold buffers at scan inputs in run
+19). Each chain keeps its clock, its flops and its inversions. The links
+grow from 31.4 to 42.4 mm (run 19).
 
 Memories
 --------
@@ -501,7 +584,8 @@ The macros are single-port, with no write mask. A read returns the word on
 the clock edge after ``ce_in`` with ``we_in`` low. Every macro input comes
 from a flop beside the macro, and every output is registered before more than
 one mux level. Clock-to-output is 218 ps, and setup and hold 50 ps, from the
-typical-only Liberty views, which sign-off derates by 10%. Our own simulation
+typical-only Liberty views. Sign-off derates the macros' delays by 10%, and
+uses their setup and hold times as characterized. Our own simulation
 models overwrite the addressed word on a write and return unknown read data
 while ``ce_in`` is low.
 
