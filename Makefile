@@ -18,7 +18,7 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: synth floorplan place cts route final cells hold-causes early picture handoff check-abstract-cases signoff clean FORCE
+.PHONY: synth floorplan place cts route final cells hold-causes hold-ends early picture handoff check-abstract-cases signoff clean FORCE
 synth: $(FLOW_DIR)/synth/archerfish_cpm.v
 floorplan: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
 place: $(FLOW_DIR)/place/archerfish_cpm.odb
@@ -98,6 +98,14 @@ hold-causes: cells
 	HOLD_PINS=$(FLOW_DIR)/final/hold_data_pins.txt HOLD_REPORT=$(FLOW_DIR)/final/hold_causes.tsv \
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_causes.log flow/hold_causes.tcl > /dev/null
 	grep '^HOLD_CAUSES' $(FLOW_DIR)/final/hold_causes.log
+
+# Worst hold at the macro inputs in func and at the scan inputs in shift, on extracted wires.
+hold-ends: $(FLOW_DIR)/final/archerfish_cpm.def
+	SDC_FILE=$(CURDIR)/constraints/func.sdc HOLD_ENDS=macro_inputs \
+		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_func.log flow/hold_ends.tcl > /dev/null
+	SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_ENDS=scan_inputs \
+		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_shift.log flow/hold_ends.tcl > /dev/null
+	grep -h '^HOLD_ENDS' $(FLOW_DIR)/final/hold_ends_func.log $(FLOW_DIR)/final/hold_ends_shift.log
 
 # The early sign-off run judges the constraints and taps on the placed layout.
 early: $(FLOW_DIR)/place/archerfish_cpm.odb

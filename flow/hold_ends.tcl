@@ -1,0 +1,50 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+set_thread_count $::env(THREADS)
+load_stage final
+read_spef $::env(FLOW_DIR)/final/archerfish_cpm.spef
+set block [ord::get_db_block]
+
+# ENDPOINTS
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [get_full_name [get_cells [$inst getName]]]
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "clk" && [$pin getNet] ne "NULL"} {
+            lappend macro_pins [get_pins "$name/[[$pin getMTerm] getName]"]
+        }
+    }
+}
+set scan_pins [get_pins -hierarchical */SI]
+if {![llength $macro_pins] || ![llength $scan_pins]} { error "hold ends: no macro or scan input pins" }
+
+proc worst_hold {pins corner} {
+    set worst ""
+    foreach pin $pins {
+        set path [find_timing_paths -path_delay min -to $pin -corner $corner]
+        if {$path eq ""} continue
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $path] }
+    }
+    if {$worst eq ""} { error "hold ends: no timed path at $corner" }
+    return $worst
+}
+
+proc report_worst {label pins} {
+    foreach corner {fast slow} {
+        lassign [worst_hold $pins $corner] slack path
+        puts [format "HOLD_ENDS %s %s %.1f ps at %s from %s" $label $corner $slack \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+}
+
+# Macro inputs are judged in func and scan inputs in shift, a session each, with the mode's
+# constraints read again once the tree counts.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+switch $::env(HOLD_ENDS) {
+    macro_inputs { report_worst macro_inputs $macro_pins }
+    scan_inputs { report_worst scan_inputs $scan_pins }
+    default { error "hold ends: HOLD_ENDS must be macro_inputs or scan_inputs" }
+}
