@@ -4,9 +4,14 @@
 # clock is taken from the tree net that is common to those registers' leaves, or from a net further up
 # where that is not early enough, and never from outside the subtree of its own clock gate. A small buffer
 # taps the tree net, so that the registers below it see little extra load, and a strong one halfway to
-# the macro drives the rest of the wire.
+# the macro drives the rest of the wire. The list may also name one cell, which then taps and drives.
+#
+# Cells tried on whole layouts (release 1.1 record): BUFx4 and BUFx12f cost the most standard-cell power,
+# in the drive's own share; one BUFx6f at the tap loaded the tree net, so the registers below it came
+# later and about 350 more hold buffers went on their data inputs; BUFx4 and BUFx4 left the macros short
+# of lead (884 buffers at their inputs). BUFx2 and BUFx6f left 26.
 set sram_lead 45.0
-set sram_clock_cells {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_cells {BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_clock_steps 8
 
 proc is_buffer {inst} {
@@ -145,7 +150,7 @@ dict for {name common} $sram_candidates {
     lassign [[$macro findITerm clk] getAvgXY] found x y
     set input_net [lindex $common 0]
     set buffers {}
-    foreach cell $sram_clock_cells suffix {tap drive} {
+    foreach cell $sram_clock_cells suffix [lrange {tap drive} 0 [llength $sram_clock_cells]-1] {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "clkbuf_sram_${index}_$suffix"]
         if {$suffix eq "tap"} {
             place_beside $buffer [lindex $common 0] $x $y
@@ -204,7 +209,7 @@ for {set step 0} {$step <= $sram_clock_steps + 1} {incr step} {
         lassign [[$macro findITerm clk] getAvgXY] found x y
         [$tap findITerm A] disconnect
         place_beside $tap [lindex $common $level] $x $y
-        place_between $drive $tap $x $y
+        if {$drive ne ""} { place_between $drive $tap $x $y }
         [$tap findITerm A] connect [lindex $common $level]
         incr moved
     }
