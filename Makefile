@@ -105,7 +105,7 @@ hold-ends: $(FLOW_DIR)/final/archerfish_cpm.def
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_func.log flow/hold_ends.tcl > /dev/null
 	SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_ENDS=scan_inputs \
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_shift.log flow/hold_ends.tcl > /dev/null
-	grep -h '^HOLD_ENDS' $(FLOW_DIR)/final/hold_ends_func.log $(FLOW_DIR)/final/hold_ends_shift.log
+	grep -h '^HOLD_ENDS\|^HOLD_MACRO' $(FLOW_DIR)/final/hold_ends_func.log $(FLOW_DIR)/final/hold_ends_shift.log
 
 # The early sign-off run judges the constraints and taps on the placed layout.
 early: $(FLOW_DIR)/place/archerfish_cpm.odb

@@ -38,13 +38,48 @@ proc report_worst {label pins} {
     }
 }
 
+# Each macro's worst hold at both corners, with the lead that its clock has over the register that
+# launches that path: the early clock arrival at the register less the one at the macro.
+proc early_clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(\w+ \^\) r ([-\d.]+):} $text -> early]} { error "hold ends: no clock arrival at [get_full_name $pin]" }
+    return $early
+}
+
+proc report_macros {} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [get_full_name [get_cells [$inst getName]]]
+        set pins {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "clk" && [$pin getNet] ne "NULL"} {
+                lappend pins [get_pins "$name/[[$pin getMTerm] getName]"]
+            }
+        }
+        set line [format "HOLD_MACRO %s" $name]
+        foreach corner {fast slow} {
+            lassign [worst_hold $pins $corner] slack path
+            set start [get_property $path startpoint]
+            if {[string first / [get_full_name $start]] < 0} {
+                append line [format " %s %.1f ps from port %s" $corner $slack [get_full_name $start]]
+                continue
+            }
+            set clock_pin [get_pins [regsub {/[^/]+$} [get_full_name $start] /CLK]]
+            if {![llength $clock_pin]} { error "hold ends: no CLK pin beside [get_full_name $start]" }
+            set lead [expr {[early_clock_arrival $clock_pin $corner] - [early_clock_arrival [get_pins $name/clk] $corner]}]
+            append line [format " %s %.1f ps lead %.1f ps from %s" $corner $slack $lead [get_full_name $start]]
+        }
+        puts $line
+    }
+}
+
 # Macro inputs are judged in func and scan inputs in shift, a session each, with the mode's
 # constraints read again once the tree counts.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 switch $::env(HOLD_ENDS) {
-    macro_inputs { report_worst macro_inputs $macro_pins }
+    macro_inputs { report_worst macro_inputs $macro_pins; report_macros }
     scan_inputs { report_worst scan_inputs $scan_pins }
     default { error "hold ends: HOLD_ENDS must be macro_inputs or scan_inputs" }
 }
