@@ -118,7 +118,7 @@ H2     Rotating a reordered chain's ends adds one   serious   The rotation stays
        link from its earliest leaf to its latest,             keep a port budget in ``func`` and sign-    sign-off; hold buffers at
        so that step carries the band's whole                  off holds port registers near the mean      scan inputs counted by
        arrival range and fails hold at FF in                  arrival. Hold repair gives the closing      ``make cells`` (59 in run
-       ``shift``.                                             link delay cells, which the specification   19)
+       ``shift``.                                             link delay cells, which the specification   31)
                                                               now says.
 H3     The hold table mixed rows from different     serious   The table now follows one measured path at  sign-off hold at FF and SS
        macros and gave a derate spread at SS                  both corners, states that the derate        in both modes; per-macro

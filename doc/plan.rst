@@ -452,41 +452,47 @@ covers the macro's hold time without delay cells:
   on the period, so the same arithmetic holds in both modes.
 
 The macros' 10% derate applies to their delays. Their setup and hold times
-are used as characterized, 50 ps each. The worst macro input of run 19
-(history bank 14, write data bit 30, extracted) shows the arithmetic:
+are used as characterized, 50 ps each. The worst macro input of run 31, the
+release layout (history bank 14, write data bit 93, the flow's extraction),
+shows the arithmetic. The bank's clock taps the history unit's gate output
+two nets above the common net of its registers' leaves:
 
 ===================================================  =========  =========
 hold at the macro input                              FF         SS
 ===================================================  =========  =========
-register clock arrival, early                        214.0 ps   370.1 ps
-register CLK to QN (SDFHx1), inverter and wire       54.9 ps    114.7 ps
-macro clock arrival, late, less reconvergence        200.1 ps   329.3 ps
+register clock arrival, early                        211.6 ps   364.0 ps
+register CLK to QN (SDFHx1), inverter and wire       56.6 ps    118.7 ps
+macro clock arrival, late, less reconvergence        195.6 ps   328.4 ps
 hold uncertainty                                     8.0 ps     8.0 ps
 library hold time                                    50.0 ps    50.0 ps
-slack                                                +10.9 ps   +97.5 ps
+slack                                                +14.6 ps   +96.4 ps
 ===================================================  =========  =========
 
-The macro needs a derated lead of 58 ps less the data path, 3 ps at FF,
-and none at SS. The derates and the lost reconvergence credit take about
-17 ps of the estimated lead at FF and 26 ps at SS, so the 45 ps aim leaves
-margin for the macros whose trees end first. By macro, after routing:
+The macro needs a derated lead of 58 ps less the data path, 1.4 ps at FF,
+and none at SS. The stage built a lead of 27.4 ps at FF and 51.3 ps at SS on
+estimates without derates. The derates and the lost reconvergence credit take
+11.4 ps of it at FF and 15.7 ps at SS, which leaves this bank 16.0 ps and
+35.6 ps. By macro, on the flow's extraction of run 31:
 
 ==========================  =====  ====================  =================  =================
 macros                      leg    lead built, FF / SS   worst hold, FF     worst hold, SS
 ==========================  =====  ====================  =================  =================
-16 history banks            west   31 to 59 / 67 to 106  +10.9 to +48.4 ps  +97.5 to +147 ps
-2 calibration memories      west   22, 31 / 40, 52       +23.3, +24.6 ps    +101.2 ps
-2 tracker memories          west   29, 32 / 51, 55       +20.4, +22.3 ps    +95.4, +97.6 ps
-profile memory              east   41 / 74               +30.5 ps           +113.7 ps
+16 history banks            west   27 to 61 / 51 to 104  +14.6 to +52.1 ps  +82.5 to +147 ps
+2 calibration memories      west   22, 32 / 31, 48       +23.6, +25.0 ps    +93.5, +95.9 ps
+2 tracker memories          west   29, 32 / 46, 51       +21.0, +23.6 ps    +90.2, +94.8 ps
+profile memory              east   39 / 64               +30.6 ps           +106.8 ps
 ==========================  =====  ====================  =================  =================
+
+Hold repair still put 26 buffers on macro inputs of run 31, 25 of them in the
+history unit. Its 5 ps margin is kept at every macro input.
 
 The lead costs setup from register to macro, where a register with one
 inverter needs about 115 ps of the 597 ps left after uncertainty and the
-macro's setup time. The worst such path keeps +161 ps at SS (calibration
-address, +190 ps in run 18). A macro read launches 240 ps after the macro's
-clock (218 ps derated by 10%), so the lead gives every read path more time.
-The worst read path, from a history bank through the AND-OR tree, keeps
-+148 ps at SS (+95 ps in run 18).
+macro's setup time. The worst such path keeps +171.5 ps at SS (history bank
+13 write data, +190.4 ps in run 18). A macro read launches 240 ps after the
+macro's clock (218 ps derated by 10%), so the lead gives every read path more
+time. The worst read path, from a history bank through the AND-OR tree,
+keeps +119.8 ps at SS (+94.5 ps in run 18). Both are the flow's extraction.
 
 Resets
 ~~~~~~
@@ -564,9 +570,10 @@ neighbouring flops near the mean clock arrival, because the scan ports keep
 a port budget in ``func`` and sign-off holds port registers near the mean.
 The link that closes the old ends joins the chain's earliest leaf to its
 latest, so it is the one step that goes to a later leaf, and hold repair
-gives it delay cells (most of the 59 hold buffers at scan inputs in run
-19). Each chain keeps its clock, its flops and its inversions. The links
-grow from 31.4 to 42.4 mm (run 19).
+gives it delay cells. Run 31, the release layout, has 59 hold buffers at
+scan inputs in all. Each chain keeps its clock, its flops and its
+inversions. The links, measured pin to pin, grow from 31.4 to 42.4 mm
+(run 31).
 
 Memories
 --------
@@ -603,14 +610,18 @@ back end                          one antenna every 2 cycles, 64 a symbol
 
 We build 5 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
 for the rest, so 10 lanes came to 98,000 synthesized cells and over 100,000
-placed, against the planned 80,000. The layout adds about a fifth to the
-synthesized count (hold buffers at the SRAM inputs, timing repair and the
-clock tree). Five lanes give 68,272 synthesized and 82,530 placed cells (run
-18) and take five passes, 40,960 cycles, which leaves the front end's 49,152
-cycles as the bound on a symbol. Four lanes would come about as near 80,000
-placed cells, but their six passes, 49,152 cycles, would make the search as
-long as the front end. More lanes cost about 6,500 placed cells each for no
-throughput.
+placed, against the planned 80,000. The layout adds about 12% to the
+synthesized count (timing repair, the clock tree, port and hold buffers).
+Five lanes give 68,272 synthesized and 76,241 placed cells (run 31, the
+layout of release 1.1, which clocks the SRAMs ahead of their registers;
+release 1.0 placed 82,530 with 6,817 hold buffers) and take five passes,
+40,960 cycles, which leaves the front end's 49,152 cycles as the bound on a
+symbol. Four lanes would come to about 70,000 placed cells, further from
+80,000, and their six passes, 49,152 cycles, would make the search as long
+as the front end. More lanes cost about 6,000 placed cells each for no
+throughput. Without the hold buffers, six lanes would come to about 82,300
+placed cells, nearer 80,000 than five. Release 1.1 changes no function, so
+the block keeps five.
 
 The sustained full-load run measures ``symbol_cycles``, the cycles between the
 first beats of consecutive symbols, which must not exceed 53,500.
