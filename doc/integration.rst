@@ -6,8 +6,10 @@ channel estimator's FFT sits in the notch at the north-east corner. The SoC carr
 carrier. Ports, registers and their behaviour are given in the Archerfish-CPM interface notes, and these
 notes cover what chip integration needs beyond them.
 
-The figures below come from run 18, the five-lane layout of release 1.0 (commit d53a0ed), with a bounding
-box of 302.778 um by 257.04 um. Each figure names the run it came from.
+The figures below come from run 31, the five-lane layout of release 1.1 (commit c9a4e56), with a bounding
+box of 302.778 um by 257.04 um. Each figure names the run it came from. Release 1.1 changes no function
+and no port, pin or outline of release 1.0 (run 18). It clocks the SRAMs ahead of their registers and
+orders the scan chains by clock arrival, so timing, power and the chain order inside the block differ.
 
 Views
 -----
@@ -46,7 +48,7 @@ Each view rests on the following.
   and signed off with. The kit has one set of extraction rules, so the three files hold the same wires
   and the corners differ only in their cells. Our layout tool's own extraction from the same rules gives
   more wire capacitance and port timing that does not match sign-off's, so it is not used for the views.
-  That difference was measured on the six-lane layout and not again on run 18.
+  That difference was measured on the six-lane layout and not again on runs 18 and 31.
 - The two SDC files are the mode constraints as a timer reads them on the final layout, with the slow
   SPEF. Every port delay counts from one register next to the mean clock arrival (``-reference_pin``),
   chosen in that session, as the block was closed. They stand in for the source constraints, which can
@@ -82,11 +84,11 @@ that has an arc on one side only.
   gives the requirement for ideal edges in the first entry of each table, so both sides read the same
   point and mostly differ only by the file's rounding to 0.01 ps.
 - Clock-to-output must agree to 2 ps either way. The model tables each output at a few loads only
-  (0.91, 5.76, 46.08 and 92.16 fF for the rising arc of ``rpt_valid`` in run 18's slow model), and a
+  (0.66, 5.76, 46.08 and 92.16 fF for the rising arc of ``rpt_valid`` in run 31's slow model), and a
   timer reads the constraints' 4 fF and 10 fF by straight lines between them, where the flat analysis
-  follows the output buffer's own tables, which bend in between. On run 18 this leaves every model
+  follows the output buffer's own tables, which bend in between. On run 31 this leaves every model
   figure on the safe side (later for the late arc, earlier for the early one), by at most 0.93 ps at SS
-  and 0.53 ps at FF. 2 ps is about twice the largest of these, and it is far below the faults that the
+  and 0.52 ps at FF. 2 ps is about twice the largest of these, and it is far below the faults that the
   check must catch, such as a fast model given the slow corner's clock-to-output, which would be off by
   the whole difference between the SS and FF rows of the table below.
 
@@ -98,34 +100,35 @@ model's safe side. 1 ps is about four times that, and still far below an arc mov
 of the wrong corner, which the check must catch. The unsafe side keeps the 0.1 ps that covers the
 rounding alone.
 
-On run 18 no setup or hold figure lies more than 0.005 ps on the unsafe side. Seven lie more than 0.1 ps
-on the safe side, by at most 0.19 ps, at ``rpt_ready`` and at the setup of ``axi_awvalid``,
-``axi_wvalid`` and ``axi_arvalid``. We did not trace the AXI paths.
+On run 31 no setup or hold figure lies more than 0.005 ps on the unsafe side. The setup and hold of
+``rpt_ready`` at SS lie more than 0.1 ps on the safe side, by 0.15 and 0.21 ps, and the AXI inputs' setup
+comes to 0.10 ps at most. On run 18 seven figures lay more than 0.1 ps on the safe side, by at most
+0.19 ps, at ``rpt_ready`` and at the setup of three AXI valid inputs. We did not trace the AXI paths.
 
 ``make check-timing-model-cases`` runs the check on a small model that agrees with its flat figures and
 on the same model with the setup arc of ``est_valid`` moved by 15 ps, which must fail it. It also runs
 the same arc moved by 0.4 ps to each side. The move to the safe side must pass and the move to the
 unsafe side must fail.
 
-The check passed on run 18. The table gives each group's worst model figure, with the model's largest
+The check passed on run 31. The table gives each group's worst model figure, with the model's largest
 difference from the flat figure of the same port (model less flat):
 
 ======  ===================  =====  ===========  ==========  ===========  ==========
 corner  group                ports  setup or     difference  hold or      difference
                                     late (ps)    (ps)        early (ps)   (ps)
 ======  ===================  =====  ===========  ==========  ===========  ==========
-SS      ``est_*`` inputs        78       -18.98       -0.01       255.35       -0.01
-SS      ``est_ready``            1       644.14       +0.66       528.74       -0.27
-SS      ``rpt_*`` outputs       65       583.85       +0.93       443.80       -0.48
-SS      ``rpt_ready``            1      -150.90       +0.14       267.26       +0.19
-SS      AXI inputs              61        36.70       +0.18       285.21       -0.01
-SS      AXI outputs             42       686.40       +0.54       497.17       -0.47
-FF      ``est_*`` inputs        78       -18.20       +0.01       158.51       -0.01
-FF      ``est_ready``            1       360.71       +0.36       302.49       -0.17
-FF      ``rpt_*`` outputs       65       332.15       +0.53       248.06       -0.26
-FF      ``rpt_ready``            1      -105.68       +0.04       165.26       +0.03
-FF      AXI inputs              61       -20.16       +0.17       175.13        0.00
-FF      AXI outputs             42       379.30       +0.40       272.98       -0.15
+SS      ``est_*`` inputs        78       -56.57       +0.01       262.26       -0.01
+SS      ``est_ready``            1       647.32       +0.69       541.79       -0.26
+SS      ``rpt_*`` outputs       65       598.74       +0.93       446.32       -0.46
+SS      ``rpt_ready``            1      -193.60       +0.15       308.12       +0.21
+SS      AXI inputs              61         5.04       +0.10       292.35       -0.01
+SS      AXI outputs             42       707.61       +0.54       498.10       -0.49
+FF      ``est_*`` inputs        78       -34.00       +0.01       163.97       +0.01
+FF      ``est_ready``            1       359.58       +0.40       305.88       -0.14
+FF      ``rpt_*`` outputs       65       336.22       +0.52       248.98       -0.27
+FF      ``rpt_ready``            1      -123.98       +0.04       182.16       +0.04
+FF      AXI inputs              61       -27.53       +0.10       178.88        0.00
+FF      AXI outputs             42       387.73       +0.36       273.15       -0.16
 ======  ===================  =====  ===========  ==========  ===========  ==========
 
 A negative setup requirement means that the data may arrive after the clock edge at the port, because
@@ -148,8 +151,9 @@ skew on every path between the clocks, and integration must check it on the SoC'
 
 Inside the block the two trees are balanced against each other. The project's clock-tree check measures
 them on the routed layout after our layout tool's own extraction and without on-chip variation. On run
-18 it gives a mean register latency of 372.9 ps for ``clk`` and 372.4 ps for ``axi_clk`` at the slow
-corner, and 215.8 ps and 213.7 ps at the fast corner. The timing models carry the insertion delay as
+31 it gives a mean register latency of 381.5 ps for ``clk`` and 373.0 ps for ``axi_clk`` at the slow
+corner, and 219.2 ps and 214.2 ps at the fast corner (372.9, 372.4, 215.8 and 213.7 ps on run 18). The
+SRAMs are clocked ahead of these means on purpose (Archerfish-CPM specification, Clock tree). The timing models carry the insertion delay as
 timed with sign-off's parasitics, so the SoC tree can be balanced to them.
 
 Port budgets
@@ -217,7 +221,7 @@ pin                        in test
 
 ASAP7's scan flop has only an inverted output, and every flop passes it to the next flop's scan input,
 so a bit is inverted once for every flop that it passes. A chain of odd length therefore gives out the
-complement of what was shifted in. The chain lengths of run 18 (12,307 scan flops in all) are:
+complement of what was shifted in. The chain lengths of run 31 (12,307 scan flops in all) are:
 
 ==================  ===========  ======  ================================
 chains              clock        length  from ``scan_in`` to ``scan_out``
@@ -228,22 +232,24 @@ chains              clock        length  from ``scan_in`` to ``scan_out``
 ==================  ===========  ======  ================================
 
 A pattern therefore takes 859 shift cycles to load. The project's scan-shift check simulates the routed
-netlist of run 18 for 923 shift cycles, 64 beyond the longest chain, and every chain gives out its bits
+netlist of run 31 for 923 shift cycles, 64 beyond the longest chain, and every chain gives out its bits
 after its own length with the inversion in the table. The first and last flop of every chain sit near
-the mean clock arrival, as sign-off requires of every register on a port path.
+the mean clock arrival, as sign-off requires of every register on a port path. Inside each chain the
+order differs from release 1.0's, because the chains are put in clock order once the tree is built. A
+test program must take each chain's order from the hand-off netlist of the release it tests.
 
 Sign-off times the shift mode at 10 ns with ``test_mode`` held high and ``scan_en`` timed as an input, as
 described under scan enable above. The shift paths, the ``scan_en`` tree to the scan selects and the
 clock gates' test enables, and the capture cycle (``scan_en`` low) are therefore all timed, at the
-tester's period and not at speed. On run 18 the worst setup slack at a register in shift mode is
-5.21 ns, from ``scan_en`` to the test enable of ``frontend.frontend_gate.gate`` at SS, and paths to the
-output ports keep at least 3.64 ns. The worst hold slack in shift mode is +9.6 ps at FF, at a calibration
-memory's write data, the same path as in ``func``.
+tester's period and not at speed. On run 31 the worst setup slack at a register in shift mode is
+5.19 ns, from ``scan_en`` to the test enable of ``frontend.frontend_gate.gate`` at SS, and paths to the
+output ports keep at least 3.61 ns. The worst hold slack in shift mode is +6.7 ps at FF, at a shift step
+in lane 3's correlator, the same path as in ``func``.
 
 Pins
 ----
 
-On run 18:
+On run 31, unchanged from run 18, since the floorplan is the same:
 
 =======================================  ==============================================  =====  ======
 ports                                    edge and span                                   layer  count
@@ -263,7 +269,7 @@ and M9 carry only the supply.
 The notch
 ---------
 
-On run 18 the notch is the north-east corner of the bounding box, from (181.656, 141.48) um to
+On run 31 the notch is the north-east corner of the bounding box, from (181.656, 141.48) um to
 (302.778, 257.04) um. A placement blockage and obstructions on every metal layer keep our cells and wires
 out of it. On M1 to M3 the obstructions start 24 nm inside the notch, so that the rails along its edges
 stay whole. On M4 they start 96 nm inside, because the router keeps 72 nm from an obstruction there and
@@ -280,7 +286,7 @@ overlap our box in the notch, where the abstract holds no pin and no obstruction
 
 ``flow/abstract_check.py`` runs in ``make handoff``. It holds the abstract to the die outline, finds
 obstructions on M1 to M7 in both legs and supply pins on VDD and VSS, and fails if any pin or obstruction
-reaches more than 0.024 um into the notch. On run 18 the deepest shape reaches 0.009 um past the edge.
+reaches more than 0.024 um into the notch. On run 31 the deepest shape reaches 0.009 um past the edge.
 These are the M1 and M2 rails along the notch's south edge, which are shared with the rows below. Three
 short M3 shapes on the same edge reach 0.005 um into it. The FFT should keep its own halo to the notch
 edges.
@@ -290,7 +296,7 @@ Power
 
 The block has one supply, VDD with VSS, at 0.70 V at the typical corner and 0.63 V at the slow one. It is
 fed from bumps on a 50 um grid over the L, none over the notch. VDD and VSS bumps alternate in a
-checkerboard, 13 of each on run 18, with 16 um pads on the 2 um M9 straps, which run every 6.25 um. The
+checkerboard, 13 of each on runs 18 and 31, with 16 um pads on the 2 um M9 straps, which run every 6.25 um. The
 bump centres are at 25 um plus multiples of 50 um in x and y, and the grid's lower-left bump (25, 25) um
 is VDD.
 
@@ -315,15 +321,15 @@ The power reports take the gate-level activity that sign-off's power runs record
 simulation of that workload's own bench run on the routed netlist, and the typical-corner parasitics that
 sign-off extracted. From these the layout tool reports the power of each cell group, with the fixed
 macro figures added. The clock network is the clock tree's buffers and the clock gates, and the
-registers include the power at their own clock pins. The reports of run 18 agree with sign-off's totals
+registers include the power at their own clock pins. The reports of run 31 agree with sign-off's totals
 to 0.003 mW:
 
 ===========  =======  =========  =====  ===============  ======  ==============  ============
 workload     clock    registers  logic  macros           total   standard cells  of full load
 ===========  =======  =========  =====  ===============  ======  ==============  ============
-full load    16.65    11.46      16.45  113.65 (est.)    158.21  44.56           100%
-idle         1.73     0.49       0.13   38.71 (est.)     41.06   2.35            5.3%
-partial      6.00     3.28       4.16   71.12 (est.)     84.57   13.45           30.2%
+full load    16.84    11.58      16.19  113.65 (est.)    158.26  44.62           100%
+idle         1.73     0.49       0.13   38.71 (est.)     41.05   2.34            5.3%
+partial      6.10     3.32       4.10   71.12 (est.)     84.63   13.51           30.3%
 ===========  =======  =========  =====  ===============  ======  ==============  ============
 
 All figures are in mW at the typical corner. Standard-cell power is the total less the macros, which is
@@ -341,16 +347,16 @@ must hold the bumps at the nominal supply.
 
 The IR reports summarize sign-off's static analysis of each rail at the full-load power, with each bump
 feeding the straps under its pad. A pad covers two or three straps of its own net and feeds each at four
-points along its length (104 points on VDD and 152 on VSS on run 18). On run 18, at 158.2 mW of which
+points along its length (104 points on VDD and 152 on VSS on run 31). On run 31, at 158.3 mW of which
 113.6 mW are the macros' estimates:
 
 ====  ==========  ==============  ==============  ========================
 rail  worst drop  average drop    at 1.25 times   worst place
 ====  ==========  ==============  ==============  ========================
-VDD   11.74 mV    4.39 mV         2.10%           (191.94, 140.67) um
-      (1.68%)     (0.63%)
-VSS   10.56 mV    3.03 mV         1.89%           (181.60, 164.70) um
-      (1.51%)     (0.43%)
+VDD   11.45 mV    4.39 mV         2.05%           (192.73, 141.21) um
+      (1.64%)     (0.63%)
+VSS   10.24 mV    3.03 mV         1.83%           (181.36, 164.70) um
+      (1.46%)     (0.43%)
 ====  ==========  ==============  ==============  ========================
 
 Each report also gives the worst drop at every macro. All IR figures are estimates, since the macro power
@@ -371,7 +377,8 @@ What was not run
   been timed inside an SoC, flat or hierarchical.
 - A flat SoC analysis reads the block's netlist with its SPEF under the block's instance path. It can give
   hold inside the block a few picoseconds worse than the block's own analysis, since the clock ports are
-  driven by the SoC's tree rather than by the block's constraints. The block keeps +9.6 ps of hold at FF
-  (release 1.0, run 18) for that difference; we have not measured how much of it a flat run uses.
+  driven by the SoC's tree rather than by the block's constraints. The block keeps +6.7 ps of hold at FF
+  (release 1.1, run 31, against +9.6 ps in release 1.0) for that difference. We have not measured how
+  much of it a flat run uses.
 - The timing-model check compares the SS and FF models only. The TT model is written the same way, in a
   session of its own, and is not compared.
