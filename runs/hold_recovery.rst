@@ -92,6 +92,10 @@ e140279       No hold repair on global-route estimates. Hold is repaired once, o
               (design review H1).
 ============  ==================================================================================
 
+The changes were judged at the clock-tree stage first, by the hold report at FF on estimates before
+routing. On run 31 the stage's hold repair found 266 endpoints failing and inserted 699 buffers, against
+1,447 endpoints and 4,970 buffers on run 18.
+
 Runs
 ----
 
