@@ -229,6 +229,10 @@ gated flops                                    97.8%                 97.8%
 static drop, VDD and VSS                       1.68% and 1.51%       1.64% and 1.46%
 =============================================  ====================  ====================
 
+Run 31 has 6,086 fewer hold buffers, with 505.7 um2 less hold-buffer area. Its placed cells fell by
+6,289 and its cell area by 518.9 um2, so both fell by more than the buffers removed. The 42 SRAM clock
+buffers are counted among the clock buffers. The outline is release 1.0's.
+
 The worst macro input at FF moved from a calibration memory in run 18 to history bank 14, whose
 arithmetic the specification's clock-tree section gives. The worst scan input at FF in sign-off is a
 shift step in lane 3's correlator (``table_cos[11]`` to ``table_cos[13]``).
