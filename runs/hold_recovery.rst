@@ -105,29 +105,29 @@ is the layout of release 1.1. Setup and hold are sign-off's where a sign-off tim
 otherwise marked as the flow's own figure after extraction. Power is the standard-cell share of the
 full-load run.
 
-=====  ==========================================  =====  =====  =====  =====  =====  ========  ========  ======
-run    change                                      hold   macro  scan   data   other  setup     hold      power
-                                                   bufs                                (ps)      (ps)      (mW)
-=====  ==========================================  =====  =====  =====  =====  =====  ========  ========  ======
-18     release 1.0                                 6,817  3,635  2,276  835    71     +10.0     +9.6      44.565
+=====  ==========================================  =====  =====  =====  =====  =====  ========  =========  ======
+run    change                                      hold   macro  scan   data   other  setup     hold       power
+                                                   bufs                               (ps)      (ps)       (mW)
+=====  ==========================================  =====  =====  =====  =====  =====  ========  =========  ======
+18     release 1.0                                 6,817  3,635  2,276  835    71     +10.0     +9.6       44.565
 19     SRAM clock, no hold repair on global        763    17     59     675    12     +8.4      +6.0
        routes, scan order (commit 1db38d7)
-20     setup repair on placement estimates         761    17     59     673    12     +10.8     +6.6      44.814
-       (commit 6f8a74d), SRAM clock BUFx4, BUFx12f
-21     SRAM clock one BUFx6f                       1,167  16     87     1,028  36     +7.1      +4.8      44.585
-22     as 21, scan allowance 6 ps                  1,116  16     72     997    31                         44.620
-23     SRAM clock BUFx2, BUFx6f, allowance 6 ps    720    24     45     638    13     +11.4     +7.0      44.843
-24     as 23, allowance 10 ps                      740    23     54     649    14                         45.346
-25     BUFx2, BUFx6f, allowance 3 ps, repair       1,437  87     249    1,061  40     +5.9      +9.7      44.457
+20     setup repair on placement estimates         761    17     59     673    12     +10.8     +6.6       44.814
+       (6f8a74d), SRAM clock BUFx4, BUFx12f
+21     SRAM clock one BUFx6f                       1,167  16     87     1,028  36     +7.1      +4.8       44.585
+22     as 21, scan allowance 6 ps                  1,116  16     72     997    31                          44.620
+23     SRAM clock BUFx2, BUFx6f, allowance 6 ps    720    24     45     638    13     +11.4     +7.0       44.843
+24     as 23, allowance 10 ps                      740    23     54     649    14                          45.346
+25     BUFx2, BUFx6f, allowance 3 ps, repair       1,437  87     249    1,061  40     +5.9      +9.7       44.457
        spends spare slack on area and power
-26     as 25, repair also prices power             1,498  64     282    1,124  28     +6.0      +7.9      46.108
+26     as 25, repair also prices power             1,498  64     282    1,124  28     +6.0      +7.9       46.108
 27     as 25, allowance 6 ps                       1,496  75     244    1,160  17     +0.4 (f)  +4.8 (f)
 28     as 25, allowance 10 ps                      1,407  72     241    1,079  15     -1.7 (f)  +4.3 (f)
 29     as 25, from the clock tree on only          1,426  111    236    1,049  30     +4.3 (f)  -2.8 (f)
-30     as 25, at routing only                      731    26     59     628    18     +8.6      +6.6      44.618
-31     BUFx2, BUFx6f, allowance 3 ps (release)     731    26     59     628    18     +9.8      +6.7      44.620
+30     as 25, at routing only                      731    26     59     628    18     +8.6      +6.6       44.618
+31     BUFx2, BUFx6f, allowance 3 ps (release)     731    26     59     628    18     +9.8      +6.7       44.620
 32     as 31, no hold repair before routing        1,507  81     234    1,176  16     +6.2 (f)  -35.5 (f)
-=====  ==========================================  =====  =====  =====  =====  =====  ========  ========  ======
+=====  ==========================================  =====  =====  =====  =====  =====  ========  =========  ======
 
 (f) the flow's own figure after extraction, with no sign-off timing run.
 
