@@ -11,7 +11,7 @@ b047096  ``LANES`` from 6 to 5                                           Run 13 
                                                                          the planned 80,000; five lanes
                                                                          keep the search inside the front
                                                                          end's 49,152 cycles
-26211cd  The core cancels a waiting calibration access from the AXI     Design review C1, bench run
+26211cd  The core cancels a waiting calibration access from the AXI      Design review C1, bench run
          reset itself as well as its registered copy                     ``cal_cancel`` failed before it
 26211cd  A tag seen again with a comb offset not above the last one      Design review C4, bench run
          starts a new occasion and clears the measured flags             ``malformed`` failed before it
