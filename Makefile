@@ -33,6 +33,7 @@ synth_inputs = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v flow/common.tcl tools/hooks/estimates.tcl flow/floorplan.py flow/floorplan.tcl \
 	flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/power_sources.py constraints/func.sdc
 place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/place.tcl flow/scan_stitch.tcl \
+	flow/spare_cells.tcl \
 	constraints/func.sdc
 cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/cts.tcl flow/sram_clock.tcl flow/clock_balance.tcl \
 	flow/scan_order.tcl flow/scan_chains.tcl flow/scan_ends.tcl \

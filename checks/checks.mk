@@ -14,9 +14,10 @@ POWER_PARTIAL ?= $(POWER_DIR)/partial/report.json
 
 # CHECKS
 .PHONY: checks check-placed check-routed check-vt check-gating check-power power-runs check-clock-tree \
-	check-scan-shift check-xprop check-selftest
+	check-scan-shift check-xprop check-spares check-selftest
 
-checks: check-placed check-routed check-vt check-gating check-power check-clock-tree check-scan-shift check-xprop
+checks: check-placed check-routed check-vt check-gating check-power check-clock-tree check-scan-shift check-xprop \
+	check-spares
 
 check-placed:
 	python3 checks/floorplan_check.py $(CHECK_PLACED_DEF) --stage placed --netlist $(CHECK_SYNTH_NETLIST)
@@ -35,10 +36,11 @@ check-power:
 
 # The sign-off power check measures one bench run, so each workload is a run of the project's configuration
 # with its own workload variable. These runs take about 15 minutes each.
+POWER_CONFIG ?= signoff/archerfish_cpm.toml
 power-runs:
 	@mkdir -p $(POWER_DIR)
 	@for run in $(POWER_RUNS); do \
-		signoff run signoff/archerfish_cpm.toml --only power -D workload=$$run -j 4 --out $(POWER_DIR)/$$run || exit 1; \
+		signoff run $(POWER_CONFIG) --only power -D workload=$$run -j 4 --out $(POWER_DIR)/$$run || exit 1; \
 	done
 
 check-clock-tree:
@@ -50,15 +52,22 @@ check-scan-shift:
 check-xprop:
 	python3 checks/xprop.py --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xprop
 
+# SPARES_ARGS takes --used for an ECO layout, whose spares may drive logic.
+SPARES_ARGS ?=
+check-spares:
+	python3 checks/spare_cells.py $(CHECK_ROUTED_DEF) $(SPARES_ARGS)
+
 # SELF-TEST
 # Each check meets the inputs in tests/cases/checks/ that must fail it, with the reason it must give, and
 # the ones that must pass. The broken scan netlists are made here from the stitched one. The hold-buffer
 # count meets its cases in tests/cases/hold_buffers/, and its passing case must give each class's figure.
+# The spare-cell cases are far smaller than the block, so all but the last lift the cap on their share.
 CASES := tests/cases/checks
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 EXPECT := python3 checks/expect.py
 FLOORPLAN := python3 checks/floorplan_check.py --flow $(CASES)/flow_settings.tcl
 HOLD_CASES := tests/cases/hold_buffers
+SPARE_CASES := tests/cases/spares
 HOLD_BUFFERS := python3 flow/hold_buffers.py --geometry $(HOLD_CASES)/geometry.tcl
 
 check-selftest:
@@ -125,6 +134,15 @@ check-selftest:
 	run $(EXPECT) --name scan_shift_stuck --fails "CHECK scan_shift FAIL: chain 8 gives" \
 		-- python3 checks/scan_shift.py $(SELFTEST_DIR)/scan_stuck/stitched.v \
 		--simulator '$(CHECK_SIMULATOR)' --out $(SELFTEST_DIR)/scan_stuck; \
+	run $(EXPECT) --name spares_good -- python3 checks/spare_cells.py $(SPARE_CASES)/good.def --share-pct 200; \
+	run $(EXPECT) --name spares_far --fails "CHECK spare_cells FAIL: 1 cells lie over 25 um from a spare INV" \
+		-- python3 checks/spare_cells.py $(SPARE_CASES)/far.def --share-pct 200; \
+	run $(EXPECT) --name spares_clock --fails "CHECK spare_cells FAIL: 1 spare pins on a clock or scan net" \
+		-- python3 checks/spare_cells.py $(SPARE_CASES)/clock.def --share-pct 200; \
+	run $(EXPECT) --name spares_loose --fails "CHECK spare_cells FAIL: 1 inputs of unused spares are not tied" \
+		-- python3 checks/spare_cells.py $(SPARE_CASES)/loose.def --share-pct 200; \
+	run $(EXPECT) --name spares_share --fails "CHECK spare_cells FAIL: spares are 140.62% of the placed cells" \
+		-- python3 checks/spare_cells.py $(SPARE_CASES)/good.def; \
 	run $(EXPECT) --name hold_buffers_good --prints "FIGURE hold_buffers_macro 1" --prints "FIGURE hold_buffers_scan 2" \
 		--prints "FIGURE hold_buffers_data 1" --prints "FIGURE hold_buffers_other 2" --prints "FIGURE hold_buffers 6" \
 		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/good.def; \

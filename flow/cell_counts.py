@@ -8,6 +8,7 @@ from floorplan import MACROS, read_sizes
 from unit_area import OUTPUT_PINS, read_netlist, unit_of
 
 PHYSICAL = ("FILLER", "TAP", "DECAP", "FILLCELL")
+SPARE = re.compile(r"^spare_\d+_")
 KINDS = [
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("clock buffers", re.compile(r"^(clkbuf_|clkload|axi_clk_balance|clk_balance)")),
@@ -102,15 +103,20 @@ def main():
     by_unit = Counter()
     by_kind = Counter()
     by_leg = defaultdict(Counter)
+    spares = Counter()
     for name, (master, x, y) in places.items():
         if master in MACROS or master.startswith(PHYSICAL):
             continue
         plain = name.replace("\\", "")
+        leg = "west" if x < corner_x else "east" if y < corner_y else "notch"
+        # The block's size figures leave the spare cells out, so they are counted apart.
+        if SPARE.match(plain):
+            spares[leg] += 1
+            continue
         kind = next((label for label, pattern in KINDS if pattern.match(plain)), "logic")
         owner = re.sub(r"\[\d+\]$", "[*]", unit.get(name, unit.get(plain, unit_of(plain))))
         by_unit[owner] += 1
         by_kind[kind] += 1
-        leg = "west" if x < corner_x else "east" if y < corner_y else "notch"
         by_leg[leg][kind] += 1
 
     total = sum(by_kind.values())
@@ -119,13 +125,16 @@ def main():
         print(f"{owner:24s} {count:8d}")
     print()
     kinds = [label for label, _ in KINDS] + ["logic"]
-    print(f"{'leg':8s} " + " ".join(f"{kind:>15s}" for kind in kinds) + f" {'total':>8s}")
+    print(f"{'leg':8s} " + " ".join(f"{kind:>15s}" for kind in kinds) + f" {'total':>8s} {'spares':>8s}"
+          + f" {'with spares':>12s}")
     for leg in ("west", "east", "notch"):
+        placed = sum(by_leg[leg].values())
         print(f"{leg:8s} " + " ".join(f"{by_leg[leg][kind]:15d}" for kind in kinds)
-              + f" {sum(by_leg[leg].values()):8d}")
-    print(f"{'all':8s} " + " ".join(f"{by_kind[kind]:15d}" for kind in kinds) + f" {total:8d}")
-    if by_leg["notch"]:
-        sys.exit(f"cell_counts: {sum(by_leg['notch'].values())} cells lie in the notch")
+              + f" {placed:8d} {spares[leg]:8d} {placed + spares[leg]:12d}")
+    print(f"{'all':8s} " + " ".join(f"{by_kind[kind]:15d}" for kind in kinds) + f" {total:8d}"
+          + f" {sum(spares.values()):8d} {total + sum(spares.values()):12d}")
+    if by_leg["notch"] or spares["notch"]:
+        sys.exit(f"cell_counts: {sum(by_leg['notch'].values()) + spares['notch']} cells lie in the notch")
 
 
 if __name__ == "__main__":

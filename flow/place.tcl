@@ -36,6 +36,11 @@ repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
+# SPARE CELLS
+# The spares go in after the tie repair, which would give each of their inputs a tie cell of its own, and
+# before legalization, which moves the logic cells off their slots.
+source $::env(FLOW_ROOT)/flow/spare_cells.tcl
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
