@@ -10,3 +10,6 @@ SIMULATE = poppy sim
 
 # EQUIVALENCE
 EQUIVALENCE = eqcheck --config
+
+# ECO
+SYNTHESIZE_DIFFERENCE = gatesyn tools/difference.tcl
