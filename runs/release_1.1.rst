@@ -82,8 +82,8 @@ die area                           77,826 um2          77,826 um2
 sign-off verdict                   PASS (29 passed)    PASS (30 passed)
 =================================  ==================  ==================
 
-What was not run
-----------------
+Reproduction
+------------
 
 The flow in the clean clone rebuilt the same final DEF, byte for byte. Every figure of the sign-off run
 and of the own checks is equal. The hand-off views and reports are equal byte for byte, except the SPEF
