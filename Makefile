@@ -129,6 +129,8 @@ picture: flow/picture.py
 # folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run
 # for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
 # first, because it fails unless the whole run judged this layout.
+# make handoff writes release 1.2's views to build/handoff and ECO 1's to build/handoff_eco1, and says
+# whether the ECO left the abstract as it was.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -138,7 +140,18 @@ VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
-handoff: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py checks/timing_model.py \
+.PHONY: handoff-views
+handoff: final eco
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff_eco1 HANDOFF_FLOW=$(ECO_FLOW) \
+		HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) HANDOFF_POWER=$(ECO_POWER_DIR)
+	@if cmp -s build/handoff/archerfish_cpm.lef build/handoff_eco1/archerfish_cpm.lef; then \
+		echo "handoff: ECO 1 leaves the LEF abstract unchanged"; \
+	else \
+		echo "handoff: ECO 1 changes the LEF abstract"; diff build/handoff/archerfish_cpm.lef build/handoff_eco1/archerfish_cpm.lef | head -20; \
+	fi
+
+handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py checks/timing_model.py \
 		checks/timing_model.tcl flow/power_report.tcl flow/power_report.py flow/ir_report.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/power
 	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
@@ -208,18 +221,33 @@ check-timing-model-cases:
 		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
-# checks follow on the same layout. Every step runs, and the target fails if any of them failed.
+# checks follow on the same layout. ECO 1's whole run goes next, beside release 1.2's power runs, which
+# need little memory. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS passes --release for a release, or --record after a change that moves the recorded figures.
 SIGNOFF_DIR = build/signoff/archerfish_cpm
+ECO_SIGNOFF_DIR = build/signoff/archerfish_cpm_eco1
+ECO_POWER_DIR = build/checks/eco1/power
 SIGNOFF_ARGS ?=
-signoff: final
-	@failed=0; \
+ECO_CHECKS = CHECKS_DIR=build/checks/eco1 CHECK_ROUTED_DEF=$(ECO_FLOW)/final/archerfish_cpm.def \
+	CHECK_FINAL_NETLIST=$(ECO_FLOW)/final/archerfish_cpm.v SPARES_ARGS=--used POWER_DIR=$(ECO_POWER_DIR) \
+	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
+signoff: final eco
+	@mkdir -p build/signoff; failed=0; \
 	signoff run signoff/archerfish_cpm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
-	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" || failed=1; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" > build/signoff/power.log 2>&1 & \
+	power=$$!; \
+	signoff run signoff/archerfish_cpm_eco1.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=1; \
+	wait $$power || { failed=1; tail -20 build/signoff/power.log; }; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=signoff/archerfish_cpm_eco1.toml \
+		POWER_DIR=$(ECO_POWER_DIR) || failed=1; \
+	echo "== release 1.2 checks"; \
 	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
+	echo "== ECO 1 checks"; \
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) POWER_FULL=$(ECO_SIGNOFF_DIR)/report.json || failed=1; \
 	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW_DIR)
 
 include ci.mk
+include eco/eco.mk

@@ -49,8 +49,10 @@ check-clock-tree:
 check-scan-shift:
 	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/scan_shift
 
+# XPROP_DESIGN names other RTL and models than the design's, such as an ECO's patched copy.
+XPROP_DESIGN ?=
 check-xprop:
-	python3 checks/xprop.py --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xprop
+	python3 checks/xprop.py --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xprop $(if $(XPROP_DESIGN),--design $(XPROP_DESIGN))
 
 # SPARES_ARGS takes --used for an ECO layout, whose spares may drive logic.
 SPARES_ARGS ?=
@@ -143,6 +145,12 @@ check-selftest:
 		-- python3 checks/spare_cells.py $(SPARE_CASES)/loose.def --share-pct 200; \
 	run $(EXPECT) --name spares_share --fails "CHECK spare_cells FAIL: spares are 140.62% of the placed cells" \
 		-- python3 checks/spare_cells.py $(SPARE_CASES)/good.def; \
+	run $(EXPECT) --name spares_eco_reads_scan -- python3 checks/spare_cells.py $(SPARE_CASES)/eco_reads_scan.def \
+		--share-pct 200 --used; \
+	run $(EXPECT) --name spares_eco_trunk --fails "CHECK spare_cells FAIL: 1 spare pins on a clock or scan net" \
+		-- python3 checks/spare_cells.py $(SPARE_CASES)/eco_trunk.def --share-pct 200 --used; \
+	run $(EXPECT) --name spares_eco_floating --fails "CHECK spare_cells FAIL: 1 inputs of used spares have no driver" \
+		-- python3 checks/spare_cells.py $(SPARE_CASES)/eco_floating.def --share-pct 200 --used; \
 	run $(EXPECT) --name hold_buffers_good --prints "FIGURE hold_buffers_macro 1" --prints "FIGURE hold_buffers_scan 2" \
 		--prints "FIGURE hold_buffers_data 1" --prints "FIGURE hold_buffers_other 2" --prints "FIGURE hold_buffers 6" \
 		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/good.def; \

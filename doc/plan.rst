@@ -727,3 +727,130 @@ the notch, and each feeds the M9 straps of its net under its 16 um pad.
 Sign-off's own utilization divides by the bounding box. Our floorplan check
 measures over the L and per leg. After routing (run 18) the L is at 65.7% and
 the legs' free area at 31.9% (west) and 41.0% (east).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 on the block carries spare gates, so that a late fix of a
+few gates in its control logic (an address decode, a response, a term of a
+state machine) changes only metal and vias. They stand in clusters of ten
+RVT cells, the lowest-leakage flavour that the block uses:
+
+==========  =====  =========================================================
+cell        count  use in a fix
+==========  =====  =========================================================
+INVx1       2      polarity, and the select of the mux
+NAND2x1     1      gating, decode
+NOR2x1      1      gating, decode
+AOI21x1     1      a term and its merge in one gate
+OAI21x1     1      a term and its merge in one gate
+AO22x1      1      2:1 mux with one of the inverters (the kit has no mux)
+XOR2x1      1      compare, parity, inversion under control
+BUFx2       1      repeater for a long new wire
+TIELOx1     1      ties the cluster's inputs
+==========  =====  =========================================================
+
+Each gate's inputs are tied to its cluster's TIELO and its output is left
+open, so a spare draws leakage alone. The set has no flop. A spare flop can
+take part in a metal-only fix only if it already hangs on the right clock
+branch, because such a fix keeps the clock tree and its sinks. With two
+clocks and 2,034 clock gates, a flop per cluster would nearly always sit on
+the wrong branch, while loading the tree and drawing clock power
+all the time. A fix that needs a new register is an ECO on all layers.
+
+Every standard cell lies within 25 um (Manhattan, centre to centre) of a
+spare of each kind, the bank channels of the west leg included:
+
+- The clusters stand on a diamond lattice of pitch 22 um over the core. Each
+  lattice point covers the points up to 22 um from it, and the diamonds tile
+  the plane. A point that falls on a macro, a halo or the notch is dropped.
+- The rows that the lattice leaves uncovered (bank channels, rows beside the
+  macros and along the notch) get clusters of their own. Each goes to the
+  place near the first uncovered row point that covers most of the points
+  still uncovered.
+- The 3 um between 22 and 25 um is for the cluster's width (3.4 um) and the
+  2 um step of the row points that stand for the cells.
+
+The script finds the rows, the macros and the taps in the database, and
+places each cluster on the free stretch of a row nearest its point. It runs
+after global placement and the tie repair, and before legalization. Global
+placement then spreads the logic without regard to the spares, the tie
+repair (which would give each of a cluster's 19 tied inputs a tie cell of its
+own) is over, and legalization moves the logic cells off the clusters' slots.
+The spares are fixed and don't-touch, so the clock tree, the repairs and the
+router leave them as they are. None is a flop, so none is on a scan chain, and
+none is on a clock net.
+
+Their cost, on the routed layout of run 34:
+
+=========================  =============================================
+quantity                   value
+=========================  =============================================
+clusters                   91 (34 on the lattice, 57 for the holes)
+cells                      910, 1.19% of the 76,429 placed (at most 1.5%)
+area                       83.6 um2 (0.92 um2 a cluster)
+leakage, TT                0.09 uW (Liberty's state average)
+leakage, SS                1.3 uW
+farthest cell from a kind  24.2 um (INV), 22.1 um (BUF)
+=========================  =============================================
+
+The block's size figures (placed cells, cell area and utilization in the run
+tables) leave the spares out. ``make cells`` gives the count with and without
+them, and the spare check (``make check-spares``) measures every cell's
+distance to each kind, their share of the cells, their ties and fixed places,
+and that no spare pin is on a clock or scan net.
+
+Engineering changes
+-------------------
+
+ECO 1
+~~~~~
+
+Release 1.2 answers a write to a read-only register (``STATUS``,
+``SYMBOLS``, ``TAG_ERRORS``, ``REPORTS``, ``SEARCH_CYCLES``) with OKAY and
+changes nothing. A driver that writes a counter to clear it is then told that
+it succeeded. ECO 1 answers such a write with SLVERR, as an access outside
+the map is answered, and still changes nothing. Release 1.3 is release 1.2
+with ECO 1, made on release 1.2's routed layout with metal and vias alone.
+
+The RTL change is one term of the write response. In ``W_DECODE`` the next
+``axi_bresp[1]`` becomes
+
+``next | (write_state == W_DECODE && write_index[3:0] in {8, 11, 12, 13, 14})``
+
+where ``next`` is the present next state. The low four bits of the index
+suffice, because every other index that they match already answers SLVERR
+(it is outside the map or in the calibration window). The term reads the
+inverted outputs of four index flops and two state flops, and feeds the
+response flop's data input. Synthesis of the term onto the spare masters
+alone gives eight gates (two INVx1, two NOR2x1, XOR2x1, AOI21x1, NAND2x1,
+OAI21x1). Each cluster holds one NOR2, so the gates come from two clusters.
+
+The ECO stage reads release 1.2's routed database and:
+
+- finds the response flop and the six flops by their registers' names, and
+  the free spares by their names and open outputs;
+- maps each gate onto the free spare of its kind nearest the mean place of
+  the pins it joins, taking gates whose inputs are placed first;
+- moves the spares' inputs from their tie nets to the term's nets, and the
+  flop's data input to the term's output, and ties to the nearest spare tie
+  any cell whose output no longer drives anything (ECO 1 frees none, since
+  the old next state feeds the term);
+- removes the wires of every net whose pins changed, and routes them again
+  on M2 to M7 by incremental global and detailed routing around the rest,
+  with antennas cured by metal alone;
+- stops if any cell was added, removed, moved, flipped or resized, then
+  extracts and writes the database, netlist, SPEF and GDS.
+
+The nets whose pins change are the term's eight new nets, the seven nets it
+reads or takes over (the old next state, four index and two state outputs),
+and the tie nets of the clusters whose spares it takes (two here, at most
+eight). That is 17 here and at most 23. The router may move aside a wire of
+another net to make way, so sign-off's goal on rerouted nets is 40.
+
+ECO 1's own sign-off keeps, against release 1.2's final layout, the base
+layers (every cell, fill included, in its place), the ports, pin shapes, pin
+order, outline and clock tree, and the supply straps on M8 and M9. Its goals
+are zero cells added, removed, moved and resized. The response path is timed
+on ``axi_clk`` (1,333 ps) and had 266 ps of setup slack in release 1.2, so
+the term's RVT gates and the wire to the spares fit easily.
