@@ -17,7 +17,7 @@ ci_layout = signoff run $(CI_CONFIG) --only constrained,sdc,exceptions,macros,gr
 ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares
 ci_equivalence = $(MAKE) --no-print-directory equivalence
 ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases \
-	check-sram-gate-case
+	check-sram-gate-case check-eco-cases
 
 .PHONY: ci
 ci:

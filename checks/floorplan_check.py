@@ -238,13 +238,17 @@ def check_utilization(plan, results, stage, netlist_area):
     flow_physical = plan.settings.physical_cells()
 
     # AREAS
-    cell_area = macro_area = 0.0
+    # The block's size figures leave the spare cells out, and their area is given apart.
+    cell_area = macro_area = spare_area = 0.0
     leg_cells = Counter()
     placed = 0
     for component, master in plan.each("cell"):
         if component.master in flow_physical:
             continue
         area = master.width * master.height
+        if component.name.startswith("spare_"):
+            spare_area += area
+            continue
         cell_area += area
         if component.status:
             placed += 1
@@ -256,6 +260,8 @@ def check_utilization(plan, results, stage, netlist_area):
     results.figure("cell_area_um2", round(cell_area, 1))
     results.figure("macro_area_um2", round(macro_area, 1))
     results.figure("l_utilization_pct", round(utilization, 2))
+    results.figure("spare_cell_area_um2", round(spare_area, 1))
+    results.figure("l_utilization_with_spares_pct", round(100.0 * (cell_area + spare_area + macro_area) / l_area, 2))
     reasons = []
     if netlist_area is not None:
         synthesized = 100.0 * (netlist_area + macro_area) / l_area

@@ -13,7 +13,7 @@ TIES = ("TIELO", "TIEHI")
 RADIUS_UM = 25.0  # the specification's spacing, Manhattan, from any cell to a spare of each kind
 SHARE_PCT = 1.5  # the specification's cap on spares among placed cells
 CLOCK_PINS = {"CLK", "clk", "GCLK"}
-SCAN_PINS = {"SI", "SE"}
+PASSING = ("BUF", "INV", "CKINV", "HB")  # buffers and inverters, through which clock and scan-enable trees run
 SPARE = re.compile(r"^spare_(\d+)_")
 
 
@@ -64,23 +64,55 @@ def main(results):
     # CONNECTIONS
     pins_of_net = {}
     nets_of_spare = defaultdict(dict)
+    nets_of_cell = defaultdict(dict)
     for net in design.nets.values():
         pins_of_net[net.name] = net.connections
         for instance, pin in net.connections:
+            nets_of_cell[instance][pin] = net.name
             if instance in spares:
                 nets_of_spare[instance][pin] = net.name
+
+    # Clock nets are those with a clock pin and every net up their trees through buffers and inverters,
+    # the clock ports' nets included. Scan-enable nets are traced from the SE pins alike. A scan input's
+    # net also carries functional loads, so an ECO's spare may read it but not drive it.
+    def traced(start_pins):
+        found = {net for net, pins in pins_of_net.items() if any(pin in start_pins for _, pin in pins)}
+        pending = list(found)
+        while pending:
+            net = pending.pop()
+            for instance, pin in pins_of_net[net]:
+                component = design.components.get(instance)
+                if component is None or instance in spares or not component.master.startswith(PASSING):
+                    continue
+                master = technology.masters.get(component.master)
+                if master is None or master.pins.get(pin) != "OUTPUT":
+                    continue
+                for other_pin, other_net in nets_of_cell[instance].items():
+                    if master.pins.get(other_pin) == "INPUT" and other_net not in found:
+                        found.add(other_net)
+                        pending.append(other_net)
+        return found
+
+    clock_nets = traced(CLOCK_PINS)
+    enable_nets = traced({"SE"})
+    scan_input_nets = {net for net, pins in pins_of_net.items() if any(pin == "SI" for _, pin in pins)}
+    driven_nets = {net for net, pins in pins_of_net.items()
+                   if any(instance == "PIN" or (instance in design.components and technology.masters.get(
+                       design.components[instance].master) is not None and technology.masters[
+                       design.components[instance].master].pins.get(pin) == "OUTPUT") for instance, pin in pins)}
     reasons = []
     used = set()
     on_clock_or_scan = []
     loose = []
+    floating = []
     for name, (kind, _, component) in spares.items():
         master = technology.masters[component.master]
         cluster = SPARE.match(name).group(1)
         outputs = [pin for pin, direction in master.pins.items() if direction == "OUTPUT"]
         inputs = [pin for pin, direction in master.pins.items() if direction == "INPUT"]
         for pin, net in nets_of_spare[name].items():
-            others = {other_pin for _, other_pin in pins_of_net[net]}
-            if others & (CLOCK_PINS | SCAN_PINS):
+            barred = clock_nets | enable_nets | (scan_input_nets if pin in outputs else set())
+            if net in barred:
                 on_clock_or_scan.append(f"{name}/{pin}")
         if component.status != "FIXED":
             reasons.append(f"{name} is {component.status or 'unplaced'}, not fixed")
@@ -88,6 +120,7 @@ def main(results):
             continue
         if any(pin in nets_of_spare[name] for pin in outputs):
             used.add(name)
+            floating += [f"{name}/{pin}" for pin in inputs if nets_of_spare[name].get(pin) not in driven_nets]
             continue
         for pin in inputs:
             net = nets_of_spare[name].get(pin)
@@ -98,6 +131,8 @@ def main(results):
                 loose.append(f"{name}/{pin}")
     if on_clock_or_scan:
         reasons.append(f"{len(on_clock_or_scan)} spare pins on a clock or scan net ({', '.join(on_clock_or_scan[:5])})")
+    if floating:
+        reasons.append(f"{len(floating)} inputs of used spares have no driver ({', '.join(floating[:5])})")
     if loose:
         reasons.append(f"{len(loose)} inputs of unused spares are not tied in their own cluster "
                        f"({', '.join(loose[:5])})")

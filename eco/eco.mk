@@ -15,7 +15,10 @@ eco_difference_inputs = eco/difference.sv tools/difference.tcl
 eco_layout_inputs = $(FLOW_DIR)/final/archerfish_cpm.odb $(ECO_DIR)/difference/eco1_difference.v eco/eco1.tcl \
 	flow/common.tcl tools/hooks/estimates.tcl constraints/func.sdc constraints/layout.sdc
 
-.PHONY: eco eco-source eco-synth
+.PHONY: eco eco-source eco-synth eco-base
+eco-base: $(FLOW_DIR)/final/archerfish_cpm.def
+	sha256sum $< > eco/release_1.2.sha256
+
 eco: $(ECO_FLOW)/final/archerfish_cpm.gds $(ECO_DIR)/synth/archerfish_cpm.v
 eco-source: $(ECO_DIR)/source.sha
 eco-synth: $(ECO_DIR)/synth/archerfish_cpm.v
@@ -47,7 +50,11 @@ $(ECO_DIR)/difference/eco1_difference.v: $(ECO_DIR)/difference.hash
 	$(SYNTHESIZE_DIFFERENCE) $@ eco/difference.sv eco1_difference "$(ECO_SPARES)" > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 
+# ECO 1 starts from release 1.2's routed layout as released, whose DEF hash eco/release_1.2.sha256 holds.
+# make eco-base writes that file from the layout in FLOW_DIR, for a new base release only.
 $(ECO_FLOW)/final/archerfish_cpm.def: $(ECO_DIR)/layout.hash
+	@test "$$(sha256sum < $(FLOW_DIR)/final/archerfish_cpm.def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/release_1.2.sha256)" || \
+		{ echo "eco1: $(FLOW_DIR)/final/archerfish_cpm.def is not release 1.2's layout"; exit 1; }
 	mkdir -p $(@D)
 	FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/final ECO_DIFFERENCE=$(ECO_DIR)/difference/eco1_difference.v \
 		$(LAYOUT) -log $(@D)/eco1.log eco/eco1.tcl > /dev/null
@@ -55,3 +62,12 @@ $(ECO_FLOW)/final/archerfish_cpm.def: $(ECO_DIR)/layout.hash
 
 $(ECO_FLOW)/final/archerfish_cpm.gds: $(ECO_FLOW)/final/archerfish_cpm.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(ECO_FLOW)/final/gds.log 2>&1
+
+# The ECO stage meets a difference that drops the present next state and ties one input low: the cone
+# that fed the flop must be freed level by level and tied off, with no cell moved.
+.PHONY: check-eco-cases
+check-eco-cases: $(FLOW_DIR)/final/archerfish_cpm.def
+	@rm -rf $(CHECKS_DIR)/selftest/eco_frees && mkdir -p $(CHECKS_DIR)/selftest/eco_frees/final
+	@$(EXPECT) --name eco_frees --prints "eco1: 8 cells freed" -- env FLOW_DIR=$(CHECKS_DIR)/selftest/eco_frees \
+		ECO_START=$(FLOW_DIR)/final ECO_DIFFERENCE=tests/cases/eco/frees_difference.v \
+		$(LAYOUT) -log $(CHECKS_DIR)/selftest/eco_frees/final/eco1.log eco/eco1.tcl

@@ -198,7 +198,7 @@ set ties {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [string match TIELO* [[$inst getMaster] getName]]} { lappend ties $inst }
 }
-set freed 0
+set freed {}
 set pending [lsort -unique $touched]
 while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -208,7 +208,7 @@ while {[llength $pending]} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    if {$loads || $driver eq {} || [llength [$net getBTerms]]} continue
+    if {$loads || $driver eq {} || [llength [$net getBTerms]] || $driver in $freed} continue
     if {![llength [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} continue
     # A freed register keeps its clock, since the tree is kept, and is only reported.
     if {[[$driver getMaster] isSequential]} {
@@ -220,18 +220,27 @@ while {[llength $pending]} {
         list $tie [expr {abs([lindex [centre $tie] 0] - $x) + abs([lindex [centre $tie] 1] - $y)}]
     }]] 0 0]
     set tie_net [[output_pin $nearest] getNet]
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $tie_net setDoNotTouch 0
     foreach iterm [$driver getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         # The net that loses this load may free its own driver in turn.
-        lappend touched [$iterm getNet] $tie_net
-        lappend pending [$iterm getNet]
+        set old [$iterm getNet]
+        lappend touched $old $tie_net
+        lappend pending $old
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $old_kept
         $iterm connect $tie_net
     }
-    incr freed
+    $tie_net setDoNotTouch 1
+    $driver setDoNotTouch $kept
+    lappend freed $driver
     puts "eco1: [$driver getName] freed, its inputs tied to [$nearest getName]"
 }
-puts "eco1: $freed cells freed"
+puts "eco1: [llength $freed] cells freed"
 
 # ROUTING
 # Antennas are cured with metal alone, since the change may add no cell.
@@ -256,6 +265,7 @@ dict for {name place} $places_before {
 }
 incr changed [expr {[dict size $places_after] - [dict size $places_before]}]
 if {$changed} { error "eco1: $changed cells were added, removed, moved or resized" }
+puts "CHECK eco_cells PASS"
 
 save_stage final
 

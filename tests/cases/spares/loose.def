@@ -95,70 +95,70 @@ COMPONENTS 154 ;
 - spare_8_XOR2_1 XOR2x1_ASAP7_75t_R + FIXED ( 67322 65000 ) N ;
 - spare_8_BUF_1 BUFx2_ASAP7_75t_R + FIXED ( 67970 65000 ) N ;
 - spare_8_TIELO_1 TIELOx1_ASAP7_75t_R + FIXED ( 68240 65000 ) N ;
-- logic_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;
-- logic_1 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 15000 ) N ;
-- logic_2 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 25000 ) N ;
-- logic_3 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 35000 ) N ;
-- logic_4 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 45000 ) N ;
-- logic_5 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 55000 ) N ;
-- logic_6 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 65000 ) N ;
-- logic_7 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 75000 ) N ;
-- logic_8 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 5000 ) N ;
-- logic_9 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 15000 ) N ;
-- logic_10 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 25000 ) N ;
-- logic_11 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 35000 ) N ;
-- logic_12 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 45000 ) N ;
-- logic_13 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 55000 ) N ;
-- logic_14 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 65000 ) N ;
-- logic_15 DFFHQNx1_ASAP7_75t_R + PLACED ( 15000 75000 ) N ;
-- logic_16 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 5000 ) N ;
-- logic_17 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 15000 ) N ;
-- logic_18 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 25000 ) N ;
-- logic_19 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 35000 ) N ;
-- logic_20 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 45000 ) N ;
-- logic_21 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 55000 ) N ;
-- logic_22 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 65000 ) N ;
-- logic_23 DFFHQNx1_ASAP7_75t_R + PLACED ( 25000 75000 ) N ;
-- logic_24 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 5000 ) N ;
-- logic_25 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 15000 ) N ;
-- logic_26 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 25000 ) N ;
-- logic_27 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 35000 ) N ;
-- logic_28 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 45000 ) N ;
-- logic_29 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 55000 ) N ;
-- logic_30 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 65000 ) N ;
-- logic_31 DFFHQNx1_ASAP7_75t_R + PLACED ( 35000 75000 ) N ;
-- logic_32 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 5000 ) N ;
-- logic_33 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 15000 ) N ;
-- logic_34 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 25000 ) N ;
-- logic_35 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 35000 ) N ;
-- logic_36 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 45000 ) N ;
-- logic_37 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 55000 ) N ;
-- logic_38 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 65000 ) N ;
-- logic_39 DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 75000 ) N ;
-- logic_40 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 5000 ) N ;
-- logic_41 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 15000 ) N ;
-- logic_42 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 25000 ) N ;
-- logic_43 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 35000 ) N ;
-- logic_44 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 45000 ) N ;
-- logic_45 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 55000 ) N ;
-- logic_46 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 65000 ) N ;
-- logic_47 DFFHQNx1_ASAP7_75t_R + PLACED ( 55000 75000 ) N ;
-- logic_48 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 5000 ) N ;
-- logic_49 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 15000 ) N ;
-- logic_50 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 25000 ) N ;
-- logic_51 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 35000 ) N ;
-- logic_52 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 45000 ) N ;
-- logic_53 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 55000 ) N ;
-- logic_54 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 65000 ) N ;
-- logic_55 DFFHQNx1_ASAP7_75t_R + PLACED ( 65000 75000 ) N ;
-- logic_56 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 5000 ) N ;
-- logic_57 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 15000 ) N ;
-- logic_58 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 25000 ) N ;
-- logic_59 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 35000 ) N ;
-- logic_60 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 45000 ) N ;
-- logic_61 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 55000 ) N ;
-- logic_62 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 65000 ) N ;
-- logic_63 DFFHQNx1_ASAP7_75t_R + PLACED ( 75000 75000 ) N ;
+- logic_0 SDFHx1_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;
+- logic_1 SDFHx1_ASAP7_75t_R + PLACED ( 5000 15000 ) N ;
+- logic_2 SDFHx1_ASAP7_75t_R + PLACED ( 5000 25000 ) N ;
+- logic_3 SDFHx1_ASAP7_75t_R + PLACED ( 5000 35000 ) N ;
+- logic_4 SDFHx1_ASAP7_75t_R + PLACED ( 5000 45000 ) N ;
+- logic_5 SDFHx1_ASAP7_75t_R + PLACED ( 5000 55000 ) N ;
+- logic_6 SDFHx1_ASAP7_75t_R + PLACED ( 5000 65000 ) N ;
+- logic_7 SDFHx1_ASAP7_75t_R + PLACED ( 5000 75000 ) N ;
+- logic_8 SDFHx1_ASAP7_75t_R + PLACED ( 15000 5000 ) N ;
+- logic_9 SDFHx1_ASAP7_75t_R + PLACED ( 15000 15000 ) N ;
+- logic_10 SDFHx1_ASAP7_75t_R + PLACED ( 15000 25000 ) N ;
+- logic_11 SDFHx1_ASAP7_75t_R + PLACED ( 15000 35000 ) N ;
+- logic_12 SDFHx1_ASAP7_75t_R + PLACED ( 15000 45000 ) N ;
+- logic_13 SDFHx1_ASAP7_75t_R + PLACED ( 15000 55000 ) N ;
+- logic_14 SDFHx1_ASAP7_75t_R + PLACED ( 15000 65000 ) N ;
+- logic_15 SDFHx1_ASAP7_75t_R + PLACED ( 15000 75000 ) N ;
+- logic_16 SDFHx1_ASAP7_75t_R + PLACED ( 25000 5000 ) N ;
+- logic_17 SDFHx1_ASAP7_75t_R + PLACED ( 25000 15000 ) N ;
+- logic_18 SDFHx1_ASAP7_75t_R + PLACED ( 25000 25000 ) N ;
+- logic_19 SDFHx1_ASAP7_75t_R + PLACED ( 25000 35000 ) N ;
+- logic_20 SDFHx1_ASAP7_75t_R + PLACED ( 25000 45000 ) N ;
+- logic_21 SDFHx1_ASAP7_75t_R + PLACED ( 25000 55000 ) N ;
+- logic_22 SDFHx1_ASAP7_75t_R + PLACED ( 25000 65000 ) N ;
+- logic_23 SDFHx1_ASAP7_75t_R + PLACED ( 25000 75000 ) N ;
+- logic_24 SDFHx1_ASAP7_75t_R + PLACED ( 35000 5000 ) N ;
+- logic_25 SDFHx1_ASAP7_75t_R + PLACED ( 35000 15000 ) N ;
+- logic_26 SDFHx1_ASAP7_75t_R + PLACED ( 35000 25000 ) N ;
+- logic_27 SDFHx1_ASAP7_75t_R + PLACED ( 35000 35000 ) N ;
+- logic_28 SDFHx1_ASAP7_75t_R + PLACED ( 35000 45000 ) N ;
+- logic_29 SDFHx1_ASAP7_75t_R + PLACED ( 35000 55000 ) N ;
+- logic_30 SDFHx1_ASAP7_75t_R + PLACED ( 35000 65000 ) N ;
+- logic_31 SDFHx1_ASAP7_75t_R + PLACED ( 35000 75000 ) N ;
+- logic_32 SDFHx1_ASAP7_75t_R + PLACED ( 45000 5000 ) N ;
+- logic_33 SDFHx1_ASAP7_75t_R + PLACED ( 45000 15000 ) N ;
+- logic_34 SDFHx1_ASAP7_75t_R + PLACED ( 45000 25000 ) N ;
+- logic_35 SDFHx1_ASAP7_75t_R + PLACED ( 45000 35000 ) N ;
+- logic_36 SDFHx1_ASAP7_75t_R + PLACED ( 45000 45000 ) N ;
+- logic_37 SDFHx1_ASAP7_75t_R + PLACED ( 45000 55000 ) N ;
+- logic_38 SDFHx1_ASAP7_75t_R + PLACED ( 45000 65000 ) N ;
+- logic_39 SDFHx1_ASAP7_75t_R + PLACED ( 45000 75000 ) N ;
+- logic_40 SDFHx1_ASAP7_75t_R + PLACED ( 55000 5000 ) N ;
+- logic_41 SDFHx1_ASAP7_75t_R + PLACED ( 55000 15000 ) N ;
+- logic_42 SDFHx1_ASAP7_75t_R + PLACED ( 55000 25000 ) N ;
+- logic_43 SDFHx1_ASAP7_75t_R + PLACED ( 55000 35000 ) N ;
+- logic_44 SDFHx1_ASAP7_75t_R + PLACED ( 55000 45000 ) N ;
+- logic_45 SDFHx1_ASAP7_75t_R + PLACED ( 55000 55000 ) N ;
+- logic_46 SDFHx1_ASAP7_75t_R + PLACED ( 55000 65000 ) N ;
+- logic_47 SDFHx1_ASAP7_75t_R + PLACED ( 55000 75000 ) N ;
+- logic_48 SDFHx1_ASAP7_75t_R + PLACED ( 65000 5000 ) N ;
+- logic_49 SDFHx1_ASAP7_75t_R + PLACED ( 65000 15000 ) N ;
+- logic_50 SDFHx1_ASAP7_75t_R + PLACED ( 65000 25000 ) N ;
+- logic_51 SDFHx1_ASAP7_75t_R + PLACED ( 65000 35000 ) N ;
+- logic_52 SDFHx1_ASAP7_75t_R + PLACED ( 65000 45000 ) N ;
+- logic_53 SDFHx1_ASAP7_75t_R + PLACED ( 65000 55000 ) N ;
+- logic_54 SDFHx1_ASAP7_75t_R + PLACED ( 65000 65000 ) N ;
+- logic_55 SDFHx1_ASAP7_75t_R + PLACED ( 65000 75000 ) N ;
+- logic_56 SDFHx1_ASAP7_75t_R + PLACED ( 75000 5000 ) N ;
+- logic_57 SDFHx1_ASAP7_75t_R + PLACED ( 75000 15000 ) N ;
+- logic_58 SDFHx1_ASAP7_75t_R + PLACED ( 75000 25000 ) N ;
+- logic_59 SDFHx1_ASAP7_75t_R + PLACED ( 75000 35000 ) N ;
+- logic_60 SDFHx1_ASAP7_75t_R + PLACED ( 75000 45000 ) N ;
+- logic_61 SDFHx1_ASAP7_75t_R + PLACED ( 75000 55000 ) N ;
+- logic_62 SDFHx1_ASAP7_75t_R + PLACED ( 75000 65000 ) N ;
+- logic_63 SDFHx1_ASAP7_75t_R + PLACED ( 75000 75000 ) N ;
 END COMPONENTS
 NETS 73 ;
 - spare_0_tie ( spare_0_INV_1 A ) ( spare_0_INV_2 A ) ( spare_0_NAND2_1 A ) ( spare_0_NOR2_1 A ) ( spare_0_NOR2_1 B ) ( spare_0_AOI21_1 A1 ) ( spare_0_AOI21_1 A2 ) ( spare_0_AOI21_1 B ) ( spare_0_OAI21_1 A1 ) ( spare_0_OAI21_1 A2 ) ( spare_0_OAI21_1 B ) ( spare_0_AO22_1 A1 ) ( spare_0_AO22_1 A2 ) ( spare_0_AO22_1 B1 ) ( spare_0_AO22_1 B2 ) ( spare_0_XOR2_1 A ) ( spare_0_XOR2_1 B ) ( spare_0_BUF_1 A ) ( spare_0_TIELO_1 L ) ;

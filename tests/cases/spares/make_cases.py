@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the spare-cell check's cases: a good layout and three broken copies of it."""
+"""Writes the spare-cell check's cases: a good layout, broken copies of it, and three ECO layouts."""
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -10,7 +10,10 @@ WIDTH = {"INVx1": 162, "NAND2x1": 324, "NOR2x1": 324, "AOI21x1": 432, "OAI21x1":
          "XOR2x1": 648, "BUFx2": 270, "TIELOx1": 162}
 
 
-def layout(clusters, cells, move_last_cell=0, clock_on_spare=False, loose_input=False):
+def layout(clusters, cells, move_last_cell=0, clock_on_spare=False, loose_input=False, used=None):
+    """used: an ECO's spare NAND2 in cluster 0 drives logic_0/D and reads logic_1's output, which also
+    feeds logic_2's scan input, on A; its B is tied ("scan_read"), on a clock trunk ("trunk"), or open
+    ("floating")."""
     components = []
     nets = []
     for index, (x, y) in enumerate(clusters):
@@ -30,6 +33,8 @@ def layout(clusters, cells, move_last_cell=0, clock_on_spare=False, loose_input=
                 for pin in INPUTS[master]:
                     if loose_input and index == 0 and kind == "NAND2" and pin == "B":
                         continue
+                    if used and index == 0 and kind == "NAND2" and (pin == "A" or used != "scan_read"):
+                        continue
                     if clock_on_spare and index == 0 and kind == "BUF":
                         continue
                     pins.append(f"( {name} {pin} )")
@@ -37,11 +42,22 @@ def layout(clusters, cells, move_last_cell=0, clock_on_spare=False, loose_input=
     for index, (x, y) in enumerate(cells):
         if index == len(cells) - 1:
             x += move_last_cell
-        components.append(f"- logic_{index} DFFHQNx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
+        components.append(f"- logic_{index} SDFHx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
         clock = f"( logic_{index} CLK )"
         if clock_on_spare and index == 0:
             clock += " ( spare_0_BUF_1 A )"
+        if used == "trunk" and index == 0:
+            continue
         nets.append(f"- clock_{index} {clock} ;")
+    if used:
+        nets.append("- eco_next ( spare_0_NAND2_1 Y ) ( logic_0 D ) ;")
+        nets.append("- eco_read ( logic_1 QN ) ( logic_2 SI ) ( spare_0_NAND2_1 A ) ;")
+    if used == "trunk":
+        components.append("- clkbuf_0 BUFx4_ASAP7_75t_R + PLACED ( 1000 1000 ) N ;")
+        components.append("- clkbuf_1 BUFx4_ASAP7_75t_R + PLACED ( 3000 1000 ) N ;")
+        nets.append("- clk ( PIN clk ) ( clkbuf_0 A ) ;")
+        nets.append("- clock_trunk ( clkbuf_0 Y ) ( clkbuf_1 A ) ( spare_0_NAND2_1 B ) ;")
+        nets.append("- clock_0 ( clkbuf_1 Y ) ( logic_0 CLK ) ;")
     return "\n".join([
         "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN spares ;",
         "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 200000 200000 ) ;",
@@ -56,3 +72,6 @@ cells = [(x * 1000, y * 1000) for x in range(5, 80, 10) for y in range(5, 80, 10
 (HERE / "far.def").write_text(layout(clusters, cells, move_last_cell=40000))
 (HERE / "clock.def").write_text(layout(clusters, cells, clock_on_spare=True))
 (HERE / "loose.def").write_text(layout(clusters, cells, loose_input=True))
+(HERE / "eco_reads_scan.def").write_text(layout(clusters, cells, used="scan_read"))
+(HERE / "eco_trunk.def").write_text(layout(clusters, cells, used="trunk"))
+(HERE / "eco_floating.def").write_text(layout(clusters, cells, used="floating"))
