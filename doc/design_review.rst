@@ -10,8 +10,10 @@ since (six lanes, the report queue, synchronized reset assertion, the back-end
 register set, the measured-offset flags and the calibration cancel). Rows H1
 to H5 come from a review of the changed clock plan for release 1.1 (the SRAM
 clock arrival and the scan chain order in the specification's clock tree and
-test sections). Bench runs are named as ``+test=NAME`` of the top-level
-testbench.
+test sections). Rows E1 to E8 come from a review of the spare-cell and ECO 1
+plans for releases 1.2 and 1.3 (the specification's floorplan and engineering
+change sections) and of the scripts that carry them out. Bench runs are named
+as ``+test=NAME`` of the top-level testbench.
 
 =====  ===========================================  ========  ==========================================  ===========================
 id     failing case                                 severity  fix                                         test or run
@@ -131,4 +133,39 @@ H4     The Throughput section still counted hold    minor     Section updated to
        layout adds, with run 18's counts.
 H5     "The lead adds to every read path" can be    minor     Reworded: the lead gives every read path    specification
        read as a loss of time on the read paths.              more time.
+E1     The ECO layout failed the project's own      serious   A spare's output may drive no scan input,   spare check on the ECO
+       spare check: each flop output that the term            and no spare pin may sit on a clock or      layout in make signoff;
+       reads also feeds the next flop's scan                  scan-enable net, but a used spare may read  case eco_reads_scan passes
+       input, and the check took every pin on such            a net that also feeds a scan input. The
+       a net as a spare on a scan chain.                      specification says so.
+E2     The check knew a clock net only by a clock   minor     Clock and scan-enable nets are traced from  case eco_trunk must fail
+       pin on it, so a spare on a clock trunk net             their pins up through buffers and
+       (between two tree buffers, or at the clock             inverters to the ports.
+       port) passed.
+E3     In an ECO layout a used spare with an input  minor     Every input of a used spare must be on a    case eco_floating must fail
+       on no net passed, since used spares skipped            driven net.
+       the tie test.
+E4     The placement script's points stand on       minor     The specification states the script's       check-spares in CI and in
+       every fourth row, so its own bound is 25.9             bound and that the check on the routed      make signoff; farthest 24.2
+       um, and CI did not run the spare check that            layout holds the rule. CI's floorplan step  um on run 34
+       holds the rule.                                        runs it. A script that bounds it (every
+                                                              row and both ends) cost 1,419 hold buffers
+                                                              (run 35) and was not kept.
+E5     The ECO's freed-cell loop visited each       minor     Nets are visited until none is freed,       check-eco-cases (CI): a
+       touched net once, so a second level of                 freed registers keep their clocks, a pin    difference that drops the
+       freed cells kept driven inputs, and a                  tied low stays on its spare's tie, and one  next state and ties an
+       constant pin in the difference became an               tied high stops the stage. The case also    input low frees 8 cells,
+       undriven net.                                          found that the tie nets' don't-touch        with no cell moved
+                                                              stopped the tie-off, now cleared around
+                                                              it.
+E6     The run table's cell area and utilization    minor     The floorplan check leaves them out and     check-routed figures on run
+       counted the spares, though the                         gives their area and the utilization with   34
+       specification says the size figures leave              them apart.
+       them out.
+E7     The quick ECO sign-off folder that a record  minor     The ECO record cites the whole ECO sign-    make signoff (ECO 1 run)
+       would cite held no frozen result.                      off run, which includes frozen.
+E8     The frozen check's start is rebuilt before   minor     eco/release_1.2.sha256 holds release 1.2's  ECO stage on a changed DEF
+       each ECO run and no hash of release 1.2 is             routed DEF hash, and make stops the ECO     fails (ECO record)
+       kept, so a later change to the base flow               stage on any other start.
+       would move start and ECO together unseen.
 =====  ===========================================  ========  ==========================================  ===========================

@@ -86,6 +86,11 @@ An access to an address outside the map below, or a calibration write with
 ``axi_wstrb`` other than ``4'hf``, completes with SLVERR and changes nothing.
 A read of such an address returns 0.
 
+A write to a read-only register (``STATUS``, ``SYMBOLS``, ``TAG_ERRORS``,
+``REPORTS``, ``SEARCH_CYCLES``) completes with SLVERR and changes nothing,
+whatever its strobes. This is release 1.3's behaviour (ECO 1). Releases 1.2
+and earlier answer such a write with OKAY, and also change nothing.
+
 Registers
 ---------
 

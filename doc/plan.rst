@@ -768,8 +768,15 @@ spare of each kind, the bank channels of the west leg included:
   macros and along the notch) get clusters of their own. Each goes to the
   place near the first uncovered row point that covers most of the points
   still uncovered.
-- The 3 um between 22 and 25 um is for the cluster's width (3.4 um) and the
-  2 um step of the row points that stand for the cells.
+- The row points stand on every fourth row, 2 um apart. The 3 um between 22
+  and 25 um is for the cluster's width (a kind's cell lies up to 1.6 um from
+  the cluster's centre) and for the step of the points. It does not bound the
+  distance by itself: a cell at a row end between two sampled rows can lie
+  2.3 um from the nearest point, which allows 25.9 um. The spare check on the
+  routed layout therefore holds the rule, in CI and in every sign-off run.
+  A run that sampled every row and both row ends, which does bound the
+  distance at 24.7 um, needed 100 clusters and came out with 1,419 hold
+  buffers and 1.4% more placed cells (run 35), so it was not kept.
 
 The script finds the rows, the macros and the taps in the database, and
 places each cluster on the free stretch of a row nearest its point. It runs
@@ -779,7 +786,11 @@ repair (which would give each of a cluster's 19 tied inputs a tie cell of its
 own) is over, and legalization moves the logic cells off the clusters' slots.
 The spares are fixed and don't-touch, so the clock tree, the repairs and the
 router leave them as they are. None is a flop, so none is on a scan chain, and
-none is on a clock net.
+none is on a clock net. An ECO may connect a spare's input to a register's
+output that also feeds the next scan input, which is a functional read, but
+never a spare's output to a scan input, nor any spare pin to a clock or
+scan-enable net (traced from the clock and enable pins up through their
+buffers to the ports).
 
 Their cost, on the routed layout of run 34:
 
@@ -791,7 +802,7 @@ cells                      910, 1.19% of the 76,429 placed (at most 1.5%)
 area                       83.6 um2 (0.92 um2 a cluster)
 leakage, TT                0.09 uW (Liberty's state average)
 leakage, SS                1.3 uW
-farthest cell from a kind  24.2 um (INV), 22.1 um (BUF)
+farthest cell from a kind  24.2 um (INV), 22.1 um (XOR2)
 =========================  =============================================
 
 The block's size figures (placed cells, cell area and utilization in the run
@@ -826,7 +837,8 @@ response flop's data input. Synthesis of the term onto the spare masters
 alone gives eight gates (two INVx1, two NOR2x1, XOR2x1, AOI21x1, NAND2x1,
 OAI21x1). Each cluster holds one NOR2, so the gates come from two clusters.
 
-The ECO stage reads release 1.2's routed database and:
+The ECO stage reads release 1.2's routed database, which make first compares
+with the DEF hash recorded at release 1.2 (``eco/release_1.2.sha256``), and:
 
 - finds the response flop and the six flops by their registers' names, and
   the free spares by their names and open outputs;
@@ -834,8 +846,11 @@ The ECO stage reads release 1.2's routed database and:
   the pins it joins, taking gates whose inputs are placed first;
 - moves the spares' inputs from their tie nets to the term's nets, and the
   flop's data input to the term's output, and ties to the nearest spare tie
-  any cell whose output no longer drives anything (ECO 1 frees none, since
-  the old next state feeds the term);
+  any cell whose output no longer drives anything, net by net until none is
+  freed, with freed registers left on their clocks (ECO 1 frees none, since
+  the old next state feeds the term); a gate input that the difference ties
+  low stays on its spare's tie, and one tied high stops the stage, since the
+  set has no tie-high;
 - removes the wires of every net whose pins changed, and routes them again
   on M2 to M7 by incremental global and detailed routing around the rest,
   with antennas cured by metal alone;

@@ -393,11 +393,36 @@ Decisions where the specification is silent
   reset or after its sweep, so either SLVERR with 0 at once or OKAY with ``0x00007FFF`` after the sweep is
   accepted.
 - "Two cycles apart" is checked as exactly two cycles.
-- Writes to read-only registers are not made, because the interface notes give no response for them.
+- The locked testbench makes no write to a read-only register, because releases 1.2 and earlier answer
+  it with OKAY, a response that ECO 1 changes. ECO 1's patch adds the writes (see ECO 1 below).
 - A W1C write and an event meet in one cycle when the clear would show on ``axi_irq`` on the same edge as
   the event does. The clear's delay is measured in the run from the first clear that finds the bit set.
 - In the backpressure case the later symbols' settings act over the stalled one if symbol N + 2 has
   started before N's first word leaves, which the bench requires.
+
+ECO 1
+-----
+
+ECO 1's patch (``eco/eco1.patch``) changes the testbench as well as the RTL, in the copy that make builds
+under ``build/eco1``. With ``+read_only_writes`` the bench writes each read-only register twice, with all
+ones on full strobes and with zero on strobe ``0001``. It expects SLVERR for each write and the old value
+on the next read. It then writes ``CTRL``, ``SYMBOL``, ``STEP``, ``THRESH``, ``GAINS``, ``RATIO`` and
+``IRQ_ENABLE`` with all ones and ``IRQ_STATUS`` with a clear, expects OKAY and the masked values, and
+writes the reset values back. The read-only writes run after the sweep, with ``CTRL.enable`` low, and
+again after the last symbol, once every word is taken and ``STATUS`` shows the block idle, so no counter
+can move between the reads. The second pass meets counters that are not zero.
+
+Sign-off's bench takes at most twelve runs, and the twelve locked runs stay. The flag therefore rides on
+the ``malformed`` run (``+test=malformed +read_only_writes``), whose ten symbols leave ``SYMBOLS`` at 10,
+``TAG_ERRORS`` at 3 and ``REPORTS`` at 20. The other eleven runs are the locked ones.
+
+The new writes are weak in these ways:
+
+- ``STATUS`` reads 0 at both passes, so a write that cleared a ``STATUS`` bit would not show.
+- No read-only write is made while a search runs, during a core reset, or in the first cycle after a
+  reset, and none is offered in the same cycle as a read of the same register.
+- Only two strobe patterns are used. A write with no strobe is not made, since the interface notes give
+  no rule for it.
 
 Not checked
 -----------
