@@ -37,3 +37,7 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 30,final,5,12307,4.3,0,6.8,,,,76196,731,26,59,628,18,runs/hold_recovery.rst
 31,final,5,12307,5.6,0,6.7,0,0,11780,76241,731,26,59,628,18,runs/hold_recovery.rst
 32,final,5,12307,6.2,0,-35.5,,,,76993,1507,81,234,1176,16,runs/hold_recovery.rst
+33,final,5,12307,6.9,0,11.1,,,,,,,,,,runs/spare_cells.rst
+34,final,5,12307,4.9,0,5.9,,,11769,76429,750,18,42,675,15,runs/spare_cells.rst
+35,final,5,12307,4.2,0,9.2,,,,77295,1419,118,255,1028,18,runs/spare_cells.rst
+36,eco,5,12307,4.9,0,5.9,,,11769,76429,750,18,42,675,15,runs/eco1.rst

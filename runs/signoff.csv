@@ -2,16 +2,31 @@ name,figure,value
 archerfish_cpm,bench_symbol_cycles,49152
 archerfish_cpm,bench_window_from_ns,39090
 archerfish_cpm,bench_window_to_ns,235501
-archerfish_cpm,cell_area_um2,11780.3
+archerfish_cpm,cell_area_um2,11852.9
 archerfish_cpm,core_area_um2,70922.8
 archerfish_cpm,die_area_um2,77826.1
 archerfish_cpm,excepted_endpoints,1324
 archerfish_cpm,exceptions,9
-archerfish_cpm,hold_slack_ns,0.006688
+archerfish_cpm,hold_slack_ns,0.003462
 archerfish_cpm,max_delays_ns,7.6667
 archerfish_cpm,period_ns,0.6667
-archerfish_cpm,power_mw,158.266
-archerfish_cpm,setup_slack_ns,0.009775
+archerfish_cpm,power_mw,158.695
+archerfish_cpm,setup_slack_ns,0.011516
 archerfish_cpm,synth_cells,68272
 archerfish_cpm,timed_endpoints,73138
-archerfish_cpm,wire_length_um,637792
+archerfish_cpm,wire_length_um,646235
+archerfish_cpm_eco1,bench_symbol_cycles,49152
+archerfish_cpm_eco1,bench_window_from_ns,39090
+archerfish_cpm_eco1,bench_window_to_ns,235501
+archerfish_cpm_eco1,cell_area_um2,11852.9
+archerfish_cpm_eco1,core_area_um2,70922.8
+archerfish_cpm_eco1,die_area_um2,77826.1
+archerfish_cpm_eco1,excepted_endpoints,1324
+archerfish_cpm_eco1,exceptions,9
+archerfish_cpm_eco1,hold_slack_ns,0.003463
+archerfish_cpm_eco1,max_delays_ns,7.6667
+archerfish_cpm_eco1,period_ns,0.6667
+archerfish_cpm_eco1,power_mw,158.695
+archerfish_cpm_eco1,setup_slack_ns,0.011516
+archerfish_cpm_eco1,synth_cells,68342
+archerfish_cpm_eco1,wire_length_um,646399
