@@ -176,6 +176,14 @@ while unlabelled:
 for name in unlabelled:
     unit[name] = OTHER
 
+# Spare cells belong to no unit. Each cluster is drawn as one mark at its centre.
+spare_places = defaultdict(list)
+for name in [name for name in unit if re.match(r"spare_\d+_", name)]:
+    master, x, y, orient = cells[name]
+    spare_places[name.split("_")[1]].append((x + sizes[master][0] / 2, y + sizes[master][1] / 2))
+    del unit[name]
+spare_count = sum(len(places) for places in spare_places.values())
+
 for owner, count in Counter(unit.values()).items():
     if owner in UNITS or owner == OTHER or re.match(r"lanes\[\d+\]$", owner):
         continue
@@ -197,7 +205,7 @@ scale = (int(width) - margin_left - margin_right) / die_width
 map_height = round(die_height * scale)
 legend_top = margin_top + map_height + margin_bottom
 COLUMNS = 4
-legend_rows = -(-(len(UNITS) + 3) // COLUMNS)
+legend_rows = -(-(len(UNITS) + 3 + bool(spare_places)) // COLUMNS) + bool(spare_places)
 image_height = legend_top + legend_rows * 18 + 34
 image = pya.QImage(int(width), image_height, pya.QImage.Format_RGB32)
 image.fill(pya.QColor("#ffffff"))
@@ -281,6 +289,14 @@ for (column, row), owner in owner_of.items():
                                              round(colour.green * mix + background.green * (1 - mix)),
                                              round(colour.blue * mix + background.blue * (1 - mix)))
     painter.fillRect(column, row, 1, 1, shades[owner, strength])
+
+
+SPARE_COLOUR = "#111111"
+for places in spare_places.values():
+    x, y = to_pixel(sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+    painter.setPen(pya.QPen(pya.QColor("#ffffff")))
+    painter.setBrush(pya.QBrush(pya.QColor(SPARE_COLOUR)))
+    painter.drawRect(pya.QRectF(x - 2.5, y - 2.5, 5, 5))
 
 
 def pen(colour, line_width, style=None):
@@ -490,15 +506,25 @@ for owner, (title, _) in UNITS.items():
     if owner == "broadcast" and lanes:
         entries.append(("unit", [colour_of(lane) for lane in lanes], f"lanes 0 to {len(lanes) - 1}"))
 entries.append(("macro", [], "SRAM macro"))
+if spare_places:
+    # The long last entry starts a row of its own.
+    entries.append(("spare", [], f"spare-cell cluster ({len(spare_places)})"))
+    entries += [None] * (-len(entries) % COLUMNS)
 entries.append(("unit", [OTHER_COLOUR], "clock and scan-enable trees, reset synchronizers"))
 column_width = (int(width) - margin_left - margin_right) / COLUMNS
-for index, (kind, colours, title) in enumerate(entries):
+for index, entry in enumerate(entries):
+    if entry is None:
+        continue
+    kind, colours, title = entry
     x = margin_left + (index % COLUMNS) * column_width
     y = legend_top + (index // COLUMNS) * 18
     painter.setPen(pya.Qt.NoPen)
     for part, colour in enumerate(colours):
         painter.setBrush(pya.QBrush(pya.QColor(colour)))
         painter.drawRect(pya.QRectF(x + part * 22 / len(colours), y, 22 / len(colours), 12))
+    if kind == "spare":
+        painter.setBrush(pya.QBrush(pya.QColor(SPARE_COLOUR)))
+        painter.drawRect(pya.QRectF(x + 8, y + 3, 6, 6))
     if kind == "macro":
         painter.setPen(pen("#3c3c3c", 1.2))
         painter.setBrush(pya.QBrush(pya.QColor("#dddad2")))
@@ -507,8 +533,9 @@ for index, (kind, colours, title) in enumerate(entries):
 
 # CAPTION
 placed_cells = sum(1 for name in unit if not cells[name][0].startswith("fakeram"))
-caption = (f"Archerfish-CPM, {run}: {len(lanes)} lanes, {placed_cells:,} placed cells and {len(macro_boxes)} SRAM "
-           f"macros on {die_width:.1f} x {die_height:.1f} um")
+cells_text = f"{placed_cells:,} placed and {spare_count} spare cells" if spare_count else f"{placed_cells:,} placed cells"
+caption = (f"Archerfish-CPM, {run}: {len(lanes)} lanes, {cells_text}, {len(macro_boxes)} SRAMs, "
+           f"{die_width:.1f} x {die_height:.1f} um")
 label(caption, int(width) / 2, image_height - 14, 12, halo=False)
 painter.end()
 
