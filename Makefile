@@ -136,6 +136,7 @@ HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 HANDOFF_POWER ?= $(POWER_DIR)
 HANDOFF_LAYOUT = $(HANDOFF_FLOW)/final/archerfish_cpm
+HANDOFF_GEOMETRY ?= $(HANDOFF_FLOW)/floorplan/geometry.tcl
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
@@ -144,7 +145,8 @@ POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partia
 handoff: final eco
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff_eco1 HANDOFF_FLOW=$(ECO_FLOW) \
-		HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) HANDOFF_POWER=$(ECO_POWER_DIR)
+		HANDOFF_GEOMETRY=$(FLOW_DIR)/floorplan/geometry.tcl HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+		HANDOFF_POWER=$(ECO_POWER_DIR)
 	@if cmp -s build/handoff/archerfish_cpm.lef build/handoff_eco1/archerfish_cpm.lef; then \
 		echo "handoff: ECO 1 leaves the LEF abstract unchanged"; \
 	else \
@@ -177,7 +179,7 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 		VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
-	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_FLOW)/floorplan/geometry.tcl
+	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_GEOMETRY)
 
 # timing models against the flat layout
 	python3 checks/timing_model.py --model slow=$(HANDOFF_DIR)/archerfish_cpm_slow.lib \
