@@ -89,8 +89,16 @@ def main():
     if not ir_check:
         fail(f"the sign-off run {run} has no IR check")
     layout = digest(arguments.def_file)
-    judged = {path: value for path, value in (report.get("inputs") or {}).items() if path.endswith(".def")}
-    if not judged or any(value != layout for value in judged.values()):
+    # An ECO's run also reads its start layout, which its configuration names under [frozen]. That one is
+    # left out, and only the entry of this DEF is compared.
+    configuration = Path("signoff") / f"{report.get('name', '')}.toml"
+    start = None
+    if configuration.is_file():
+        start = (tomllib.loads(configuration.read_text()).get("frozen") or {}).get("start")
+    judged = [value for path, value in (report.get("inputs") or {}).items()
+              if path.endswith(".def") and path != start
+              and Path(path).resolve() == Path(arguments.def_file).resolve()]
+    if len(judged) != 1 or judged[0] != layout:
         fail(f"the sign-off run {run} judged another layout than {arguments.def_file}")
     limits = tomllib.loads(Path(arguments.limits).read_text())
     limit_pct = (limits.get("limits") or {}).get("ir_drop_pct")

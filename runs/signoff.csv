@@ -29,4 +29,5 @@ archerfish_cpm_eco1,period_ns,0.6667
 archerfish_cpm_eco1,power_mw,158.695
 archerfish_cpm_eco1,setup_slack_ns,0.011516
 archerfish_cpm_eco1,synth_cells,68342
+archerfish_cpm_eco1,timed_endpoints,73138
 archerfish_cpm_eco1,wire_length_um,646399
