@@ -6,10 +6,18 @@ channel estimator's FFT sits in the notch at the north-east corner. The SoC carr
 carrier. Ports, registers and their behaviour are given in the Archerfish-CPM interface notes, and these
 notes cover what chip integration needs beyond them.
 
-The figures below come from run 31, the five-lane layout of release 1.1 (commit c9a4e56), with a bounding
-box of 302.778 um by 257.04 um. Each figure names the run it came from. Release 1.1 changes no function
-and no port, pin or outline of release 1.0 (run 18). It clocks the SRAMs ahead of their registers and
-orders the scan chains by clock arrival, so timing, power and the chain order inside the block differ.
+Two releases are handed off. Release 1.2 (run 34) is release 1.1's layout with 910 spare cells in 91
+clusters and changes no function, port, pin or outline. Release 1.3 (run 36) is ECO 1 made on run 34 with
+metal and vias alone. At the ports ECO 1 changes one response: a write to ``STATUS``, ``SYMBOLS``,
+``TAG_ERRORS``, ``REPORTS`` or ``SEARCH_CYCLES`` completes with SLVERR on ``axi_bresp`` where release 1.2
+answers OKAY (interface notes). No port, pin, outline or clock changes, and the paths at the ports keep
+their slack (``axi_bresp[1]`` to its port keeps +74.3 ps of hold at FF).
+
+``make handoff`` writes release 1.2's views to ``build/handoff/`` and release 1.3's to
+``build/handoff_eco1/``, and says whether ECO 1 left the LEF abstract as it was. Where a figure below
+still names run 31 (release 1.1), it has not been measured again on runs 34 and 36. Release 1.2's own
+figures are in the run records "Release 1.2: spare cells" and "ECO 1". Its sign-off hold slack is +3.5 ps
+at FF, against run 31's +6.7 ps, which leaves less room for a flat SoC analysis (What was not run).
 
 Views
 -----

@@ -612,16 +612,16 @@ We build 5 lanes. Trial synthesis gave 5,660 cells a lane and about 41,500
 for the rest, so 10 lanes came to 98,000 synthesized cells and over 100,000
 placed, against the planned 80,000. The layout adds about 12% to the
 synthesized count (timing repair, the clock tree, port and hold buffers).
-Five lanes give 68,272 synthesized and 76,241 placed cells (run 31, the
-layout of release 1.1, which clocks the SRAMs ahead of their registers;
-release 1.0 placed 82,530 with 6,817 hold buffers) and take five passes,
+Five lanes give 68,272 synthesized and 76,429 placed cells, with 910 spare
+cells on top (run 34, the layout of release 1.2; release 1.1 placed 76,241
+and release 1.0 82,530 with 6,817 hold buffers) and take five passes,
 40,960 cycles, which leaves the front end's 49,152 cycles as the bound on a
 symbol. Four lanes would come to about 70,000 placed cells, further from
 80,000, and their six passes, 49,152 cycles, would make the search as long
 as the front end. More lanes cost about 6,000 placed cells each for no
 throughput. Without the hold buffers, six lanes would come to about 82,300
-placed cells, nearer 80,000 than five. Release 1.1 changes no function, so
-the block keeps five.
+placed cells, nearer 80,000 than five. Releases 1.1 and 1.2 change no
+function, so the block keeps five.
 
 The sustained full-load run measures ``symbol_cycles``, the cycles between the
 first beats of consecutive symbols, which must not exceed 53,500.
