@@ -69,8 +69,15 @@ def workload_report(name, run, prefix, macro_mw, layout_digest, def_file):
     power_check = (report.get("checks") or {}).get("power")
     if not power_check or power_check.get("status") != "pass":
         fail(f"the sign-off run {run} has no passing power check")
-    judged = {path: value for path, value in (report.get("inputs") or {}).items() if path.endswith(".def")}
-    if not judged or any(value != layout_digest for value in judged.values()):
+    # An ECO's run also reads its start layout, which its configuration names under [frozen]. That one is
+    # left out, and only the entry of this DEF is compared.
+    configuration = Path("signoff") / f"{report.get('name', '')}.toml"
+    start = None
+    if configuration.is_file():
+        start = (tomllib.loads(configuration.read_text()).get("frozen") or {}).get("start")
+    judged = [value for path, value in (report.get("inputs") or {}).items()
+              if path.endswith(".def") and path != start and Path(path).resolve() == Path(def_file).resolve()]
+    if len(judged) != 1 or judged[0] != layout_digest:
         fail(f"the sign-off run {run} judged another layout than {def_file}")
     if not any(f"test={name}," in item.get("text", "") for item in power_check.get("items", [])):
         fail(f"the sign-off run {run} did not run the workload {name}")
