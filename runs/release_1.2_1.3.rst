@@ -34,7 +34,14 @@ its frozen start::
 Commit 8d9c557 adds the figure (73,138, from a ``--record`` run of the constrained check on the same
 layout) and compares only the reported DEF. Its other files are those of 10d8e88, so the release 1.2
 results and ECO 1's layout stand. ECO 1's ``--release`` run and ``make handoff`` were started again in the
-same clone at 8d9c557.
+same clone at 8d9c557. ECO 1's run then gave ``SIGNOFF PASS archerfish_cpm_eco1: 31 passed; not
+applicable: antenna, levels, faults`` in 1,507 s, with the lock and record compared (``record`` 18 of 18).
+``make handoff`` at 8d9c557 built release 1.2's views and ECO 1's GDS, netlists, SPEF, SDC, Liberty and
+LEF, and its timing-model and abstract checks passed, but it stopped at ECO 1's power report, which had
+the IR report's fault. Commit 3bcb2d9 mends it the same way, and the power report then built ECO 1's power
+tables in the clone (158.69 mW full load, idle 5.2%, partial 30.3%). ECO 1 changes the LEF abstract: 168
+lines of ``diff`` against release 1.2's, all in the obstructions (OBS), where its new wires lie. Pins, size and
+supply pins are unchanged.
 
 ECO 1's goals and frozen items in the release run: cells added, removed, moved and resized 0, nets
 rerouted 17 (at most 40), and no change to base layers, ports, pins, pin order, outline, clock tree, M8
