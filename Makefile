@@ -1,8 +1,27 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_ROOT := $(CURDIR)
-export FLOW_DIR ?= build/flow
 export THREADS ?= 8
-export SDC_FILE := $(CURDIR)/constraints/func.sdc
+
+# GRADES
+# Without GRADE, make builds the 1.5 GHz grade, release 1.2, in build/flow. GRADE=1600mhz builds the 1.6 GHz
+# grade from release 1.3's logic (ECO 1's patched copy of the RTL) in a folder of its own, with its own
+# clocks in constraints/func_1600mhz.sdc, on release 1.2's floorplan. The flow's scripts read GRADE where
+# a setting differs.
+GRADE ?=
+RELEASE_FLOW = build/flow
+export GRADE
+ifeq ($(GRADE),)
+export FLOW_DIR ?= $(RELEASE_FLOW)
+FUNC_SDC = constraints/func.sdc
+SDC_INPUTS = constraints/func.sdc
+else
+export FLOW_DIR := build/flow_$(GRADE)
+FUNC_SDC = constraints/func_$(GRADE).sdc
+SDC_INPUTS = constraints/func.sdc $(FUNC_SDC)
+endif
+export SDC_FILE := $(CURDIR)/$(FUNC_SDC)
+LIMITS = signoff/archerfish_cpm$(if $(GRADE),_$(GRADE)).limits.toml
+SIGNOFF_CONFIG = signoff/archerfish_cpm$(if $(GRADE),_$(GRADE)).toml
 export SYNC_PATTERN ?= *reset_sync*
 export CORNER_STAGE_PATTERN ?= ^broadcast\.corner_
 export GROUP_STAGE_PATTERN ?= ^broadcast\.group_\w+\[%d\]
@@ -29,23 +48,23 @@ final: $(FLOW_DIR)/final/archerfish_cpm.gds
 # STAGE INPUTS
 # Each stage keeps a hash of the content of its inputs, which is rewritten only when that content changes.
 # A stage is therefore redone when its inputs change, not when they are merely rebuilt or touched.
-synth_inputs = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v flow/common.tcl tools/hooks/estimates.tcl flow/floorplan.py flow/floorplan.tcl \
-	flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/power_sources.py constraints/func.sdc
+synth_inputs = $(DESIGN_RTL_FILES) tools/synth.tcl $(SDC_INPUTS)
+floorplan_inputs = $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOORPLAN_SOURCE) flow/common.tcl tools/hooks/estimates.tcl flow/floorplan.py flow/floorplan.tcl \
+	flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/power_sources.py $(SDC_INPUTS)
 place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/place.tcl flow/scan_stitch.tcl \
 	flow/spare_cells.tcl \
-	constraints/func.sdc
+	$(SDC_INPUTS)
 cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/cts.tcl flow/sram_clock.tcl flow/clock_balance.tcl \
 	flow/scan_order.tcl flow/scan_chains.tcl flow/scan_ends.tcl \
-	constraints/func.sdc constraints/layout.sdc
-route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl constraints/func.sdc \
+	$(SDC_INPUTS) constraints/layout.sdc
+route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl $(SDC_INPUTS) \
 	constraints/layout.sdc
 final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/final.tcl \
-	tools/hooks/routed.tcl constraints/func.sdc constraints/layout.sdc
+	tools/hooks/routed.tcl $(SDC_INPUTS) constraints/layout.sdc
 
 $(FLOW_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@( echo LANES=$(LANES); sha256sum $($*_inputs) ) | sha256sum > $@.new
+	@( echo LANES=$(LANES); test -z "$(GRADE)" || echo GRADE=$(GRADE); sha256sum $($*_inputs) ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/archerfish_cpm.v
@@ -56,13 +75,20 @@ $(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/archerfish_cpm.odb
 
 # STAGES
 $(FLOW_DIR)/synth/archerfish_cpm.v: $(FLOW_DIR)/synth/inputs.sha
-	$(SYNTHESIZE) $(FLOW_DIR)/synth $(LANES) constraints/func.sdc $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
+	$(SYNTHESIZE) $(FLOW_DIR)/synth $(LANES) $(FUNC_SDC) $(DESIGN_RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
 	python3 flow/unit_area.py $@ > $(FLOW_DIR)/synth/units.txt
 
+# A grade keeps release 1.2's outline, macro places, pins and grid, so it takes that floorplan's geometry
+# in place of sizing one from its own netlist.
 $(FLOW_DIR)/floorplan/archerfish_cpm.odb: $(FLOW_DIR)/floorplan/inputs.sha
+ifeq ($(GRADE),)
 	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
 		| tee $(FLOW_DIR)/floorplan/geometry.txt
+else
+	cp $(FLOORPLAN_SOURCE) $(FLOW_DIR)/floorplan/geometry.tcl
+	cp $(RELEASE_FLOW)/floorplan/geometry.txt $(FLOW_DIR)/floorplan/geometry.txt
+endif
 	$(LAYOUT) -log $(FLOW_DIR)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
 	python3 flow/power_sources.py $(FLOW_DIR)/floorplan/archerfish_cpm.def $(FLOW_DIR)/floorplan/geometry.tcl \
 		$(FLOW_DIR)/floorplan/power_sources.toml
@@ -102,7 +128,7 @@ hold-causes: cells
 
 # Worst hold at the macro inputs in func and at the scan inputs in shift, on extracted wires.
 hold-ends: $(FLOW_DIR)/final/archerfish_cpm.def
-	SDC_FILE=$(CURDIR)/constraints/func.sdc HOLD_ENDS=macro_inputs \
+	SDC_FILE=$(SDC_FILE) HOLD_ENDS=macro_inputs \
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_func.log flow/hold_ends.tcl > /dev/null
 	SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_ENDS=scan_inputs \
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_shift.log flow/hold_ends.tcl > /dev/null
@@ -110,15 +136,16 @@ hold-ends: $(FLOW_DIR)/final/archerfish_cpm.def
 
 # The early sign-off run judges the constraints and taps on the placed layout.
 early: $(FLOW_DIR)/place/archerfish_cpm.odb
-	signoff run signoff/archerfish_cpm.toml --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(FLOW_DIR)/so_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(FLOW_DIR)/so_early
 
 # The picture in doc/ is drawn from the routed layout's DEF and names the run given in PICTURE_RUN. The DEF
 # is read as it stands and not made a prerequisite, because its stage rule would first rebuild every stage
 # whose inputs changed since that layout was made. KLayout runs with -z, since text needs its GUI classes.
 PICTURE_DEF = $(FLOW_DIR)/final/archerfish_cpm.def
 PICTURE_RUN ?= the layout in $(FLOW_DIR)
+PICTURE_PNG ?= doc/layout.png
 picture: flow/picture.py
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py -rd def_file=$(PICTURE_DEF) -rd png=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py -rd def_file=$(PICTURE_DEF) -rd png=$(PICTURE_PNG) \
 		-rd width=800 -rd run="$(PICTURE_RUN)"
 
 # HAND-OFF VIEWS
@@ -129,8 +156,8 @@ picture: flow/picture.py
 # folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run
 # for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
 # first, because it fails unless the whole run judged this layout.
-# make handoff writes release 1.2's views to build/handoff and ECO 1's to build/handoff_eco1, and says
-# whether the ECO left the abstract as it was.
+# make handoff writes release 1.2's views to build/handoff, ECO 1's to build/handoff_eco1 and the 1.6 GHz
+# grade's to build/handoff_1600mhz, and says whether the ECO left the abstract as it was.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -138,12 +165,14 @@ HANDOFF_POWER ?= $(POWER_DIR)
 HANDOFF_LAYOUT = $(HANDOFF_FLOW)/final/archerfish_cpm
 HANDOFF_GEOMETRY ?= $(HANDOFF_FLOW)/floorplan/geometry.tcl
 VIEW_CORNERS = slow typical fast
-VIEW_MODES = func shift
+VIEW_MODES = func=$(FUNC_SDC) shift=constraints/shift.sdc
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
 .PHONY: handoff-views
-handoff: final eco
+handoff: final eco grade
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views GRADE=$(GRADE_NAME) HANDOFF_DIR=build/handoff_$(GRADE_NAME) \
+		HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) HANDOFF_POWER=$(GRADE_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff_eco1 HANDOFF_FLOW=$(ECO_FLOW) \
 		HANDOFF_GEOMETRY=$(FLOW_DIR)/floorplan/geometry.tcl HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) \
 		HANDOFF_POWER=$(ECO_POWER_DIR)
@@ -156,7 +185,7 @@ handoff: final eco
 handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py checks/timing_model.py \
 		checks/timing_model.tcl flow/power_report.tcl flow/power_report.py flow/ir_report.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/power
-	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits signoff/archerfish_cpm.limits.toml \
+	python3 flow/ir_report.py $(HANDOFF_SIGNOFF) --limits $(LIMITS) \
 		--def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/ir
 	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/
 	python3 flow/strip_netlist.py $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/archerfish_cpm_logic.v
@@ -166,7 +195,7 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 	done
 
 # views
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/work/func_model.sdc
+	{ grep '^set core_period' $(FUNC_SDC); grep -v set_driving_cell constraints/func.sdc; } > $(HANDOFF_DIR)/work/func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
 		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef VIEW_LIBERTY=$(HANDOFF_DIR)/archerfish_cpm_$$corner.lib \
@@ -174,10 +203,10 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc \
+		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=slow VIEW_SDC=$${mode#*=} \
 		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_slow.spef VIEW_LIBERTY= \
-		VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$$mode.sdc VIEW_ABSTRACT= \
-		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$mode.log flow/views.tcl > /dev/null || exit 1; \
+		VIEW_CONSTRAINTS=$(HANDOFF_DIR)/archerfish_cpm_$${mode%%=*}.sdc VIEW_ABSTRACT= \
+		$(LAYOUT) -log $(HANDOFF_DIR)/work/$${mode%%=*}.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	python3 flow/abstract_check.py $(HANDOFF_DIR)/archerfish_cpm.lef $(HANDOFF_GEOMETRY)
 
@@ -190,12 +219,12 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 
 # power reports
 	for workload in $(POWER_WORKLOADS); do \
-		POWER_DATABASE=$(HANDOFF_LAYOUT).odb POWER_RUN=$${workload#*=} POWER_SDC=constraints/func.sdc \
+		POWER_DATABASE=$(HANDOFF_LAYOUT).odb POWER_RUN=$${workload#*=} POWER_SDC=$(FUNC_SDC) \
 		POWER_OUT=$(HANDOFF_DIR)/work/power/$${workload%%=*} \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/power/$${workload%%=*}.log flow/power_report.tcl > /dev/null || exit 1; \
 	done
 	python3 flow/power_report.py $(addprefix --run ,$(POWER_WORKLOADS)) --tables $(HANDOFF_DIR)/work/power \
-		--limits signoff/archerfish_cpm.limits.toml --def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/power
+		--limits $(LIMITS) --def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/power
 
 # The abstract check meets an abstract with an obstruction in the notch, which must fail it.
 check-abstract-cases:
@@ -223,29 +252,43 @@ check-timing-model-cases:
 		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
-# checks follow on the same layout. ECO 1's whole run goes next, beside release 1.2's power runs, which
-# need little memory. Every step runs, and the target fails if any of them failed.
+# checks follow on the same layout. Each whole run goes alone, since one takes up to 20 GB, and the power
+# runs of the layout before it, which need little memory, go beside it. Every step runs, and the target
+# fails if any of them failed.
 # SIGNOFF_ARGS passes --release for a release, or --record after a change that moves the recorded figures.
 SIGNOFF_DIR = build/signoff/archerfish_cpm
 ECO_SIGNOFF_DIR = build/signoff/archerfish_cpm_eco1
 ECO_POWER_DIR = build/checks/eco1/power
+GRADE_SIGNOFF_DIR = build/signoff/archerfish_cpm_$(GRADE_NAME)
+GRADE_POWER_DIR = build/checks/$(GRADE_NAME)/power
 SIGNOFF_ARGS ?=
 ECO_CHECKS = CHECKS_DIR=build/checks/eco1 CHECK_ROUTED_DEF=$(ECO_FLOW)/final/archerfish_cpm.def \
 	CHECK_FINAL_NETLIST=$(ECO_FLOW)/final/archerfish_cpm.v SPARES_ARGS=--used POWER_DIR=$(ECO_POWER_DIR) \
 	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
-signoff: final eco
+GRADE_CHECKS = GRADE=$(GRADE_NAME) CHECKS_DIR=build/checks/$(GRADE_NAME) POWER_DIR=$(GRADE_POWER_DIR) \
+	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
+signoff: final eco grade
 	@mkdir -p build/signoff; failed=0; \
 	signoff run signoff/archerfish_cpm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" > build/signoff/power.log 2>&1 & \
 	power=$$!; \
 	signoff run signoff/archerfish_cpm_eco1.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=1; \
-	wait $$power || { failed=1; tail -20 build/signoff/power.log; }; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=signoff/archerfish_cpm_eco1.toml \
-		POWER_DIR=$(ECO_POWER_DIR) || failed=1; \
+		POWER_DIR=$(ECO_POWER_DIR) > build/signoff/power_eco1.log 2>&1 & \
+	eco_power=$$!; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_DIR) || failed=1; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(GRADE_CONFIG) \
+		POWER_DIR=$(GRADE_POWER_DIR) > build/signoff/power_$(GRADE_NAME).log 2>&1 & \
+	grade_power=$$!; \
+	wait $$power || { failed=1; tail -20 build/signoff/power.log; }; \
 	echo "== release 1.2 checks"; \
 	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
+	wait $$eco_power || { failed=1; tail -20 build/signoff/power_eco1.log; }; \
 	echo "== ECO 1 checks"; \
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) POWER_FULL=$(ECO_SIGNOFF_DIR)/report.json || failed=1; \
+	wait $$grade_power || { failed=1; tail -20 build/signoff/power_$(GRADE_NAME).log; }; \
+	echo "== $(GRADE_NAME) grade checks"; \
+	$(MAKE) --no-print-directory -k checks $(GRADE_CHECKS) POWER_FULL=$(GRADE_SIGNOFF_DIR)/report.json || failed=1; \
 	test $$failed -eq 0
 
 clean:
@@ -253,3 +296,39 @@ clean:
 
 include ci.mk
 include eco/eco.mk
+
+# THE 1.6 GHZ GRADE
+# make grade builds it through GDS, with the description that its sign-off reads: ECO 1's copy's, with
+# the grade's clocks.
+GRADE_NAME = 1600mhz
+GRADE_FLOW = build/flow_$(GRADE_NAME)
+GRADE_CONFIG = signoff/archerfish_cpm_$(GRADE_NAME).toml
+.PHONY: grade grade-gap
+grade: floorplan eco-source
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final $(GRADE_FLOW)/design.json
+
+$(GRADE_FLOW)/design.json: $(ECO_DIR)/source.sha flow/grade_design.py constraints/func_$(GRADE_NAME).sdc
+	python3 flow/grade_design.py $(ECO_SOURCE)/design.json $@ constraints/func_$(GRADE_NAME).sdc
+
+# Release 1.3's routed layout timed with the grade's clocks, before anything is changed for the grade.
+GAP_DIR = build/gap/release_1.3
+grade-gap: eco
+	mkdir -p $(GAP_DIR)
+	FLOW_DIR=$(ECO_FLOW) SDC_FILE=$(CURDIR)/constraints/func_$(GRADE_NAME).sdc \
+		GAP_DATABASE=$(ECO_FLOW)/final/archerfish_cpm.odb GAP_SPEF=$(ECO_FLOW)/final/archerfish_cpm.spef \
+		GAP_OUT=$(GAP_DIR) $(LAYOUT) -log $(GAP_DIR)/timing_gap.log flow/timing_gap.tcl > /dev/null
+	cd checks && python3 vt_mix.py $(abspath $(ECO_FLOW)/final/archerfish_cpm.v) > $(abspath $(GAP_DIR)/vt.txt)
+	python3 flow/timing_gap.py $(GAP_DIR) --vt-report $(GAP_DIR)/vt.txt | tee $(GAP_DIR)/gap.txt
+
+# A grade's design is ECO 1's patched copy, and its floorplan release 1.2's, which make builds first.
+ifeq ($(GRADE),)
+DESIGN_RTL_FILES = $(RTL_FILES)
+FLOORPLAN_SOURCE =
+else
+DESIGN_RTL_FILES = $(ECO_RTL_FILES)
+FLOORPLAN_SOURCE = $(RELEASE_FLOW)/floorplan/geometry.tcl
+$(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
+$(FLOW_DIR)/floorplan/inputs.sha: $(FLOORPLAN_SOURCE)
+$(RELEASE_FLOW)/floorplan/geometry.tcl:
+	$(MAKE) --no-print-directory GRADE= FLOW_DIR=$(RELEASE_FLOW) floorplan
+endif

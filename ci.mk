@@ -5,16 +5,27 @@
 CI_DIR ?= build/ci
 CI_CONFIG = signoff/archerfish_cpm.toml
 
-CI_STEPS = function eco flow early layout floorplan equivalence selftest
+CI_STEPS = function eco flow early layout grade_early grade_layout floorplan equivalence selftest
 
 ci_function = signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 ci_eco = $(MAKE) --no-print-directory eco-source && \
 	signoff run signoff/archerfish_cpm_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco
-ci_flow = $(MAKE) --no-print-directory final
+# The two grades' layouts run side by side, on half the cores each, once release 1.2's floorplan, whose
+# geometry the grade takes, and ECO 1's copy of the RTL are there.
+CI_THREADS = 7
+ci_flow = $(MAKE) --no-print-directory floorplan eco-source && { \
+	$(MAKE) --no-print-directory grade THREADS=$(CI_THREADS) > $(CI_DIR)/grade_flow.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory final THREADS=$(CI_THREADS); release=$$?; \
+	wait $$grade; grade_status=$$?; echo "== grade flow"; tail -5 $(CI_DIR)/grade_flow.log; \
+	test $$release -eq 0 -a $$grade_status -eq 0; }
 ci_early = signoff run $(CI_CONFIG) --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(CI_DIR)/early
 ci_layout = signoff run $(CI_CONFIG) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack \
 	--out $(CI_DIR)/layout
-ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares
+ci_grade_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/grade_early
+ci_grade_layout = signoff run $(GRADE_CONFIG) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack \
+	--out $(CI_DIR)/grade_layout
+ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares && \
+	$(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(GRADE_NAME)
 ci_equivalence = $(MAKE) --no-print-directory equivalence
 ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases \
 	check-sram-gate-case check-eco-cases

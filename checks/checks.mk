@@ -35,16 +35,20 @@ check-power:
 	python3 checks/power_ratio.py --full $(POWER_FULL) --idle $(POWER_IDLE) --partial $(POWER_PARTIAL)
 
 # The sign-off power check measures one bench run, so each workload is a run of the project's configuration
-# with its own workload variable. These runs take about 15 minutes each.
+# with its own workload variable. These runs take about 15 minutes each and go side by side.
 POWER_CONFIG ?= signoff/archerfish_cpm.toml
 power-runs:
 	@mkdir -p $(POWER_DIR)
-	@for run in $(POWER_RUNS); do \
-		signoff run $(POWER_CONFIG) --only power -D workload=$$run -j 4 --out $(POWER_DIR)/$$run || exit 1; \
-	done
+	@pids=""; for run in $(POWER_RUNS); do \
+		signoff run $(POWER_CONFIG) --only power -D workload=$$run -j 4 --out $(POWER_DIR)/$$run \
+			> $(POWER_DIR)/$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for run in $(POWER_RUNS); do tail -1 $(POWER_DIR)/$$run.log; done; \
+	test $$failed -eq 0
 
 check-clock-tree:
-	python3 checks/clock_tree.py $(CHECK_ROUTED_DEF) --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(CHECKS_DIR)/clock_tree
+	python3 checks/clock_tree.py $(CHECK_ROUTED_DEF) --sdc $(FUNC_SDC) --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(CHECKS_DIR)/clock_tree
 
 check-scan-shift:
 	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) --simulator '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/scan_shift

@@ -1,6 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 666.7 [get_ports clk]
-create_clock -name axi_clk -period 1333.4 -waveform {0 666.7} [get_ports axi_clk]
+# The core clock's period in ps is the 1.5 GHz grade's unless a grade's own constraints set it before
+# they read this file, as constraints/func_1600mhz.sdc does. axi_clk is divided by two from it.
+if {![info exists core_period]} { set core_period 666.7 }
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -64,9 +67,9 @@ set_output_delay {*}$axi_edge -min 0 $axi_outputs
 # RESETS
 # Each reset port is asynchronous to its clock and feeds only the first stage of its synchronizer in this
 # mode, so it gets a bound of one core period in place of a port budget and no hold check.
-set_max_delay -ignore_clock_latency 666.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 666.7 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
 # SCAN PORTS
