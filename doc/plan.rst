@@ -869,3 +869,128 @@ order, outline and clock tree, and the supply straps on M8 and M9. Its goals
 are zero cells added, removed, moved and resized. The response path is timed
 on ``axi_clk`` (1,333 ps) and had 266 ps of setup slack in release 1.2, so
 the term's RVT gates and the wire to the spares fit easily.
+
+1.6 GHz grade
+-------------
+
+The SoC's faster part runs ``clk`` at 1.6 GHz (625 ps) and ``axi_clk``, still
+divided by two from it and edge-aligned, at 800 MHz (1,250 ps). Release 1.4 is
+that grade of the block. It keeps the slot (outline, notch, pins and pin
+order, port budgets in ps, bench and supply) and release 1.3's logic, which
+is the frozen RTL with ECO 1 applied to a copy. The grade is made by
+implementation alone. Release 1.3 stays as it is.
+
+Budgets
+~~~~~~~
+
+The port budgets stay in ps, so the shorter period comes off what is left
+inside the block:
+
+=======================  ========  ======  ===========  =================
+interface                period    delay   left inside  release 1.3
+=======================  ========  ======  ===========  =================
+``est_*`` in             625 ps    240 ps  365 ps       406.7 ps
+``est_ready`` out        625 ps    240 ps  365 ps       406.7 ps
+``rpt_ready`` in         625 ps    330 ps  275 ps       316.7 ps
+``rpt_*`` out            625 ps    330 ps  275 ps       316.7 ps
+``axi_*``                1,250 ps  600 ps  630 ps       713.3 ps
+``clk`` and ``axi_clk``  625 ps    -       595 ps       636.7 ps
+=======================  ========  ======  ===========  =================
+
+The uncertainties, the derates, the shift clock and its budgets are
+unchanged. The grade's constraints set the core period and read the
+functional constraints of the 1.5 GHz grade with it, so both grades share
+every other line.
+
+The gap
+~~~~~~~
+
+We timed release 1.3's routed layout (ECO 1's database, with its own
+extraction) with the grade's clocks before changing anything (``make
+grade-gap``). At the slow corner 1,382 of 43,741 endpoints fail setup, the
+worst by 36.8 ps, 22.9 ns in total. Every failing path is inside the core
+clock's logic:
+
+==============  =========  ========  ========
+unit            endpoints  worst ps  total ns
+==============  =========  ========  ========
+lanes (five)    844        -36.4     -13.8
+calibrate       148        -36.8     -2.9
+phase           158        -35.2     -2.9
+frontend        84         -30.0     -1.2
+tracker         63         -29.2     -0.9
+profile         53         -30.2     -0.6
+firstpath       26         -35.9     -0.6
+ingress, top    6          -19.3     -0.04
+==============  =========  ========  ========
+
+=====================  =========
+setup slack            endpoints
+=====================  =========
+-40 to -30 ps          62
+-30 to -20 ps          488
+-20 to -10 ps          475
+-10 to 0 ps            357
+0 to 20 ps             590
+20 to 80 ps            2,407
+80 ps and more         39,362
+=====================  =========
+
+The 20 worst paths are register to register. On average they spend 76.9 ps
+in the launching flop's clock-to-output, 470.1 ps in logic, 31.1 ps on wires,
+35.9 ps in setup and 20 ps in uncertainty. The launch clock arrives 65.0 ps
+after the capture clock once both are derated, and pessimism removal on
+their common branch gives back 40.0 ps, so the clock costs them 25 ps. Both
+flops of each path sit behind two levels of clock gates (the unit's and a
+register group's), whose long branches the 5% derates lengthen. No SRAM read
+is among them. The ports keep positive slack
+at 625 ps (estimate inputs +2.0 ps, ``est_ready`` +46.2 ps, ``rpt_ready``
++24.5 ps, report outputs +27.4 ps, AXI inputs +220.5 ps and outputs +277.9 ps).
+The layout holds 8,897 SLVT cells of 77,339 (11.5%), so the 28% cap leaves
+12,757 cells that repair could swap.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade needs about 37 ps at the worst endpoint and some margin for
+sign-off's extraction. In order of cost:
+
+- Synthesis to the new period. The synthesis estimate of the layout puts
+  release 1.2's netlist 60 ps short of 667 ps, and a netlist made for 625 ps
+  40 ps short of it, so the shorter paths are expected to give about 60 ps at
+  the cost of some 2,000 more cells.
+- Vt. Repair takes SLVT on the failing paths alone, as in release 1.2. The
+  12,757 cells left under the cap are far more than the 1,382 failing
+  endpoints' paths need.
+- Placement. Release 1.2's floorplan, macro places, pins, grid and spare
+  plan stay. The gap shows no wire-bound path (31 ps of wire on average)
+  and no port or SRAM path among the failing, so we see no reason to move
+  them, and the grade takes release 1.2's geometry as it stands.
+- Clock arrival at the SRAMs and useful skew. The SRAMs stay on the register
+  tree, since no SRAM path fails. The 25 ps that the clock costs the worst
+  paths could be won back by delaying their capture registers' clocks, but
+  that moves hold at the fast corner and the port budgets, which count from
+  the mean arrival, so it is held back for a second attempt.
+- Repair. Setup repair after placement, after the tree, at global route and
+  on extracted wires, as in release 1.2, now against 625 ps.
+
+If a first attempt with the new synthesis and the flow unchanged misses,
+the second adds useful skew on the gated branches and the third the
+synthesis at higher effort. Hold repair keeps its margins.
+
+Cost
+~~~~
+
+Against release 1.3 we expect about 3% more placed cells (the new
+synthesis, setup repair and some more hold buffers), 1% more cell area, a
+higher SLVT share and with it more leakage, and full-load power up by the
+clock ratio on its dynamic part (1.067 times) plus the new cells. Static IR
+follows the power, so about 2.1% against the 2.4% limit is expected.
+
+Hold at the fast corner, the clock gating, the spare rule (every cell within
+25 um of a spare of each kind, at most 1.5% of the cells), idle and partial
+load at their ratios of full-load power, and the IR limit are judged on the
+grade's own layout and its own gate-level runs at 625 ps. The grade's
+settings are read from the grade's name in the flow's scripts, so release
+1.2's build is unchanged, and make checks that release 1.2's routed DEF
+still matches its recorded hash before ECO 1 is made from it.
