@@ -55,7 +55,7 @@ place_inputs = $(FLOW_DIR)/floorplan/archerfish_cpm.odb flow/common.tcl tools/ho
 	flow/spare_cells.tcl \
 	$(SDC_INPUTS)
 cts_inputs = $(FLOW_DIR)/place/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/cts.tcl flow/sram_clock.tcl flow/clock_balance.tcl \
-	flow/scan_order.tcl flow/scan_chains.tcl flow/scan_ends.tcl \
+	flow/scan_order.tcl flow/scan_chains.tcl flow/scan_ends.tcl flow/port_registers.tcl \
 	$(SDC_INPUTS) constraints/layout.sdc
 route_inputs = $(FLOW_DIR)/cts/archerfish_cpm.odb flow/common.tcl tools/hooks/estimates.tcl flow/route.tcl $(SDC_INPUTS) \
 	constraints/layout.sdc
@@ -64,8 +64,8 @@ final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl tools/hooks/
 
 $(FLOW_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@( echo LANES=$(LANES); test -z "$(GRADE)" || echo GRADE=$(GRADE); sha256sum $($*_inputs) ) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; ( echo LANES=$(LANES); test -z "$(GRADE)" || echo GRADE=$(GRADE); sha256sum $($*_inputs) ) \
+		| sha256sum > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/archerfish_cpm.v
 $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/floorplan/archerfish_cpm.odb
@@ -86,10 +86,15 @@ ifeq ($(GRADE),)
 	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
 		| tee $(FLOW_DIR)/floorplan/geometry.txt
 else
-	cp $(FLOORPLAN_SOURCE) $(FLOW_DIR)/floorplan/geometry.tcl
+	cp $(RELEASE_FLOW)/floorplan/geometry.tcl $(FLOW_DIR)/floorplan/geometry.tcl
 	cp $(RELEASE_FLOW)/floorplan/geometry.txt $(FLOW_DIR)/floorplan/geometry.txt
+	python3 flow/pin_copy.py $(RELEASE_FLOW)/floorplan/archerfish_cpm.def $(FLOW_DIR)/floorplan/release_pins.tcl
 endif
 	$(LAYOUT) -log $(FLOW_DIR)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
+ifneq ($(GRADE),)
+	cd checks && python3 same_pins.py $(abspath $(RELEASE_FLOW)/floorplan/archerfish_cpm.def) \
+		$(abspath $(FLOW_DIR)/floorplan/archerfish_cpm.def)
+endif
 	python3 flow/power_sources.py $(FLOW_DIR)/floorplan/archerfish_cpm.def $(FLOW_DIR)/floorplan/geometry.tcl \
 		$(FLOW_DIR)/floorplan/power_sources.toml
 
@@ -289,6 +294,7 @@ signoff: final eco grade
 	wait $$grade_power || { failed=1; tail -20 build/signoff/power_$(GRADE_NAME).log; }; \
 	echo "== $(GRADE_NAME) grade checks"; \
 	$(MAKE) --no-print-directory -k checks $(GRADE_CHECKS) POWER_FULL=$(GRADE_SIGNOFF_DIR)/report.json || failed=1; \
+	$(MAKE) --no-print-directory check-grade-pins || failed=1; \
 	test $$failed -eq 0
 
 clean:
@@ -304,8 +310,19 @@ GRADE_NAME = 1600mhz
 GRADE_FLOW = build/flow_$(GRADE_NAME)
 GRADE_CONFIG = signoff/archerfish_cpm_$(GRADE_NAME).toml
 .PHONY: grade grade-gap
+# grade-layout leaves out release 1.2's floorplan and ECO 1's copy, which must be there, so that it can run
+# beside release 1.2's own stages.
+.PHONY: grade-layout check-grade-pins
 grade: floorplan eco-source
+	$(MAKE) --no-print-directory grade-layout
+
+grade-layout:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final $(GRADE_FLOW)/design.json
+
+# The grade's routed pins against release 1.2's, name by name: net, layer, shape, place and status.
+check-grade-pins:
+	cd checks && python3 same_pins.py $(abspath $(RELEASE_FLOW)/final/archerfish_cpm.def) \
+		$(abspath $(GRADE_FLOW)/final/archerfish_cpm.def)
 
 $(GRADE_FLOW)/design.json: $(ECO_DIR)/source.sha flow/grade_design.py constraints/func_$(GRADE_NAME).sdc
 	python3 flow/grade_design.py $(ECO_SOURCE)/design.json $@ constraints/func_$(GRADE_NAME).sdc
@@ -326,9 +343,10 @@ DESIGN_RTL_FILES = $(RTL_FILES)
 FLOORPLAN_SOURCE =
 else
 DESIGN_RTL_FILES = $(ECO_RTL_FILES)
-FLOORPLAN_SOURCE = $(RELEASE_FLOW)/floorplan/geometry.tcl
+FLOORPLAN_SOURCE = $(RELEASE_FLOW)/floorplan/geometry.tcl $(RELEASE_FLOW)/floorplan/archerfish_cpm.def flow/pin_copy.py \
+	checks/same_pins.py
 $(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
 $(FLOW_DIR)/floorplan/inputs.sha: $(FLOORPLAN_SOURCE)
-$(RELEASE_FLOW)/floorplan/geometry.tcl:
+$(RELEASE_FLOW)/floorplan/geometry.tcl $(RELEASE_FLOW)/floorplan/archerfish_cpm.def:
 	$(MAKE) --no-print-directory GRADE= FLOW_DIR=$(RELEASE_FLOW) floorplan
 endif

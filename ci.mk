@@ -14,7 +14,7 @@ ci_eco = $(MAKE) --no-print-directory eco-source && \
 # geometry the grade takes, and ECO 1's copy of the RTL are there.
 CI_THREADS = 7
 ci_flow = $(MAKE) --no-print-directory floorplan eco-source && { \
-	$(MAKE) --no-print-directory grade THREADS=$(CI_THREADS) > $(CI_DIR)/grade_flow.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory grade-layout THREADS=$(CI_THREADS) > $(CI_DIR)/grade_flow.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory final THREADS=$(CI_THREADS); release=$$?; \
 	wait $$grade; grade_status=$$?; echo "== grade flow"; tail -5 $(CI_DIR)/grade_flow.log; \
 	test $$release -eq 0 -a $$grade_status -eq 0; }
@@ -25,7 +25,8 @@ ci_grade_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place/archerf
 ci_grade_layout = signoff run $(GRADE_CONFIG) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack \
 	--out $(CI_DIR)/grade_layout
 ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares && \
-	$(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(GRADE_NAME)
+	$(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(GRADE_NAME) && \
+	$(MAKE) --no-print-directory check-grade-pins
 ci_equivalence = $(MAKE) --no-print-directory equivalence
 ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases \
 	check-sram-gate-case check-eco-cases

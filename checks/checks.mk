@@ -155,6 +155,10 @@ check-selftest:
 		-- python3 checks/spare_cells.py $(SPARE_CASES)/eco_trunk.def --share-pct 200 --used; \
 	run $(EXPECT) --name spares_eco_floating --fails "CHECK spare_cells FAIL: 1 inputs of used spares have no driver" \
 		-- python3 checks/spare_cells.py $(SPARE_CASES)/eco_floating.def --share-pct 200 --used; \
+	run $(EXPECT) --name same_pins_good -- python3 checks/same_pins.py tests/cases/pins/reference.def \
+		tests/cases/pins/reference.def; \
+	run $(EXPECT) --name same_pins_moved --fails "CHECK same_pins FAIL: 1 pins differ (axi_clk)" \
+		-- python3 checks/same_pins.py tests/cases/pins/reference.def tests/cases/pins/moved.def; \
 	run $(EXPECT) --name hold_buffers_good --prints "FIGURE hold_buffers_macro 1" --prints "FIGURE hold_buffers_scan 2" \
 		--prints "FIGURE hold_buffers_data 1" --prints "FIGURE hold_buffers_other 2" --prints "FIGURE hold_buffers 6" \
 		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/good.def; \

@@ -62,6 +62,11 @@ source $::env(FLOW_ROOT)/flow/scan_order.tcl
 estimate_parasitics -placement
 time_with_tree
 source $::env(FLOW_ROOT)/flow/scan_ends.tcl
+
+# Release 1.2's layout is frozen as ECO 1's start, so only a faster grade takes this step.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source $::env(FLOW_ROOT)/flow/port_registers.tcl
+}
 estimate_parasitics -placement
 
 # REPAIR

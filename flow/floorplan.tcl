@@ -77,7 +77,13 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x 1.08 -halo_width_y 0.54
 
 # PINS
-source $::env(FLOW_ROOT)/flow/pins.tcl
+# A faster grade takes the slot of release 1.2, so its pins are put exactly where release 1.2's floorplan
+# has them rather than placed again on its own netlist.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source $::env(FLOW_DIR)/floorplan/release_pins.tcl
+} else {
+    source $::env(FLOW_ROOT)/flow/pins.tcl
+}
 
 # POWER GRID
 source $::env(FLOW_ROOT)/flow/grid.tcl

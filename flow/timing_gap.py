@@ -115,6 +115,7 @@ def breakdown(block):
     # CAPTURE
     capture_edge = None
     capture_latency = 0.0
+    capture_found = False
     for line in capture:
         match = re.match(r"^\s*([-\d.]+)\s+([-\d.]+)\s+clock (\S+) \((rise|fall) edge\)", line)
         if match:
@@ -123,11 +124,14 @@ def breakdown(block):
         match = STEP.match(line)
         if match and match.group(4) in (f"{end}/CLK", f"{end}/clk") and capture_edge is not None:
             capture_latency = float(match.group(2)) - capture_edge
+            capture_found = True
         for label, key in (("library setup time", "setup"), ("uncertainty", "uncertainty"),
                            ("output external delay", "external"), ("clock reconvergence pessimism", "crpr")):
             if label in line:
                 parts[key] += -float(line.split()[0]) if key != "crpr" else float(line.split()[0])
-    parts["skew"] = launch_latency - capture_latency
+    # A port's delay counts from the mean clock arrival at the registers, which the external delay holds, so
+    # a path from or to a port has no skew of its own here.
+    parts["skew"] = launch_latency - capture_latency if clock_pin is not None and capture_found else 0.0
     required_period = None
     if edge is not None and capture_edge is not None:
         required_period = capture_edge - edge

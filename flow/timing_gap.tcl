@@ -22,7 +22,7 @@ report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_c
 
 # PORT GROUPS
 # The estimate and report interfaces are timed against the core clock, the configuration interface
-# against the AXI clock. Each group's worst path in and out.
+# against the AXI clock. The scan ports keep a budget in functional mode too. Each group's worst path.
 set groups {
     estimate_in {est_valid est_data* est_antenna* est_symbol*} {}
     estimate_out {} {est_ready}
@@ -30,6 +30,8 @@ set groups {
     report_out {} {rpt_valid rpt_data*}
     axi_in {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready} {}
     axi_out {} {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* axi_irq}
+    scan_in {scan_in*} {}
+    scan_out {} {scan_out*}
 }
 set ports [open $out/ports.rpt w]
 foreach {name inputs outputs} $groups {
@@ -39,7 +41,11 @@ foreach {name inputs outputs} $groups {
         set paths [find_timing_paths -path_delay max -corner slow -to [get_ports $outputs]]
     }
     if {![llength $paths]} { error "timing gap: no path for the port group $name" }
+    # One path comes back for each path group, so the worst is picked among them.
     set path [lindex $paths 0]
+    foreach candidate $paths {
+        if {[get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+    }
     puts $ports [format "PORT %s %.1f %s %s" $name [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
