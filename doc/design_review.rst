@@ -12,7 +12,9 @@ to H5 come from a review of the changed clock plan for release 1.1 (the SRAM
 clock arrival and the scan chain order in the specification's clock tree and
 test sections). Rows E1 to E8 come from a review of the spare-cell and ECO 1
 plans for releases 1.2 and 1.3 (the specification's floorplan and engineering
-change sections) and of the scripts that carry them out. Bench runs are named
+change sections) and of the scripts that carry them out. Rows G1 to G9 come
+from a review of the plan for the 1.6 GHz grade (the specification's section
+on it) against its first layout. Bench runs are named
 as ``+test=NAME`` of the top-level testbench.
 
 =====  ===========================================  ========  ==========================================  ===========================
@@ -168,4 +170,39 @@ E8     The frozen check's start is rebuilt before   minor     eco/release_1.2.sh
        each ECO run and no hash of release 1.2 is             routed DEF hash, and make stops the ECO     fails (ECO record)
        kept, so a later change to the base flow               stage on any other start.
        would move start and ECO together unseen.
+G1     The grade placed its pins again on its own   serious   The grade's floorplan puts every signal     same_pins on the floorplan
+       netlist: 121 of 292 pins (AXI, axi_clk,                pin where release 1.2's floorplan has it,   stage and check-grade-pins
+       scan_en, scan_out) moved by up to 10.2 um              and make stops the floorplan stage if any   in CI and make signoff;
+       and the AXI and scan order changed, so one             pin differs.                                case same_pins_moved must
+       slot could not take both grades.                                                                   fail
+G2     The gap's port groups left out the scan      minor     The gap script times the scan ports as      make grade-gap
+       ports, so scan_out[3] at -0.5 ps and a                 groups of their own, and the specification
+       clock-gate enable at -19.3 ps were not                 names both endpoints.
+       named.
+G3     The estimate input is the thinnest port:     minor     The specification states it. Useful skew,   sign-off slack of est_* at
+       its capture flops are clocked about 83 ps              which would move the mean arrival, is not   SS in every grade run (run
+       before the mean arrival, so the path has               used.                                       record)
+       about 248 ps of logic time, not 365 ps.
+G4     Hold repair aims at 5 ps, below the 4 to 6   minor     Stated in the integration notes. The        whole sign-off run of the
+       ps that flat SoC timing may lose.                      grade's layout has +8.8 ps at FF, since     grade
+                                                              the repair after routing went past its
+                                                              margin.
+G5     CI ran two makes side by side that rewrote   minor     Each hash is written under a name of its    make ci
+       the same stage input hashes under one                  own process, and the grade's make beside
+       temporary name, and failed at random.                  release 1.2's no longer visits release
+                                                              1.2's stages.
+G6     The shared constraints were edited, so       minor     Their routed DEFs equal the recorded ones   release run of all three
+       release 1.2 and ECO 1 were rebuilt and                 byte for byte, and the release run signs    configurations
+       their GDS files carry new dates.                       both off again.
+G7     No flow script read the grade's name, and    minor     The floorplan script switches its pin step  the grade's floorplan stage
+       the grade's geometry report is release                 on the grade. The geometry is release
+       1.2's.                                                 1.2's on purpose, and the run record says
+                                                              so.
+G8     The plan's cost estimates were low: cell     minor     The specification gives the measured        run record of the grade
+       area +3.2% (not 1%), hold buffers 750 to               figures.
+       1,352, standard-cell power +12%.
+G9     The bench runs the grade at 626 ps, since    minor     Within sign-off's 1% on the bench period.   sign-off power check of the
+       half of 625 ps rounds to 313 ps at 1 ps                Power is understated by about 0.16%. The    grade
+       resolution.                                            bench is not changed, since release 1.2
+                                                              signs off with it.
 =====  ===========================================  ========  ==========================================  ===========================

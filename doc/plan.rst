@@ -908,21 +908,23 @@ The gap
 We timed release 1.3's routed layout (ECO 1's database, with its own
 extraction) with the grade's clocks before changing anything (``make
 grade-gap``). At the slow corner 1,382 of 43,741 endpoints fail setup, the
-worst by 36.8 ps, 22.9 ns in total. Every failing path is inside the core
-clock's logic:
+worst by 36.8 ps, 22.9 ns in total. All but two are register inputs in the
+core clock's datapaths:
 
-==============  =========  ========  ========
-unit            endpoints  worst ps  total ns
-==============  =========  ========  ========
-lanes (five)    844        -36.4     -13.8
-calibrate       148        -36.8     -2.9
-phase           158        -35.2     -2.9
-frontend        84         -30.0     -1.2
-tracker         63         -29.2     -0.9
-profile         53         -30.2     -0.6
-firstpath       26         -35.9     -0.6
-ingress, top    6          -19.3     -0.04
-==============  =========  ========  ========
+================  =========  ========  ========
+unit              endpoints  worst ps  total ns
+================  =========  ========  ========
+lanes (five)      844        -36.4     -13.8
+calibrate         148        -36.8     -2.9
+phase             158        -35.2     -2.9
+frontend          84         -30.0     -1.2
+tracker           63         -29.2     -0.9
+profile           53         -30.2     -0.6
+firstpath         26         -35.9     -0.6
+ingress           4          -4.9      -0.02
+a clock gate      1          -19.3     -0.02
+``scan_out[3]``   1          -0.5      -0.001
+================  =========  ========  ========
 
 =====================  =========
 setup slack            endpoints
@@ -943,9 +945,18 @@ after the capture clock once both are derated, and pessimism removal on
 their common branch gives back 40.0 ps, so the clock costs them 25 ps. Both
 flops of each path sit behind two levels of clock gates (the unit's and a
 register group's), whose long branches the 5% derates lengthen. No SRAM read
-is among them. The ports keep positive slack
-at 625 ps (estimate inputs +2.0 ps, ``est_ready`` +46.2 ps, ``rpt_ready``
-+24.5 ps, report outputs +27.4 ps, AXI inputs +220.5 ps and outputs +277.9 ps).
+is among them. The clock gate is a register group's
+(``clockgate$_1187``), whose enable arrives late. At 625 ps the ports keep
+these slacks: estimate inputs +2.0 ps, ``est_ready`` +46.2 ps, ``rpt_ready``
++24.5 ps, report outputs +27.4 ps, AXI inputs +220.5 ps and outputs
++277.9 ps, scan inputs +26.8 ps and scan outputs -0.5 ps (``scan_out[3]``,
+whose functional-mode budget is the estimate port's 240 ps).
+
+The estimate inputs have less room than the budget table says. Their
+capture flops in ingress are clocked about 83 ps before the mean arrival
+that the input delay counts from, so the path has about 248 ps for its six
+gates and setup, not 365 ps. Useful skew that moved the mean arrival later
+would take this margin first.
 The layout holds 8,897 SLVT cells of 77,339 (11.5%), so the 28% cap leaves
 12,757 cells that repair could swap.
 
@@ -981,16 +992,29 @@ synthesis at higher effort. Hold repair keeps its margins.
 Cost
 ~~~~
 
-Against release 1.3 we expect about 3% more placed cells (the new
-synthesis, setup repair and some more hold buffers), 1% more cell area, a
-higher SLVT share and with it more leakage, and full-load power up by the
-clock ratio on its dynamic part (1.067 times) plus the new cells. Static IR
-follows the power, so about 2.1% against the 2.4% limit is expected.
+Before the first layout we expected about 3% more placed cells, 1% more
+cell area, a higher SLVT share and full-load power up by the clock ratio on
+its dynamic part (1.067 times) plus the new cells, with static IR near 2.1%.
+The layout that signed off (run 39) measured 79,458 placed cells (+4.0%),
+12,093 um2 of cells (+2.7%), 14.6% SLVT and 1,418 hold buffers against 750,
+most of them from the repair after routing (run record "Release 1.4: the
+1.6 GHz grade"). Its power and IR are in that record.
+
+Pins and port registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade puts every signal pin where release 1.2's floorplan has it, and
+the floorplan stage stops if any pin's net, layer, shape, place or status
+differs. Sign-off holds each register on a port path to within 5% of the
+period of its clock's mean arrival, which is 31.25 ps at 625 ps. The grade's
+clock-tree stage therefore puts a buffer in front of the clock pin of each
+register on a functional port's path that the estimated tree puts more than
+25 ps early. A late one cannot be mended this way and is reported.
 
 Hold at the fast corner, the clock gating, the spare rule (every cell within
 25 um of a spare of each kind, at most 1.5% of the cells), idle and partial
 load at their ratios of full-load power, and the IR limit are judged on the
 grade's own layout and its own gate-level runs at 625 ps. The grade's
-settings are read from the grade's name in the flow's scripts, so release
-1.2's build is unchanged, and make checks that release 1.2's routed DEF
+settings (its pins and the port registers' clock step) are read from the
+grade's name in the flow's scripts, so release 1.2's build is unchanged, and make checks that release 1.2's routed DEF
 still matches its recorded hash before ECO 1 is made from it.

@@ -41,3 +41,6 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 34,final,5,12307,4.9,0,5.9,,,11769,76429,750,18,42,675,15,runs/spare_cells.rst
 35,final,5,12307,4.2,0,9.2,,,,77295,1419,118,255,1028,18,runs/spare_cells.rst
 36,eco,5,12307,4.9,0,5.9,,,11769,76429,750,18,42,675,15,runs/eco1.rst
+37,final,5,12307,1.8,0,8.0,,,12150,78740,1352,38,244,979,91,runs/grade_1600mhz.rst
+38,final,5,12307,1.6,0,5.3,,,12034,78587,566,13,49,471,33,runs/grade_1600mhz.rst
+39,final,5,12307,2.9,0,10.9,,,12093,79458,1418,13,260,1020,125,runs/grade_1600mhz.rst

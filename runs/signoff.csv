@@ -15,6 +15,22 @@ archerfish_cpm,setup_slack_ns,0.011516
 archerfish_cpm,synth_cells,68272
 archerfish_cpm,timed_endpoints,73138
 archerfish_cpm,wire_length_um,646235
+archerfish_cpm_1600mhz,bench_symbol_cycles,49152
+archerfish_cpm_1600mhz,bench_window_from_ns,36742
+archerfish_cpm_1600mhz,bench_window_to_ns,221357
+archerfish_cpm_1600mhz,cell_area_um2,12176.5
+archerfish_cpm_1600mhz,core_area_um2,70922.8
+archerfish_cpm_1600mhz,die_area_um2,77826.1
+archerfish_cpm_1600mhz,excepted_endpoints,1324
+archerfish_cpm_1600mhz,exceptions,9
+archerfish_cpm_1600mhz,hold_slack_ns,0.010762
+archerfish_cpm_1600mhz,max_delays_ns,7.625
+archerfish_cpm_1600mhz,period_ns,0.625
+archerfish_cpm_1600mhz,power_mw,167.398
+archerfish_cpm_1600mhz,setup_slack_ns,0.00285
+archerfish_cpm_1600mhz,synth_cells,70413
+archerfish_cpm_1600mhz,timed_endpoints,73138
+archerfish_cpm_1600mhz,wire_length_um,640373
 archerfish_cpm_eco1,bench_symbol_cycles,49152
 archerfish_cpm_eco1,bench_window_from_ns,39090
 archerfish_cpm_eco1,bench_window_to_ns,235501

@@ -63,7 +63,7 @@ hold slack, worst of modes and corners      +6.7 ps             +3.5 ps
 SLVT share (spares counted, as RVT)         10.5%               11.5%
 flops behind a clock gate                   97.8%               97.8%
 full-load power, total                      158.27 mW           158.69 mW
-full-load standard-cell power               44.62 mW            45.04 mW
+full-load standard-cell power               44.62 mW            45.05 mW
 spare leakage, TT                           none                0.09 uW (Liberty)
 idle standard-cell power                    5.3%                5.2%
 partial-load standard-cell power            30.3%               30.3%
