@@ -6,26 +6,45 @@ channel estimator's FFT sits in the notch at the north-east corner. The SoC carr
 carrier. Ports, registers and their behaviour are given in the Archerfish-CPM interface notes, and these
 notes cover what chip integration needs beyond them.
 
-Two releases are handed off. Release 1.2 (run 34) is release 1.1's layout with 910 spare cells in 91
-clusters and changes no function, port, pin or outline. Release 1.3 (run 36) is ECO 1 made on run 34 with
-metal and vias alone. At the ports ECO 1 changes one response: a write to ``STATUS``, ``SYMBOLS``,
-``TAG_ERRORS``, ``REPORTS`` or ``SEARCH_CYCLES`` completes with SLVERR on ``axi_bresp`` where release 1.2
-answers OKAY (interface notes). No port, pin, outline or clock changes, and the paths at the ports keep
-their slack (``axi_bresp[1]`` to its port keeps +74.3 ps of hold at FF).
+Two releases of the 1.5 GHz grade are handed off. Release 1.2 (run 34) is release 1.1's layout with
+910 spare cells in 91 clusters and changes no function, port, pin or outline. Release 1.3 (run 36) is
+ECO 1 made on run 34's routed database with metal and vias alone. At the ports ECO 1 changes one
+response: a write to ``STATUS``, ``SYMBOLS``, ``TAG_ERRORS``, ``REPORTS`` or ``SEARCH_CYCLES`` completes
+with SLVERR on ``axi_bresp`` where release 1.2 answers OKAY (interface notes). No port, pin, outline or
+clock changes, and the paths at the ports keep their slack (``axi_bresp[1]`` to its port keeps +74.3 ps
+of hold at FF). A 1.6 GHz grade is being built as release 1.4 and has a section of its own below.
 
-``make handoff`` writes release 1.2's views to ``build/handoff/`` and release 1.3's to
-``build/handoff_eco1/``, and says whether ECO 1 left the LEF abstract as it was. Where a figure below
-still names run 31 (release 1.1), it has not been measured again on runs 34 and 36. Release 1.2's own
-figures are in the run records "Release 1.2: spare cells" and "ECO 1". Its sign-off hold slack is +3.5 ps
-at FF, against run 31's +6.7 ps, which leaves less room for a flat SoC analysis (What was not run).
+=======  ===  =======  ========================================  ============================
+release  run  grade    layout                                    views
+=======  ===  =======  ========================================  ============================
+1.2      34   1.5 GHz  release 1.1's, with spare cells           ``build/handoff/``
+1.3      36   1.5 GHz  ECO 1 in metal and vias on run 34         ``build/handoff_eco1/``
+1.4           1.6 GHz  being built                               ``build/handoff_1600mhz/``
+=======  ===  =======  ========================================  ============================
+
+``make handoff`` writes the views of releases 1.2 and 1.3 and says whether ECO 1 left the LEF abstract
+as it was. ECO 1 changes it only in the obstructions where its new wires lie, and keeps its pins, size
+and supply pins (run record "Releases 1.2 and 1.3").
+
+Every figure below names the run that gave it. ECO 1 changes no cell, clock tree, pin or supply strap,
+and its sign-off run gives the same slack, clock arrival, power and IR drop as run 34 to the precision
+given here, so a figure of run 34 also holds for run 36 unless one is given for run 36. Figures that
+still name run 31 (release 1.1) were not measured again on runs 34 and 36, and are listed under What was
+not run. The run records "Release 1.2: spare cells" and "ECO 1" compare the two releases with release 1.1.
+
+Sign-off's worst hold slack on runs 34 and 36 is +3.5 ps at FF, against +6.7 ps on run 31, and it now
+lies on a port path, from ``scan_in[12]`` to the first flop of its chain. A flat SoC analysis therefore
+has less room at the ports than before (What was not run).
 
 Views
 -----
 
-``make handoff`` builds every view and report from the routed and filled layout into
-``build/handoff/``. It takes the layout from the flow and the parasitics, power and IR drop from the
+``make handoff`` builds every view and report of release 1.2 from run 34's routed and filled layout into
+``build/handoff/``, and the same set of release 1.3 from run 36's layout into ``build/handoff_eco1/``.
+For each release it takes the layout from the flow and the parasitics, power and IR drop from the
 sign-off runs that judged that same layout (the whole run and the idle and partial-load power runs of
-``make signoff``). It stops if a run judged another layout, checked by the hash of the final DEF.
+``make signoff``, release 1.2's or ECO 1's). It stops if a run judged another layout, checked by the hash
+of the final DEF. ECO 1's abstract is checked against release 1.2's floorplan, which ECO 1 keeps.
 
 ================================  ======================================================================
 file                              contents
@@ -48,15 +67,16 @@ Each view rests on the following.
 
 - The GDS merges the routed DEF with the kit's standard-cell GDS. The kit has no layout for its SRAM
   macros, so they keep their LEF abstracts (pins and obstructions), and the GDS holds no memory array.
-- Both netlists are flat and are written by the final layout step. The logic netlist is the routed one
-  with the cells that have no logic taken out, and it is the one that simulation and equivalence use. It
-  needs the kit's cell models and models of the four SRAMs. The kit's own SRAM models do not serve (one
-  ORs every write into the old word, the others are empty), so the bench uses its own overwrite models.
+- Both netlists are flat and are written by the final layout step (for release 1.3, by the ECO stage).
+  The logic netlist is the routed one with the cells that have no logic taken out, and it is the one that
+  simulation and equivalence use. It needs the kit's cell models and models of the four SRAMs. The kit's
+  own SRAM models do not serve (one ORs every write into the old word, the others are empty), so the
+  bench uses its own overwrite models.
 - The SPEF files are sign-off's extraction of the final layout, the parasitics that the block was timed
   and signed off with. The kit has one set of extraction rules, so the three files hold the same wires
   and the corners differ only in their cells. Our layout tool's own extraction from the same rules gives
   more wire capacitance and port timing that does not match sign-off's, so it is not used for the views.
-  That difference was measured on the six-lane layout and not again on runs 18 and 31.
+  That difference was measured on the six-lane layout and not again on any later run.
 - The two SDC files are the mode constraints as a timer reads them on the final layout, with the slow
   SPEF. Every port delay counts from one register next to the mean clock arrival (``-reference_pin``),
   chosen in that session, as the block was closed. They stand in for the source constraints, which can
@@ -94,7 +114,7 @@ that has an arc on one side only.
 - Clock-to-output must agree to 2 ps either way. The model tables each output at a few loads only
   (0.66, 5.76, 46.08 and 92.16 fF for the rising arc of ``rpt_valid`` in run 31's slow model), and a
   timer reads the constraints' 4 fF and 10 fF by straight lines between them, where the flat analysis
-  follows the output buffer's own tables, which bend in between. On run 31 this leaves every model
+  follows the output buffer's own tables, which bend in between. On run 31 this left every model
   figure on the safe side (later for the late arc, earlier for the early one), by at most 0.93 ps at SS
   and 0.52 ps at FF. 2 ps is about twice the largest of these, and it is far below the faults that the
   check must catch, such as a fast model given the slow corner's clock-to-output, which would be off by
@@ -108,9 +128,9 @@ model's safe side. 1 ps is about four times that, and still far below an arc mov
 of the wrong corner, which the check must catch. The unsafe side keeps the 0.1 ps that covers the
 rounding alone.
 
-On run 31 no setup or hold figure lies more than 0.005 ps on the unsafe side. The setup and hold of
-``rpt_ready`` at SS lie more than 0.1 ps on the safe side, by 0.15 and 0.21 ps, and the AXI inputs' setup
-comes to 0.10 ps at most. On run 18 seven figures lay more than 0.1 ps on the safe side, by at most
+On run 31 no setup or hold figure lay more than 0.005 ps on the unsafe side. The setup and hold of
+``rpt_ready`` at SS lay more than 0.1 ps on the safe side, by 0.15 and 0.21 ps, and the AXI inputs' setup
+came to 0.10 ps at most. On run 18 seven figures lay more than 0.1 ps on the safe side, by at most
 0.19 ps, at ``rpt_ready`` and at the setup of three AXI valid inputs. We did not trace the AXI paths.
 
 ``make check-timing-model-cases`` runs the check on a small model that agrees with its flat figures and
@@ -118,8 +138,11 @@ on the same model with the setup arc of ``est_valid`` moved by 15 ps, which must
 the same arc moved by 0.4 ps to each side. The move to the safe side must pass and the move to the
 unsafe side must fail.
 
-The check passed on run 31. The table gives each group's worst model figure, with the model's largest
-difference from the flat figure of the same port (model less flat):
+The check passed on runs 34 and 36, when the release run built the views of releases 1.2 and 1.3, but
+that run kept only the verdict (run record "Releases 1.2 and 1.3"). The table below is therefore run
+31's and was not measured again. It describes release 1.1's models, not the ones handed off now, whose
+own figures stand in their Liberty files. It gives each group's worst model figure, with the model's
+largest difference from the flat figure of the same port (model less flat):
 
 ======  ===================  =====  ===========  ==========  ===========  ==========
 corner  group                ports  setup or     difference  hold or      difference
@@ -158,11 +181,23 @@ clocks within 10 ps of each other at the block's ports, at every corner. The blo
 skew on every path between the clocks, and integration must check it on the SoC's own trees.
 
 Inside the block the two trees are balanced against each other. The project's clock-tree check measures
-them on the routed layout after our layout tool's own extraction and without on-chip variation. On run
-31 it gives a mean register latency of 381.5 ps for ``clk`` and 373.0 ps for ``axi_clk`` at the slow
-corner, and 219.2 ps and 214.2 ps at the fast corner (372.9, 372.4, 215.8 and 213.7 ps on run 18). The
-SRAMs are clocked ahead of these means on purpose (Archerfish-CPM specification, Clock tree). The timing models carry the insertion delay as
-timed with sign-off's parasitics, so the SoC tree can be balanced to them.
+the mean register latency on the routed layout after our layout tool's own extraction and without
+on-chip variation. Sign-off gives the mean clock arrival at the registers with its own extraction, the
+point from which the port budgets count. On run 34:
+
+=============  ======  ================  ================
+clock          corner  clock-tree check  sign-off
+=============  ======  ================  ================
+``clk``        SS      382.2 ps          365.6 ps
+``axi_clk``    SS      371.2 ps          361.3 ps
+``clk``        FF      220.0 ps          213.0 ps
+``axi_clk``    FF      213.2 ps          208.9 ps
+=============  ======  ================  ================
+
+The clock-tree check gave 381.5, 373.0, 219.2 and 214.2 ps on run 31. ECO 1 leaves the clock tree as it
+is (its frozen check), and sign-off's arrivals on run 36 equal run 34's to 0.1 ps. The SRAMs are clocked
+ahead of these means on purpose (Archerfish-CPM specification, Clock tree). The timing models carry the
+insertion delay as timed with sign-off's parasitics, so the SoC tree can be balanced to them.
 
 Port budgets
 ------------
@@ -229,7 +264,8 @@ pin                        in test
 
 ASAP7's scan flop has only an inverted output, and every flop passes it to the next flop's scan input,
 so a bit is inverted once for every flop that it passes. A chain of odd length therefore gives out the
-complement of what was shifted in. The chain lengths of run 31 (12,307 scan flops in all) are:
+complement of what was shifted in. The chain lengths of runs 34 and 36 (12,307 scan flops in all, as on
+run 31) are:
 
 ==================  ===========  ======  ================================
 chains              clock        length  from ``scan_in`` to ``scan_out``
@@ -240,24 +276,27 @@ chains              clock        length  from ``scan_in`` to ``scan_out``
 ==================  ===========  ======  ================================
 
 A pattern therefore takes 859 shift cycles to load. The project's scan-shift check simulates the routed
-netlist of run 31 for 923 shift cycles, 64 beyond the longest chain, and every chain gives out its bits
-after its own length with the inversion in the table. The first and last flop of every chain sit near
-the mean clock arrival, as sign-off requires of every register on a port path. Inside each chain the
-order differs from release 1.0's, because the chains are put in clock order once the tree is built. A
-test program must take each chain's order from the hand-off netlist of the release it tests.
+netlist of run 34 for 923 shift cycles, 64 beyond the longest chain, and every chain gives out its bits
+after its own length with the inversion in the table. It passed on run 36's netlist as well. The first
+and last flop of every chain sit near the mean clock arrival, as sign-off requires of every register on
+a port path. Inside each chain the order can change from one layout to the next, because the chains are
+put in clock order once the tree is built. A test program must take each chain's order from the
+hand-off netlist of the release it tests.
 
 Sign-off times the shift mode at 10 ns with ``test_mode`` held high and ``scan_en`` timed as an input, as
 described under scan enable above. The shift paths, the ``scan_en`` tree to the scan selects and the
 clock gates' test enables, and the capture cycle (``scan_en`` low) are therefore all timed, at the
-tester's period and not at speed. On run 31 the worst setup slack at a register in shift mode is
-5.19 ns, from ``scan_en`` to the test enable of ``frontend.frontend_gate.gate`` at SS, and paths to the
-output ports keep at least 3.61 ns. The worst hold slack in shift mode is +6.7 ps at FF, at a shift step
-in lane 3's correlator, the same path as in ``func``.
+tester's period and not at speed. On runs 34 and 36 the worst setup slack at a register in shift mode is
+4.73 ns, from ``scan_en`` to the test enable of ``history.history_gate.gate`` at SS, and paths to the
+output ports keep at least 3.63 ns (``rst_n`` to ``est_ready``). The worst hold slack in shift mode is
++3.5 ps at FF, from ``scan_in[12]`` to the scan input of ``frontend.write_bank[1]``, the same path as in
+``func``. On run 31 these were 5.19 ns, 3.61 ns and +6.7 ps.
 
 Pins
 ----
 
-On run 31, unchanged from run 18, since the floorplan is the same:
+On runs 34 and 36, unchanged from runs 18 and 31, since the floorplan is the same and ECO 1's frozen
+check finds no pin changed:
 
 =======================================  ==============================================  =====  ======
 ports                                    edge and span                                   layer  count
@@ -277,12 +316,12 @@ and M9 carry only the supply.
 The notch
 ---------
 
-On run 31 the notch is the north-east corner of the bounding box, from (181.656, 141.48) um to
-(302.778, 257.04) um. A placement blockage and obstructions on every metal layer keep our cells and wires
-out of it. On M1 to M3 the obstructions start 24 nm inside the notch, so that the rails along its edges
-stay whole. On M4 they start 96 nm inside, because the router keeps 72 nm from an obstruction there and
-the estimate pins end on the edge. From M5 up they start 1 um short of the edge, so that the supply
-straps end clear of the notch.
+On runs 34 and 36 the notch is the north-east corner of the bounding box, from (181.656, 141.48) um
+to (302.778, 257.04) um, as on run 31. A placement blockage and obstructions on every metal layer keep
+our cells and wires out of it. On M1 to M3 the obstructions start 24 nm inside the notch, so that the
+rails along its edges stay whole. On M4 they start 96 nm inside, because the router keeps 72 nm from an
+obstruction there and the estimate pins end on the edge. From M5 up they start 1 um short of the edge,
+so that the supply straps end clear of the notch.
 
 The abstract is written after those blockages and obstructions are removed in the writing session,
 because it would otherwise report them as obstructions of ours and close the notch to the FFT. Its
@@ -294,19 +333,20 @@ overlap our box in the notch, where the abstract holds no pin and no obstruction
 
 ``flow/abstract_check.py`` runs in ``make handoff``. It holds the abstract to the die outline, finds
 obstructions on M1 to M7 in both legs and supply pins on VDD and VSS, and fails if any pin or obstruction
-reaches more than 0.024 um into the notch. On run 31 the deepest shape reaches 0.009 um past the edge.
-These are the M1 and M2 rails along the notch's south edge, which are shared with the rows below. Three
-short M3 shapes on the same edge reach 0.005 um into it. The FFT should keep its own halo to the notch
-edges.
+reaches more than 0.024 um into the notch. It passed on the abstracts of runs 34 and 36 in the release
+run, which kept only the verdict. On run 31, not measured again, the deepest shape reached 0.009 um past
+the edge. These were the M1 and M2 rails along the notch's south edge, which are shared with the rows
+below, and three short M3 shapes on the same edge reached 0.005 um into it. The FFT should keep its own
+halo to the notch edges.
 
 Power
 -----
 
 The block has one supply, VDD with VSS, at 0.70 V at the typical corner and 0.63 V at the slow one. It is
 fed from bumps on a 50 um grid over the L, none over the notch. VDD and VSS bumps alternate in a
-checkerboard, 13 of each on runs 18 and 31, with 16 um pads on the 2 um M9 straps, which run every 6.25 um. The
-bump centres are at 25 um plus multiples of 50 um in x and y, and the grid's lower-left bump (25, 25) um
-is VDD.
+checkerboard, 13 of each on runs 18, 31, 34 and 36, with 16 um pads on the 2 um M9 straps, which run
+every 6.25 um. The bump centres are at 25 um plus multiples of 50 um in x and y, and the grid's
+lower-left bump (25, 25) um is VDD.
 
 The SRAMs' power is not characterized. Their Liberty views give leakage and the internal energy of
 their pins, mostly that of the clock, and each macro is taken to draw a fixed power on top, as the
@@ -329,20 +369,27 @@ The power reports take the gate-level activity that sign-off's power runs record
 simulation of that workload's own bench run on the routed netlist, and the typical-corner parasitics that
 sign-off extracted. From these the layout tool reports the power of each cell group, with the fixed
 macro figures added. The clock network is the clock tree's buffers and the clock gates, and the
-registers include the power at their own clock pins. The reports of run 31 agree with sign-off's totals
-to 0.003 mW:
+registers include the power at their own clock pins. On run 31 these reports agreed with sign-off's
+totals to 0.003 mW.
 
-===========  =======  =========  =====  ===============  ======  ==============  ============
-workload     clock    registers  logic  macros           total   standard cells  of full load
-===========  =======  =========  =====  ===============  ======  ==============  ============
-full load    16.84    11.58      16.19  113.65 (est.)    158.26  44.62           100%
-idle         1.73     0.49       0.13   38.71 (est.)     41.05   2.34            5.3%
-partial      6.10     3.32       4.10   71.12 (est.)     84.63   13.51           30.3%
-===========  =======  =========  =====  ===============  ======  ==============  ============
+The release run kept no split by group from the hand-off reports of runs 34 and 36. The table therefore
+gives sign-off's own figures for run 34, from the whole sign-off run at full load and from the idle and
+partial-load power runs on the same layout, in sign-off's clock, sequential and combinational groups:
+
+===========  =======  ==========  =============  ===============  ======  ==============  ============
+workload     clock    sequential  combinational  macros           total   standard cells  of full load
+===========  =======  ==========  =============  ===============  ======  ==============  ============
+full load    17.17    11.49       16.39          113.65 (est.)    158.69  45.05           100%
+idle         1.74     0.49        0.14           38.71 (est.)     41.07   2.36            5.2%
+partial      6.22     3.29        4.15           71.12 (est.)     84.79   13.67           30.3%
+===========  =======  ==========  =============  ===============  ======  ==============  ============
 
 All figures are in mW at the typical corner. Standard-cell power is the total less the macros, which is
 what the specification's idle (15%) and partial-load (40%) budgets are held to. Glitches are not
-counted, because the activity comes from a simulation without cell delays.
+counted, because the activity comes from a simulation without cell delays. ECO 1's sign-off run gives the
+same full-load figures for run 36 to 0.01 mW, and its idle and partial-load runs in the release run gave
+5.2% and 30.3% (run record "Releases 1.2 and 1.3"). Run 31's hand-off reports gave 158.26 mW at full
+load, of which 44.62 mW in standard cells, with 5.3% idle and 30.3% partial load.
 
 IR drop
 -------
@@ -355,20 +402,33 @@ must hold the bumps at the nominal supply.
 
 The IR reports summarize sign-off's static analysis of each rail at the full-load power, with each bump
 feeding the straps under its pad. A pad covers two or three straps of its own net and feeds each at four
-points along its length (104 points on VDD and 152 on VSS on run 31). On run 31, at 158.3 mW of which
-113.6 mW are the macros' estimates:
+points along its length (104 points on VDD and 152 on VSS on runs 31, 34 and 36). On run 34, at
+158.7 mW of which 113.6 mW are the macros' estimates:
 
 ====  ==========  ==============  ==============  ========================
 rail  worst drop  average drop    at 1.25 times   worst place
 ====  ==========  ==============  ==============  ========================
-VDD   11.45 mV    4.39 mV         2.05%           (192.73, 141.21) um
-      (1.64%)     (0.63%)
-VSS   10.24 mV    3.03 mV         1.83%           (181.36, 164.70) um
-      (1.46%)     (0.43%)
+VDD   13.62 mV    4.41 mV         2.43%           (191.35, 140.67) um
+      (1.95%)     (0.63%)
+VSS   9.94 mV     3.04 mV         1.78%           (180.87, 164.16) um
+      (1.42%)     (0.43%)
 ====  ==========  ==============  ==============  ========================
+
+ECO 1's sign-off run gives the same figures for run 36 to 0.01 mV. The VDD worst place lies in the east
+leg's top rows under the notch's south edge and the VSS one beside the notch's inner edge, as on run 31,
+which gave 1.64% on VDD and 1.46% on VSS. The rise on VDD is described in the run record "Release 1.2:
+spare cells".
 
 Each report also gives the worst drop at every macro. All IR figures are estimates, since the macro power
 is.
+
+1.6 GHz grade
+-------------
+
+Release 1.4 is a 1.6 GHz grade of the block, which is being built. Its views will be written to
+``build/handoff_1600mhz/``, and its clocks, timing models, power and IR figures follow in that release.
+Until then every clock, budget and figure in these notes belongs to the 1.5 GHz grade (releases 1.2 and
+1.3), and none of them applies to the faster grade.
 
 What is estimated
 -----------------
@@ -381,12 +441,21 @@ What is estimated
 What was not run
 ----------------
 
-- No SoC-level run has used the views. Neither the timing models nor the block's netlist and SPEF have
-  been timed inside an SoC, flat or hierarchical.
+- No SoC-level run has used the views of any release. Neither the timing models nor the block's netlist
+  and SPEF have been timed inside an SoC, flat or hierarchical.
 - A flat SoC analysis reads the block's netlist with its SPEF under the block's instance path. It can give
   hold inside the block a few picoseconds worse than the block's own analysis, since the clock ports are
-  driven by the SoC's tree rather than by the block's constraints. The block keeps +6.7 ps of hold at FF
-  (release 1.1, run 31, against +9.6 ps in release 1.0) for that difference. We have not measured how
-  much of it a flat run uses.
+  driven by the SoC's tree rather than by the block's constraints. Runs 34 and 36 keep +3.5 ps of hold at
+  FF for that difference, against +6.7 ps on run 31 and +9.6 ps on run 18, and the worst path now starts
+  at a port (``scan_in[12]``), where the SoC's own driver and clock arrival enter it directly. We have not
+  measured how much of it a flat run uses, so a flat SoC analysis should keep a hold margin of its own at
+  the block's ports.
 - The timing-model check compares the SS and FF models only. The TT model is written the same way, in a
   session of its own, and is not compared.
+- Some figures in these notes are run 31's and were not measured again on runs 34 and 36. They are the
+  timing-model table and the model figures quoted beside it (load points and differences from the flat
+  analysis), the abstract check's deepest shapes in the notch, and the agreement of the hand-off power
+  reports with sign-off's totals. The comparison of the layout tool's extraction with sign-off's rests on
+  the six-lane layout alone.
+- No single ``make handoff`` has built the views of both releases end to end on the final commit. ECO 1's
+  power reports were finished after a fix to the power report (run record "Releases 1.2 and 1.3").
