@@ -12,14 +12,14 @@ ECO 1 made on run 34's routed database with metal and vias alone. At the ports E
 response: a write to ``STATUS``, ``SYMBOLS``, ``TAG_ERRORS``, ``REPORTS`` or ``SEARCH_CYCLES`` completes
 with SLVERR on ``axi_bresp`` where release 1.2 answers OKAY (interface notes). No port, pin, outline or
 clock changes, and the paths at the ports keep their slack (``axi_bresp[1]`` to its port keeps +74.3 ps
-of hold at FF). A 1.6 GHz grade is being built as release 1.4 and has a section of its own below.
+of hold at FF). A 1.6 GHz grade of the same slot is release 1.4, with a section of its own below.
 
 =======  ===  =======  ========================================  ============================
 release  run  grade    layout                                    views
 =======  ===  =======  ========================================  ============================
 1.2      34   1.5 GHz  release 1.1's, with spare cells           ``build/handoff/``
 1.3      36   1.5 GHz  ECO 1 in metal and vias on run 34         ``build/handoff_eco1/``
-1.4           1.6 GHz  being built                               ``build/handoff_1600mhz/``
+1.4      39   1.6 GHz  release 1.3's logic, laid out at 625 ps       ``build/handoff_1600mhz/``
 =======  ===  =======  ========================================  ============================
 
 ``make handoff`` writes the views of releases 1.2 and 1.3 and says whether ECO 1 left the LEF abstract
@@ -425,10 +425,38 @@ is.
 1.6 GHz grade
 -------------
 
-Release 1.4 is a 1.6 GHz grade of the block, which is being built. Its views will be written to
-``build/handoff_1600mhz/``, and its clocks, timing models, power and IR figures follow in that release.
-Until then every clock, budget and figure in these notes belongs to the 1.5 GHz grade (releases 1.2 and
-1.3), and none of them applies to the faster grade.
+Release 1.4 (run 39) is the block's 1.6 GHz grade, for the SoC's faster part. It runs ``clk`` at 625 ps
+and ``axi_clk``, divided by two from it and edge-aligned, at 1,250 ps. Its logic is release 1.3's, and
+its outline, notch, pins, pin order, port budgets in ps, grid, bumps and supply are release 1.2's, so one
+slot takes either grade. ``make handoff`` writes its views to ``build/handoff_1600mhz/``, and its
+constraints there (``archerfish_cpm_func.sdc``) carry the 625 ps clock. The views of releases 1.2 and 1.3
+must not be mixed with these: the netlists, parasitics, Liberty models and LEF obstructions differ.
+
+The figures below come from the sign-off run with ``--record`` on run 39 and from ``make handoff`` on the
+same layout in the working copy.
+
+==========================================  ==========================  ==========================
+figure                                      release 1.4 (run 39)        releases 1.2 and 1.3
+==========================================  ==========================  ==========================
+mean register clock arrival, SS             385.1 ps (clk), 383.7 ps    365.6 ps, 361.3 ps
+                                            (axi_clk)
+mean register clock arrival, FF             221.4 ps, 221.8 ps          213.0 ps, 208.9 ps
+worst setup slack                           +2.9 ps (``est_valid``      +11.5 ps
+                                            to ingress, SS)
+worst hold slack                            +10.8 ps (FF)               +3.5 ps (FF)
+full-load power                             167.40 mW                   158.69 mW
+full-load standard-cell power               48.97 mW                    45.05 mW
+idle, partial load (cells)                  5.4%, 30.4%                 5.2%, 30.3%
+static drop, VDD and VSS                    11.86 mV (1.69%), 11.05 mV  13.62 mV (1.95%), 9.94 mV
+                                            (1.58%)                     (1.42%)
+==========================================  ==========================  ==========================
+
+The grade's timing-model check against flat timing passed at the slow and fast corners, with no group
+more than 1 ps apart. Its estimate inputs have the least setup margin in the block (+2.9 ps at SS),
+because their capture registers are clocked early against the mean arrival from which the input
+budget counts. The SoC should give the grade's estimate interface its full 240 ps and no less. Hold
+inside the block is +10.8 ps at FF, which covers the 4 to 6 ps that flat timing may lose against the
+block alone.
 
 What is estimated
 -----------------
