@@ -17,7 +17,19 @@ time.
   run, 73 minutes after it began.
 - ``.ci/run`` (``make ci``, ten steps): nine passed. ``grade_layout`` failed because its router check was
   killed for memory. Wall time 3,822 s, beside the sign-off run.
-- ``make signoff``, second invocation in the same clone: running when this record was committed.
+- ``make signoff``, second invocation in the same clone, alone: ``SIGNOFF PASS`` for all three with
+  ``--release`` (release 1.2 30 checks, ECO 1 31 checks with the frozen comparison and its goals, the
+  grade 30 checks with its recorded figures), and every own check passed on each layout, the grade's pins
+  against release 1.2's among them. Exit 0 after 6,124 s.
+- ``make handoff`` in the same clone: the views of all three, with the timing-model and abstract checks
+  passing on each, in 169 s. ECO 1 changes the LEF abstract in its obstructions only, as before.
+- ``.ci/run`` with an empty ``HOME`` in a second clone of the same commit, alone but for the hand-off:
+  still running when this record was committed, with function, eco, flow, early, layout and
+  grade_early passed.
+
+The three routed DEFs in the clone equal the working copy's byte for byte (release 1.2 1718dcff, ECO 1
+51e7cf30, the grade 7179958b). The grade's sign-off there gave setup +2.9 ps, hold +10.8 ps, 167.4 mW
+and 1.695% static drop, as on the working copy.
 
 The first invocation built all three layouts from the empty ``build/`` in the clone, and the release
 1.2 DEF there equals the recorded one. Its ECO 1 run stopped with ``Killed`` while the CI clone's layout
@@ -36,6 +48,4 @@ sign-off run in the same clone on the layouts that the first had built there.
 What was not run
 ----------------
 
-- ``make handoff`` and a CI run alone in a fresh clone of the release commit were not run at the time
-  of writing (see the README for their state).
 - No SoC-level run used the views of any release.
