@@ -24,8 +24,8 @@ time.
 - ``make handoff`` in the same clone: the views of all three, with the timing-model and abstract checks
   passing on each, in 169 s. ECO 1 changes the LEF abstract in its obstructions only, as before.
 - ``.ci/run`` with an empty ``HOME`` in a second clone of the same commit, alone but for the hand-off:
-  still running when this record was committed, with function, eco, flow, early, layout and
-  grade_early passed.
+  all ten steps of ``make ci`` passed in 2,351 s (it overlapped the sign-off run's last checks and the
+  hand-off).
 
 The three routed DEFs in the clone equal the working copy's byte for byte (release 1.2 1718dcff, ECO 1
 51e7cf30, the grade 7179958b). The grade's sign-off there gave setup +2.9 ps, hold +10.8 ps, 167.4 mW
