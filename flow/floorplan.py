@@ -66,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--slot", choices=["l", "rect"], default="l")
+    parser.add_argument("--arrangement", choices=["west", "split"], default="west")
     args = parser.parse_args()
 
     sizes = read_sizes()
@@ -94,6 +96,10 @@ def main():
     expected = {"fakeram_256x128": 16, "fakeram7_256x32": 2, "fakeram7_64x256": 1, "fakeram7_128x64": 2}
     if macro_counts != expected:
         sys.exit(f"floorplan.py: macros {macro_counts}, expected {expected}")
+
+    if args.slot == "rect":
+        rect_plan(args, sizes, cell_area, scan_area, macro_area)
+        return
 
     l_core = (cell_area + macro_area) / UTILIZATION
 
@@ -211,6 +217,162 @@ def main():
               f"utilization over the L {(cell_area + macro_area) / l_area:.1%} at synthesis, "
               f"{(cell_area + scan_area + macro_area) / l_area:.1%} with the scan flops"]
     print("\n".join(report))
+
+
+# RECTANGULAR SLOT
+# The derivative's slot is a rectangle 207 um tall between the channel estimators (north) and the positioning
+# DSP (south). Banks stand two to a column, flush with the north core edge, and the strip below them holds
+# the back end next to the south pins. 'west' puts the four bank pairs together at the west edge with the
+# logic east of them. 'split' puts two pairs at each side with the logic in a column between them.
+SLOT_HEIGHT = 207.0
+RECT_BANKS_PER_COLUMN = 2
+PIN_KEEPOUT = 4.0         # from a macro standing on the south core edge to the nearest pin
+MACRO_GRID = 0.048
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 3)
+
+
+# Placement puts a macro's corner on the 48 nm grid, so each bank's place is snapped down to it, and the
+# top bank stays inside the core.
+def column_places(top, bank_height):
+    places = []
+    for row in range(RECT_BANKS_PER_COLUMN):
+        places.append(snap_down(top - bank_height, MACRO_GRID))
+        top = places[-1] - MACRO_GAP
+    return places
+
+
+def pair_slots(x, top, bank_width, bank_height, pairs):
+    slots = []
+    for pair in range(pairs):
+        for column, orient in enumerate(("MY", "R0")):
+            for y in column_places(top, bank_height):
+                slots.append((snap_up(x, SITE_WIDTH), y, orient))
+            x = snap_up(x, SITE_WIDTH) + bank_width + (BANK_CHANNEL if column == 0 else MACRO_GAP)
+    return slots, snap_up(x - MACRO_GAP, SITE_WIDTH)
+
+
+def rect_plan(args, sizes, cell_area, scan_area, macro_area):
+    core_height = round(math.floor((SLOT_HEIGHT - 2 * CORE_MARGIN) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT, 3)
+    die_height = round(core_height + 2 * CORE_MARGIN, 3)
+    core_width = snap_up((cell_area + macro_area) / UTILIZATION / core_height, SITE_WIDTH)
+    die_width = round(core_width + 2 * CORE_MARGIN, 3)
+    x0 = y0 = CORE_MARGIN
+    x1 = round(x0 + core_width, 3)
+    y1 = round(y0 + core_height, 3)
+
+    # BANKS
+    bank_width, bank_height = sizes["fakeram_256x128"]
+    pair_width = 2 * bank_width + BANK_CHANNEL
+    bank_bottom = column_places(y1, bank_height)[-1]
+    column_height = round(y1 - bank_bottom, 3)
+    if args.arrangement == "west":
+        slots, west_east = pair_slots(x0, y1, bank_width, bank_height, 4)
+        blocks = [(x0, bank_bottom, west_east, y1)]
+        logic_x0, logic_x1 = west_east, x1
+    else:
+        slots, west_east = pair_slots(x0, y1, bank_width, bank_height, 2)
+        east_x0 = snap(x1 - 2 * pair_width - MACRO_GAP, SITE_WIDTH)
+        east_slots, east_east = pair_slots(east_x0, y1, bank_width, bank_height, 2)
+        while east_east > x1 + 1e-6:
+            east_x0 = round(east_x0 - SITE_WIDTH, 3)
+            east_slots, east_east = pair_slots(east_x0, y1, bank_width, bank_height, 2)
+        slots += east_slots
+        blocks = [(x0, bank_bottom, west_east, y1), (east_x0, bank_bottom, east_east, y1)]
+        logic_x0, logic_x1 = west_east, east_x0
+
+    # OTHER MEMORIES
+    # Calibration memories stand against the east side of the (west) bank block at its south end, pins east
+    # into the logic. Tracker memories stand back to back on the south edge under that block's east pair,
+    # pins facing out to either side. The profile memory stands on the south edge at the east end of the
+    # logic, pins west towards the lanes.
+    calib_width, calib_height = sizes["fakeram7_256x32"]
+    calib_x = snap_up(logic_x0 + MACRO_GAP, SITE_WIDTH)
+    calib_slots = [(calib_x, bank_bottom, "MY"), (calib_x, snap_up(bank_bottom + calib_height + MACRO_GAP, MACRO_GRID), "MY")]
+    tracker_width, tracker_height = sizes["fakeram7_128x64"]
+    tracker_x = snap(logic_x0 - pair_width / 2 - tracker_width, SITE_WIDTH)
+    tracker_slots = [(tracker_x, y0, "R0"), (snap_up(tracker_x + tracker_width + MACRO_GAP, SITE_WIDTH), y0, "MY")]
+    profile_width, profile_height = sizes["fakeram7_64x256"]
+    profile_x = snap(logic_x1 - profile_width - (MACRO_GAP if args.arrangement == "split" else 0), SITE_WIDTH)
+    logic_box = (logic_x0, y0, logic_x1, y1)
+    strip_box = (x0, y0, x1, bank_bottom)
+
+    core_area = core_width * core_height
+    free_area = core_area - macro_area
+    lines = ["# Generated by flow/floorplan.py from the synthesized netlist; do not edit.",
+             f"set slot rect",
+             f"set arrangement {args.arrangement}",
+             f"set cell_area {cell_area:.1f}",
+             f"set scan_area {scan_area:.1f}",
+             f"set macro_area {macro_area:.1f}",
+             f"set core_area {core_area:.1f}",
+             f"set die_box {{0 0 {die_width} {die_height}}}",
+             f"set core_box {{{x0} {y0} {x1} {y1}}}",
+             "set notch_box {}",
+             "set corner {}",
+             "set bank_slots {" + " ".join(f"{{{sx} {sy} {so}}}" for sx, sy, so in slots) + "}",
+             "set bank_blocks {" + " ".join("{" + " ".join(str(v) for v in box) + "}" for box in blocks) + "}",
+             "set calibration_slots {" + " ".join(f"{{{sx} {sy} {so}}}" for sx, sy, so in calib_slots) + "}",
+             "set tracker_slots {" + " ".join(f"{{{sx} {sy} {so}}}" for sx, sy, so in tracker_slots) + "}",
+             f"set profile_slot {{{profile_x} {y0} R0}}",
+             "set logic_box {" + " ".join(str(v) for v in logic_box) + "}",
+             "set strip_box {" + " ".join(str(v) for v in strip_box) + "}"]
+
+    # BROADCAST AND LANES
+    # The broadcast's first stage sits where the read tree leaves the banks, beside the calibration
+    # memories. The lanes take the logic above the profile memory and below the front end.
+    calib_east = calib_x + calib_width
+    lines.append(f"set broadcast_point {{{round(calib_east + 4, 3)} {round(bank_bottom + calib_height, 3)}}}")
+    lane_box = (round(calib_east + 2, 3), round(y0 + profile_height + 4, 3), logic_x1, round(y1 - 40, 3))
+    lines.append("set lane_box {" + " ".join(str(v) for v in lane_box) + "}")
+
+    # PINS
+    # Estimates enter on the north edge over the logic, clear of the banks. The south edge takes the
+    # report, AXI, control and scan pins, none in front of a memory that stands on it.
+    middle = (logic_x0 + logic_x1) / 2
+    lines.append(f"set estimate_pin_span {{{round(middle - 20, 3)} {round(middle + 20, 3)}}}")
+    south_blocked = [(tracker_x - PIN_KEEPOUT, tracker_slots[1][0] + tracker_width + PIN_KEEPOUT),
+                     (profile_x - PIN_KEEPOUT, profile_x + profile_width + PIN_KEEPOUT)]
+    lines.append("set south_blocked {" + " ".join(f"{{{round(a, 3)} {round(b, 3)}}}" for a, b in south_blocked) + "}")
+    report_high = profile_x - PIN_KEEPOUT
+    lines.append(f"set report_pin_span {{{round(report_high - 24, 3)} {round(report_high, 3)}}}")
+    lines.append(f"set control_pin_span {{{round(report_high - 34, 3)} {round(report_high - 26, 3)}}}")
+    axi_high = tracker_x - PIN_KEEPOUT
+    lines.append(f"set axi_pin_span {{{round(axi_high - 36, 3)} {round(axi_high, 3)}}}")
+
+    # Each chain's two pins stand together. The chains of clk spread evenly over the free length of the
+    # south edge, since each takes a band of flops across the width, and those of axi_clk stand beside the
+    # AXI pins.
+    free = []
+    start = x0 + 5
+    for low, high in sorted(south_blocked):
+        if low - 2 > start:
+            free.append((start, low - 2))
+        start = max(start, high + 2)
+    if x1 - 5 > start:
+        free.append((start, x1 - 5))
+    length = sum(high - low for low, high in free)
+
+    def along(distance):
+        for low, high in free:
+            if distance <= high - low:
+                return low + distance
+            distance -= high - low
+        return free[-1][1]
+    places = [along((chain + 0.5) * length / 14) for chain in range(14)]
+    places += [round(axi_high - 36 - 6 * (chain + 1), 3) for chain in range(2)]
+    lines.append("set scan_pin_places {" + " ".join(f"{x:.3f}" for x in places) + "}")
+
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print("\n".join([f"cells {cell_area:.0f} um2, scan swap adds {scan_area:.0f}",
+                     f"macros {macro_area:.0f} um2",
+                     f"die {die_width} x {die_height} um ({die_width * die_height:.0f} um2), core {core_width} x {core_height}",
+                     f"arrangement {args.arrangement}: logic column {logic_x0} to {logic_x1}, strip below the banks "
+                     f"{core_height - column_height:.2f} um tall",
+                     f"free core area {free_area:.0f} um2, utilization over the core {(cell_area + macro_area) / core_area:.1%} "
+                     f"at synthesis, {(cell_area + scan_area + macro_area) / core_area:.1%} with the scan flops"]))
 
 
 if __name__ == "__main__":

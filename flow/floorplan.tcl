@@ -21,31 +21,33 @@ source $platform/openRoad/make_tracks.tcl
 # NOTCH
 # The channel estimator's FFT sits in the north-east notch. Rows there are cut back to the corner, and the
 # notch is blocked for placement and for every metal layer so that nothing of ours lands in it.
-lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= [to_dbu $notch_y0] || [$box xMax] <= [to_dbu $notch_x0]} continue
-    set site [$row getSite]
-    set sites [expr {([to_dbu $notch_x0] - [$box xMin]) / [$site getWidth]}]
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
-}
-odb::dbBlockage_create $block [to_dbu $notch_x0] [to_dbu $notch_y0] [to_dbu $notch_x1] [to_dbu $notch_y1]
+if {[llength $notch_box]} {
+    lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [to_dbu $notch_y0] || [$box xMax] <= [to_dbu $notch_x0]} continue
+        set site [$row getSite]
+        set sites [expr {([to_dbu $notch_x0] - [$box xMin]) / [$site getWidth]}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+    }
+    odb::dbBlockage_create $block [to_dbu $notch_x0] [to_dbu $notch_y0] [to_dbu $notch_x1] [to_dbu $notch_y1]
 
-# Our metal may reach at most 24 nm (half the M4 pitch) into the notch. On M1 to M3 the obstructions
-# start 24 nm inside it, so that the rails along its edges stay whole. On M4 they start 96 nm inside,
-# because the router keeps 72 nm from an obstruction there and the estimate pins end on the notch edge.
-# At 0.1 um on M2 and M3 the router laid signal wires on the tracks just inside the edge, 54 nm deep.
-# From M5 up they start 1 um short of it, so that the supply straps, which the grid generator stops at an
-# obstruction, end clear of the notch.
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set margin [dict get {1 0.024 2 0.024 3 0.024 4 0.096 5 -1.0} [expr {min([$layer getRoutingLevel], 5)}]]
-    odb::dbObstruction_create $block $layer [to_dbu [expr {$notch_x0 + $margin}]] [to_dbu [expr {$notch_y0 + $margin}]] \
-        [to_dbu $notch_x1] [to_dbu $notch_y1]
+    # Our metal may reach at most 24 nm (half the M4 pitch) into the notch. On M1 to M3 the obstructions
+    # start 24 nm inside it, so that the rails along its edges stay whole. On M4 they start 96 nm inside,
+    # because the router keeps 72 nm from an obstruction there and the estimate pins end on the notch edge.
+    # At 0.1 um on M2 and M3 the router laid signal wires on the tracks just inside the edge, 54 nm deep.
+    # From M5 up they start 1 um short of it, so that the supply straps, which the grid generator stops at an
+    # obstruction, end clear of the notch.
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set margin [dict get {1 0.024 2 0.024 3 0.024 4 0.096 5 -1.0} [expr {min([$layer getRoutingLevel], 5)}]]
+        odb::dbObstruction_create $block $layer [to_dbu [expr {$notch_x0 + $margin}]] [to_dbu [expr {$notch_y0 + $margin}]] \
+            [to_dbu $notch_x1] [to_dbu $notch_y1]
+    }
 }
 
 # MACROS

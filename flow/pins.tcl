@@ -1,3 +1,21 @@
+# RECTANGULAR SLOT
+# Estimates enter on the north edge and every other signal on the south edge. The west and east edges
+# face other instances of the block and take no pins.
+if {[info exists slot] && $slot eq "rect"} {
+    set_io_pin_constraint -pin_names [get_ports {est_*}] -region top:[join $estimate_pin_span -]
+    set_io_pin_constraint -pin_names [get_ports {rpt_*}] -region bottom:[join $report_pin_span -]
+    set_io_pin_constraint -pin_names [get_ports {axi_*}] -region bottom:[join $axi_pin_span -]
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n test_mode scan_en}] -region bottom:[join $control_pin_span -]
+    set chain 0
+    foreach x $scan_pin_places {
+        set_io_pin_constraint -pin_names [get_ports [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]] \
+            -region bottom:[expr {$x - 1.5}]-[expr {$x + 1.5}]
+        incr chain
+    }
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 4 -min_distance_in_tracks
+    return
+}
+
 # ESTIMATE PINS
 # The estimates enter on the inner edge of the notch, which faces east, starting at its southern end next
 # to the front end. They are placed one by one because place_pins serves only the die's outer edges.
