@@ -58,3 +58,36 @@ proc drop_dangling {net} {
         set net $input
     }
 }
+
+# The rectangular slot puts every scan port on the south edge. The placement stage has the floorplan's
+# geometry loaded; later stages read its slot from the file, in an interpreter of its own, so that none of
+# its names reach the stage's scope.
+proc rect_slot {} {
+    if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} { return 1 }
+    if {[info exists ::slot]} { return [expr {$::slot eq "rect"}] }
+    set geometry [interp create -safe]
+    set file [open $::env(FLOW_DIR)/floorplan/geometry.tcl]
+    $geometry eval [read $file]
+    close $file
+    set rect [$geometry eval {expr {[info exists slot] && $slot eq "rect"}}]
+    interp delete $geometry
+    return $rect
+}
+
+proc port_location {name} {
+    lassign [[$::block findBTerm $name] getFirstPinLocation] found x y
+    return [list $x $y]
+}
+
+# Manhattan distances in micrometres from a chain's scan input port to the SI pin of its head, and from the
+# QN pin of its tail to its scan output port.
+proc end_reach {chain head tail} {
+    lassign [port_location "scan_in\[$chain\]"] in_x in_y
+    lassign [port_location "scan_out\[$chain\]"] out_x out_y
+    lassign [[$head findITerm SI] getAvgXY] found head_x head_y
+    lassign [[$tail findITerm QN] getAvgXY] found tail_x tail_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set head_reach [expr {double(abs($head_x - $in_x) + abs($head_y - $in_y)) / $dbu}]
+    set tail_reach [expr {double(abs($tail_x - $out_x) + abs($tail_y - $out_y)) / $dbu}]
+    return [list $head_reach $tail_reach]
+}

@@ -71,26 +71,48 @@ proc reaches_scan_out {net} {
     return 0
 }
 
+# In the rectangular slot every scan port is on the south edge, and a chain is rotated to the pair within
+# the tolerance that lies nearest its ports, even where its present ends are within it.
+set near_ports [rect_slot]
+
 set rotated 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set clock [expr {$chain < 14 ? "clk" : "axi_clk"}]
     set members [chain_members $chain]
     set count [llength $members]
     set ends [expr {max([off_mean $clock [lindex $members 0]], [off_mean $clock [lindex $members end]])}]
-    if {$ends <= $end_tolerance} continue
-
-    # The first neighbouring pair within the tolerance, or else the closest pair of the chain.
-    set cut -1
-    set best inf
-    for {set k 1} {$k < $count} {incr k} {
-        set pair [expr {max([off_mean $clock [lindex $members $k]], [off_mean $clock [lindex $members [expr {$k - 1}]]])}]
-        if {$pair < $best} {
-            set best $pair
-            set cut $k
+    if {$near_ports} {
+        # Of the neighbouring pairs within the tolerance, the one nearest the ports, or else the closest pair
+        # to the mean. The present ends count as the pair before the first flop.
+        set cut 0
+        set best $ends
+        set best_reach [tcl::mathop::+ {*}[end_reach $chain [lindex $members 0] [lindex $members end]]]
+        for {set k 1} {$k < $count} {incr k} {
+            set pair [expr {max([off_mean $clock [lindex $members $k]], [off_mean $clock [lindex $members [expr {$k - 1}]]])}]
+            set reach [tcl::mathop::+ {*}[end_reach $chain [lindex $members $k] [lindex $members [expr {$k - 1}]]]]
+            if {$pair <= $end_tolerance ? ($best > $end_tolerance || $reach < $best_reach) : $pair < $best} {
+                set best $pair
+                set best_reach $reach
+                set cut $k
+            }
         }
-        if {$pair <= $end_tolerance} break
+        if {!$cut} continue
+    } else {
+        if {$ends <= $end_tolerance} continue
+
+        # The first neighbouring pair within the tolerance, or else the closest pair of the chain.
+        set cut -1
+        set best inf
+        for {set k 1} {$k < $count} {incr k} {
+            set pair [expr {max([off_mean $clock [lindex $members $k]], [off_mean $clock [lindex $members [expr {$k - 1}]]])}]
+            if {$pair < $best} {
+                set best $pair
+                set cut $k
+            }
+            if {$pair <= $end_tolerance} break
+        }
+        if {$best >= $ends} continue
     }
-    if {$best >= $ends} continue
     set first [lindex $members 0]
     set last [lindex $members end]
     set head [lindex $members $cut]
@@ -118,3 +140,13 @@ dict for {clock corners} $clock_mean {
     dict for {corner mean} $corners { puts [format "scan ends: %s mean arrival %.1f ps at %s" $clock $mean $corner] }
 }
 puts "scan ends: $rotated of 16 chains rotated"
+if {$near_ports} {
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set clock [expr {$chain < 14 ? "clk" : "axi_clk"}]
+        set members [chain_members $chain]
+        lassign [end_reach $chain [lindex $members 0] [lindex $members end]] head_reach tail_reach
+        puts [format "scan ends: chain %d, %d flops, ends %.1f and %.1f um from the ports, %.1f ps off the mean" \
+            $chain [llength $members] $head_reach $tail_reach \
+            [expr {max([off_mean $clock [lindex $members 0]], [off_mean $clock [lindex $members end]])}]]
+    }
+}

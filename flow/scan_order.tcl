@@ -11,9 +11,9 @@
 set order_allowance 3.0
 
 # Leaf groups are taken latest first and cut into tiers no wider than the allowance. Each tier runs along
-# the band, east and west in turn, with the groups of one branch of the tree together. Single groups are
-# then moved wherever they shorten the links without breaking the allowance. Sorting on arrival alone would
-# cross the band once a group.
+# the band, east and west in turn (north and south in the rectangular slot, whose bands stand upright),
+# with the groups of one branch of the tree together. Single groups are then moved wherever they shorten
+# the links without breaking the allowance. Sorting on arrival alone would cross the band once a group.
 #
 # A step between leaves whose common clock net lies three or more buffers up loses most of the reconvergence
 # credit and failed hold after routing in one case of six, and in two of three where the common net lay six or
@@ -23,6 +23,7 @@ set branch_levels {2 5}
 set branch_charges {20 60}
 
 source $::env(FLOW_ROOT)/flow/scan_chains.tcl
+set upright_bands [rect_slot]
 
 proc pin_location {pin} {
     lassign [$pin getAvgXY] found x y
@@ -78,6 +79,12 @@ proc link_cost {from to} {
         if {$near ne $far} { set cost [expr {$cost + $extra}] }
     }
     return $cost
+}
+
+# A group's place along its band
+proc along {group} {
+    if {$::upright_bands} { return $::group_y($group) }
+    return $::group_x($group)
 }
 
 proc fits {from to} {
@@ -189,10 +196,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set east 1
     foreach leaf [concat $ranked [list ""]] {
         if {$leaf eq "" || ([llength $tier] && $group_arrival([lindex $tier 0]) - $group_arrival($leaf) > $order_allowance)} {
-            set placed [lsort -command {apply {{a b} { expr {$::group_x($a) - $::group_x($b)} }}} $tier]
+            set placed [lsort -command {apply {{a b} { expr {[along $a] - [along $b]} }}} $tier]
             for {set level 0} {$level < [llength $branch_levels]} {incr level} {
                 set centre {}
-                foreach group $tier { dict lappend centre [lindex $group_branches($group) $level] $group_x($group) }
+                foreach group $tier { dict lappend centre [lindex $group_branches($group) $level] [along $group] }
                 set centre [dict map {branch xs} $centre { expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])} }]
                 set placed [lmap entry [lsort -real -index 0 [lmap group $placed {
                     list [dict get $centre [lindex $group_branches($group) $level]] $group
