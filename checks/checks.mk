@@ -68,10 +68,13 @@ check-spares:
 # the ones that must pass. The broken scan netlists are made here from the stitched one. The hold-buffer
 # count meets its cases in tests/cases/hold_buffers/, and its passing case must give each class's figure.
 # The spare-cell cases are far smaller than the block, so all but the last lift the cap on their share.
+# The rectangular slot's floorplan cases stand in a folder of their own with the geometry that selects it.
 CASES := tests/cases/checks
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 EXPECT := python3 checks/expect.py
 FLOORPLAN := python3 checks/floorplan_check.py --flow $(CASES)/flow_settings.tcl
+RECT_CASES := $(CASES)/floorplan_rect
+FLOORPLAN_RECT := $(FLOORPLAN) --geometry $(RECT_CASES)/geometry.tcl
 HOLD_CASES := tests/cases/hold_buffers
 SPARE_CASES := tests/cases/spares
 HOLD_BUFFERS := python3 flow/hold_buffers.py --geometry $(HOLD_CASES)/geometry.tcl
@@ -103,6 +106,28 @@ check-selftest:
 		-- $(FLOORPLAN) $(CASES)/floorplan/chain_branch.def; \
 	run $(EXPECT) --name floorplan_chain_sync --fails "CHECK floorplan_scan FAIL: chain 5 ends on the synchronizer" \
 		-- $(FLOORPLAN) $(CASES)/floorplan/chain_ends_on_sync.def; \
+	run $(EXPECT) --name floorplan_rect_good --prints "CHECK floorplan_outline PASS" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/good.def; \
+	run $(EXPECT) --name floorplan_rect_notch --fails "CHECK floorplan_outline FAIL: blockages (M1, M2" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/notch_blockage.def; \
+	run $(EXPECT) --name floorplan_rect_crowded --fails "CHECK floorplan_utilization FAIL: cells and macros fill 89.29% of the core box" \
+		-- $(FLOORPLAN) --geometry $(RECT_CASES)/geometry_small.tcl $(RECT_CASES)/crowded_core.def --only utilization; \
+	run $(EXPECT) --name floorplan_rect_keepout --fails "CHECK floorplan_keepouts FAIL: 1 cell sits within the keep-out" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/keepout.def; \
+	run $(EXPECT) --name floorplan_rect_west_pin --fails "CHECK floorplan_pins FAIL: 1 pin of the south edge is on the west edge" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/scan_pin_west.def; \
+	run $(EXPECT) --name floorplan_rect_est_south --fails "CHECK floorplan_pins FAIL: 1 pin of the north edge is on the south edge" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/est_pin_south.def; \
+	run $(EXPECT) --name floorplan_rect_est_banks --fails "CHECK floorplan_pins FAIL: 1 est_* pin lies beyond the logic column" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/est_pin_over_banks.def; \
+	run $(EXPECT) --name floorplan_rect_pin_memory --fails "CHECK floorplan_pins FAIL: 1 south pin stands within the spans" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/pin_at_profile.def; \
+	run $(EXPECT) --name floorplan_rect_bank --fails "CHECK floorplan_macros FAIL: history/bank_0_0 (fakeram_256x128) is not in the bank blocks" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/bank_in_logic.def; \
+	run $(EXPECT) --name floorplan_rect_wire_m8 --fails "CHECK floorplan_layers FAIL: 1 signal net uses layers above M7" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/wire_on_m8.def; \
+	run $(EXPECT) --name floorplan_rect_chain_clock --fails "CHECK floorplan_scan FAIL: chain 14 should hold only axi_clk" \
+		-- $(FLOORPLAN_RECT) $(RECT_CASES)/chain_crosses_clock.def; \
 	run $(EXPECT) --name vt_mix_good -- python3 checks/vt_mix.py $(CASES)/clock_gating_good.v; \
 	run $(EXPECT) --name vt_mix_bad --fails "CHECK vt_mix FAIL: SLVT is 30.00%" \
 		-- python3 checks/vt_mix.py $(CASES)/vt_mix_bad.v; \

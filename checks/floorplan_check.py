@@ -34,6 +34,22 @@ TRACKER = "fakeram7_128x64"
 MACRO_COUNTS = {HISTORY: 16, CALIBRATION: 2, PROFILE: 1, TRACKER: 2}
 PARTS = ("notch", "utilization", "keepouts", "pins", "macros", "layers", "scan")
 
+# RECTANGULAR SLOT
+# The derivative's slot has no notch, so its outline part takes the notch part's place. Its budget is the
+# whole core box, and the regions that the floorplan script writes (bank blocks, logic column, strip under
+# the banks) are reported without a budget of their own.
+RECT_PARTS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan")
+SLOT_HEIGHT_UM = 207.0
+RECT_NORTH_PREFIXES = ("est_",)
+RECT_SOUTH_PREFIXES = ("rpt_", "axi_", "scan_")
+RECT_SOUTH_NAMES = ("clk", "rst_n", "test_mode")
+REGIONS = ("banks", "logic", "strip")
+# Macro placement moves a macro onto the 48 nm grid above the slot it was given, so a macro may stand out of
+# its region by up to that much.
+MACRO_SNAP_UM = 0.048
+REGION_TITLES = {"banks": "the bank blocks", "logic": "the logic column", "strip": "the strip under the banks",
+                 "outside": "no region of the core"}
+
 
 class Floorplan:
     """The die, the notch as drawn and the parts of the L, all in database units."""
@@ -90,6 +106,9 @@ class Floorplan:
             return "east"
         return "notch"
 
+    def describe(self, box):
+        return f"the {self.leg_of(box)} leg"
+
     def each(self, kind):
         for name, component in self.design.components.items():
             master = self.masters[name]
@@ -99,6 +118,81 @@ class Floorplan:
                 yield component, master
             elif kind == "cell" and not master.is_macro and not master.is_physical:
                 yield component, master
+
+
+class RectFloorplan(Floorplan):
+    """The rectangular slot: the die and core as drawn, with the regions that the floorplan script wrote."""
+
+    def __init__(self, design, technology, settings, geometry):
+        super().__init__(design, technology, settings)
+        self.notch = None
+        self.geometry = geometry
+        self.die_box = self.geometry_box("die_box")
+        self.core_box = self.geometry_box("core_box")
+        blocks = geometry.get("bank_blocks")
+        if not isinstance(blocks, list) or not blocks or not all(isinstance(block, list) for block in blocks):
+            raise CannotRun("the geometry sets no bank_blocks")
+        self.regions = {"banks": [self.to_box(block, "bank_blocks") for block in blocks],
+                        "logic": [self.geometry_box("logic_box")],
+                        "strip": [self.geometry_box("strip_box")]}
+        self.south_blocked = [tuple(self.to_units(value, "south_blocked") for value in span)
+                              for span in geometry.get("south_blocked", [])]
+
+    def to_units(self, value, name):
+        try:
+            return round(float(value) * self.units)
+        except (TypeError, ValueError):
+            raise CannotRun(f"the geometry's {name} holds {value!r}, not a number")
+
+    def to_box(self, values, name):
+        if not isinstance(values, list) or len(values) != 4:
+            raise CannotRun(f"the geometry's {name} is not a box of four numbers")
+        return tuple(self.to_units(value, name) for value in values)
+
+    def geometry_box(self, name):
+        if name not in self.geometry:
+            raise CannotRun(f"the geometry sets no {name}")
+        return self.to_box(self.geometry[name], name)
+
+    def region_of(self, box):
+        # Bank blocks come first and the logic column next, so the strip keeps only what lies under the banks.
+        centre_x = (box[0] + box[2]) / 2
+        centre_y = (box[1] + box[3]) / 2
+        for region in REGIONS:
+            if any(window[0] <= centre_x < window[2] and window[1] <= centre_y < window[3] for window in self.regions[region]):
+                return region
+        return "outside"
+
+    def describe(self, box):
+        return REGION_TITLES[self.region_of(box)]
+
+
+def read_geometry(path):
+    """The floorplan script's settings, one `set NAME VALUE` a line, with braced values read as nested lists."""
+    values = {}
+    for line in need_file(path, "geometry").read_text().splitlines():
+        match = re.match(r"set (\w+)\s+(.*)$", line.strip())
+        if not match:
+            continue
+        stack = [[]]
+        word = ""
+        for char in match.group(2) + " ":
+            if char in "{} \t" and word:
+                stack[-1].append(word)
+                word = ""
+            if char == "{":
+                stack.append([])
+            elif char == "}":
+                if len(stack) == 1:
+                    raise CannotRun(f"unbalanced braces in {path}: {line.strip()}")
+                inner = stack.pop()
+                stack[-1].append(inner)
+            elif not char.isspace():
+                word += char
+        if len(stack) != 1 or len(stack[0]) != 1:
+            raise CannotRun(f"cannot read {path}: {line.strip()}")
+        values[match.group(1)] = stack[0][0]
+    return values
 
 
 def counted(number, singular, plural):
@@ -228,19 +322,47 @@ def check_notch(plan, results):
     return reasons
 
 
+# OUTLINE
+
+def check_outline(plan, results):
+    reasons = []
+    x0, y0, x1, y1 = plan.die
+    results.figure("die_width_um", round(plan.um(plan.width), 3))
+    results.figure("die_height_um", round(plan.um(plan.height), 3))
+    results.figure("core_width_um", round(plan.um(plan.core[2] - plan.core[0]), 3))
+    results.figure("core_height_um", round(plan.um(plan.core[3] - plan.core[1]), 3))
+    if len(plan.design.die_points) > 2:
+        reasons.append(f"the DIEAREA is a polygon of {len(plan.design.die_points)} points, not a rectangle")
+    if any(abs(a - b) > 1 for a, b in zip(plan.die, plan.die_box)):
+        reasons.append(f"the die ({' '.join(f'{plan.um(v):.3f}' for v in plan.die)}) differs from the geometry's "
+                       f"die_box ({' '.join(f'{plan.um(v):.3f}' for v in plan.die_box)})")
+    if plan.um(plan.height) > SLOT_HEIGHT_UM:
+        reasons.append(f"the die is {plan.um(plan.height):.3f} um tall, more than the slot's {SLOT_HEIGHT_UM} um")
+    if any(abs(a - b) > 1 for a, b in zip(plan.core, plan.core_box)):
+        reasons.append(f"the rows span ({' '.join(f'{plan.um(v):.3f}' for v in plan.core)}), not the geometry's "
+                       f"core_box ({' '.join(f'{plan.um(v):.3f}' for v in plan.core_box)})")
+
+    # CORNERS
+    # A blockage over a corner of the die is what drew the L's notch, and has no place in the rectangle.
+    corners = {"south-west": (x0, y0), "south-east": (x1, y0), "north-west": (x0, y1), "north-east": (x1, y1)}
+    blockages = [("placement", b[1:]) for b in plan.design.placement_blockages if b[0] == "hard"]
+    blockages += [(layer, rect) for layer, rects in sorted(plan.design.layer_blockages.items()) for rect in rects]
+    for corner, (x, y) in corners.items():
+        found = sorted({kind for kind, rect in blockages if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]})
+        if found:
+            reasons.append(f"blockages ({', '.join(found)}) cover the die's {corner} corner")
+    return reasons
+
+
 # UTILIZATION
 
-def check_utilization(plan, results, stage, netlist_area):
-    core = plan.core
-    notch_in_core = clip(plan.notch, core)
-    notch_area = 0 if notch_in_core is None else (notch_in_core[2] - notch_in_core[0]) * (notch_in_core[3] - notch_in_core[1])
-    l_area = plan.um(plan.um((core[2] - core[0]) * (core[3] - core[1]) - notch_area))
+def placed_areas(plan, part_of):
+    """Cell, macro and spare-cell areas, and the placed cells' area by the part of the floorplan they lie in."""
     flow_physical = plan.settings.physical_cells()
 
-    # AREAS
     # The block's size figures leave the spare cells out, and their area is given apart.
     cell_area = macro_area = spare_area = 0.0
-    leg_cells = Counter()
+    part_cells = Counter()
     placed = 0
     for component, master in plan.each("cell"):
         if component.master in flow_physical:
@@ -252,9 +374,28 @@ def check_utilization(plan, results, stage, netlist_area):
         cell_area += area
         if component.status:
             placed += 1
-            leg_cells[plan.leg_of(component_box(component, master, plan.units))] += area
+            part_cells[part_of(component_box(component, master, plan.units))] += area
     for component, master in plan.each("macro"):
         macro_area += master.width * master.height
+    return cell_area, macro_area, spare_area, part_cells, placed
+
+
+def blocked_rects(plan):
+    """Hard placement blockages, and each macro grown by the keep-out."""
+    halo_x, halo_y, _ = plan.settings.halo(plan.units)
+    blocked = [b[1:] for b in plan.design.placement_blockages if b[0] == "hard"]
+    for component, master in plan.each("macro"):
+        box = component_box(component, master, plan.units)
+        blocked.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+    return blocked
+
+
+def check_utilization(plan, results, stage, netlist_area):
+    core = plan.core
+    notch_in_core = clip(plan.notch, core)
+    notch_area = 0 if notch_in_core is None else (notch_in_core[2] - notch_in_core[0]) * (notch_in_core[3] - notch_in_core[1])
+    l_area = plan.um(plan.um((core[2] - core[0]) * (core[3] - core[1]) - notch_area))
+    cell_area, macro_area, spare_area, leg_cells, placed = placed_areas(plan, plan.leg_of)
     utilization = 100.0 * (cell_area + macro_area) / l_area
     results.figure("l_core_area_um2", round(l_area, 1))
     results.figure("cell_area_um2", round(cell_area, 1))
@@ -277,11 +418,7 @@ def check_utilization(plan, results, stage, netlist_area):
                        f"(the {TARGET_PCT}% target plus room for repair before the clock tree)")
 
     # LEGS
-    halo_x, halo_y, _ = plan.settings.halo(plan.units)
-    blocked = [b[1:] for b in plan.design.placement_blockages if b[0] == "hard"]
-    for component, master in plan.each("macro"):
-        box = component_box(component, master, plan.units)
-        blocked.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+    blocked = blocked_rects(plan)
     for leg, window in plan.legs().items():
         leg_area = (window[2] - window[0]) * (window[3] - window[1])
         pieces = [piece for piece in (clip(rect, window) for rect in blocked) if piece]
@@ -294,6 +431,53 @@ def check_utilization(plan, results, stage, netlist_area):
             reasons.append(f"standard cells fill {share:.2f}% of the {leg} leg's free area, above the {LEG_LIMIT_PCT}% leg budget")
     if leg_cells["notch"]:
         reasons.append(f"{leg_cells['notch']:.1f} um2 of cells have their centre in the notch")
+    if stage != "floorplan" and placed == 0:
+        reasons.append("no standard cell is placed")
+    return reasons
+
+
+def check_rect_utilization(plan, results, stage, netlist_area):
+    core = plan.core
+    core_area = plan.um(plan.um((core[2] - core[0]) * (core[3] - core[1])))
+    cell_area, macro_area, spare_area, region_cells, placed = placed_areas(plan, plan.region_of)
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    results.figure("core_area_um2", round(core_area, 1))
+    results.figure("cell_area_um2", round(cell_area, 1))
+    results.figure("macro_area_um2", round(macro_area, 1))
+    results.figure("core_utilization_pct", round(utilization, 2))
+    results.figure("spare_cell_area_um2", round(spare_area, 1))
+    results.figure("core_utilization_with_spares_pct", round(100.0 * (cell_area + spare_area + macro_area) / core_area, 2))
+    reasons = []
+    if netlist_area is not None:
+        synthesized = 100.0 * (netlist_area + macro_area) / core_area
+        results.figure("synth_core_utilization_pct", round(synthesized, 2))
+        if synthesized > TARGET_PCT + TARGET_WINDOW_PCT:
+            reasons.append(f"the synthesized cells and macros fill {synthesized:.2f}% of the core box, "
+                           f"above the target of {TARGET_PCT}%")
+        elif synthesized < TARGET_PCT - TARGET_WINDOW_PCT:
+            results.note(f"the synthesized cells and macros fill {synthesized:.2f}% of the core box, "
+                         f"{TARGET_PCT - synthesized:.1f} points below the target of {TARGET_PCT}%")
+    if stage == "placed" and utilization > PLACED_LIMIT_PCT:
+        reasons.append(f"cells and macros fill {utilization:.2f}% of the core box, above {PLACED_LIMIT_PCT}% "
+                       f"(the {TARGET_PCT}% target plus room for repair before the clock tree)")
+
+    # REGIONS
+    # Bank blocks take precedence over the logic column, and both over the strip, as in region_of.
+    blocked = blocked_rects(plan)
+    higher = []
+    for region in REGIONS:
+        windows = plan.regions[region]
+        region_area = union_area(windows)
+        taken = [piece for window in windows for piece in (clip(rect, window) for rect in blocked + higher) if piece]
+        free = plan.um(plan.um(region_area - union_area(taken)))
+        share = 100.0 * region_cells[region] / free if free > 0 else float("inf")
+        results.figure(f"{region}_free_area_um2", round(free, 1))
+        results.figure(f"{region}_cell_area_um2", round(region_cells[region], 1))
+        results.figure(f"{region}_utilization_pct", round(share, 2))
+        higher.extend(windows)
+    if region_cells["outside"]:
+        reasons.append(f"{region_cells['outside']:.1f} um2 of cells have their centre outside the bank blocks, "
+                       f"the logic column and the strip")
     if stage != "floorplan" and placed == 0:
         reasons.append("no standard cell is placed")
     return reasons
@@ -387,6 +571,99 @@ def check_pins(plan, results):
     return reasons
 
 
+def side_of_rect(plan, shape):
+    x0, y0, x1, y1 = plan.die
+    tolerance = PIN_TOLERANCE_UM * plan.units
+    if shape[1] <= y0 + tolerance:
+        return "south"
+    if shape[3] >= y1 - tolerance:
+        return "north"
+    if shape[0] <= x0 + tolerance:
+        return "west"
+    if shape[2] >= x1 - tolerance:
+        return "east"
+    return "inside"
+
+
+def rect_edge_of(name):
+    if name.startswith(RECT_NORTH_PREFIXES):
+        return "north"
+    if name.startswith(RECT_SOUTH_PREFIXES) or name in RECT_SOUTH_NAMES:
+        return "south"
+    return None
+
+
+def check_rect_pins(plan, results):
+    reasons = []
+    sides = Counter()
+    misplaced = defaultdict(list)
+    ungrouped = defaultdict(list)
+    found_prefixes = Counter()
+    estimates = []
+    south = []
+    for pin in plan.design.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        if not pin.shapes:
+            reasons.append(f"the pin {pin.name} is not placed")
+            continue
+        found = {side_of_rect(plan, shape[1:]) for shape in pin.shapes}
+        side = found.pop() if len(found) == 1 else "several"
+        sides[side] += 1
+        if pin.name in CLOCK_AND_RESET:
+            results.note(f"{pin.name} is on the {side} edge")
+        for prefix in ("est_", "rpt_", "axi_"):
+            found_prefixes[prefix] += pin.name.startswith(prefix)
+        expected = rect_edge_of(pin.name)
+        if expected is None:
+            if side not in ("north", "south"):
+                ungrouped[side].append(pin.name)
+        elif side != expected:
+            misplaced[expected, side].append(pin.name)
+        if pin.name.startswith("est_"):
+            estimates.append(pin)
+        if side == "south":
+            south.append(pin)
+    for side, count in sorted(sides.items()):
+        results.figure(f"pins_{side}", count)
+
+    # EDGES BY GROUP
+    for prefix in ("est_", "rpt_", "axi_"):
+        if not found_prefixes[prefix]:
+            reasons.append(f"the DEF has no {prefix}* pins")
+    for (expected, side), names in sorted(misplaced.items()):
+        where = {"inside": "off every die edge", "several": "on several edges"}.get(side, f"on the {side} edge")
+        reasons.append(f"{counted(len(names), 'pin', 'pins')} of the {expected} edge "
+                       f"{'is' if len(names) == 1 else 'are'} {where}, such as {', '.join(sorted(names)[:3])}")
+    for side, names in sorted(ungrouped.items()):
+        reasons.append(f"{counted(len(names), 'pin', 'pins')} outside the pin groups "
+                       f"{'stands' if len(names) == 1 else 'stand'} off the north and south edges ({side}), "
+                       f"such as {', '.join(sorted(names)[:3])}")
+
+    # ESTIMATES OVER THE LOGIC
+    logic = plan.regions["logic"][0]
+    if estimates:
+        left = min(s[1] for pin in estimates for s in pin.shapes)
+        right = max(s[3] for pin in estimates for s in pin.shapes)
+        results.figure("est_pins_left_um", round(plan.um(left - plan.die[0]), 3))
+        results.figure("est_pins_right_um", round(plan.um(right - plan.die[0]), 3))
+        over_banks = [pin.name for pin in estimates if any(s[1] < logic[0] or s[3] > logic[2] for s in pin.shapes)]
+        if over_banks:
+            reasons.append(f"{counted(len(over_banks), 'est_* pin lies', 'est_* pins lie')} beyond the logic column "
+                           f"({plan.um(logic[0]):.3f} to {plan.um(logic[2]):.3f} um), such as {', '.join(sorted(over_banks)[:3])}")
+
+    # SOUTH MEMORIES
+    # No pin centre lies in the spans that the geometry keeps clear in front of the memories on the south core edge.
+    blocked = [pin.name for pin in south
+               if any(low < (s[1] + s[3]) / 2 < high for s in pin.shapes for low, high in plan.south_blocked)]
+    results.figure("south_blocked_spans", len(plan.south_blocked))
+    if blocked:
+        spans = ", ".join(f"{plan.um(low):.3f} to {plan.um(high):.3f}" for low, high in plan.south_blocked)
+        reasons.append(f"{counted(len(blocked), 'south pin stands', 'south pins stand')} within the spans kept clear in "
+                       f"front of the memories on the south edge ({spans} um), such as {', '.join(sorted(blocked)[:3])}")
+    return reasons
+
+
 # MACROS
 
 def pin_side(master):
@@ -416,29 +693,55 @@ def check_macros(plan, results):
         for component, master in sorted(by_master[master_name], key=lambda item: (item[0].x, item[0].y)):
             box = component_box(component, master, plan.units)
             results.note(f"macro {component.name} {master_name} at ({plan.um(box[0]):.3f}, {plan.um(box[1]):.3f}) um "
-                         f"{component.orient} in the {plan.leg_of(box)} leg")
+                         f"{component.orient} in {plan.describe(box)}")
             if not component.status:
                 reasons.append(f"{component.name} is not placed")
 
-    # LEGS
-    def inside(box, window):
-        return box[0] >= window[0] and box[1] >= window[1] and box[2] <= window[2] and box[3] <= window[3]
+    places = l_macro_places if plan.notch is not None else rect_macro_places
+    return reasons + places(plan, by_master, results) + history_columns(plan, results, by_master)
 
+
+def within(box, window):
+    return box[0] >= window[0] and box[1] >= window[1] and box[2] <= window[2] and box[3] <= window[3]
+
+
+def l_macro_places(plan, by_master, results):
+    reasons = []
     x0, y0, x1, y1 = plan.die
     west = (x0, y0, plan.notch[0], y1)
     west_south = (x0, y0, plan.notch[0], plan.notch[1])
     east = (plan.notch[0], y0, x1, plan.notch[1])
     for component, master in by_master[HISTORY] + by_master[CALIBRATION]:
-        if not inside(component_box(component, master, plan.units), west):
+        if not within(component_box(component, master, plan.units), west):
             reasons.append(f"{component.name} ({component.master}) is not in the west leg")
     for component, master in by_master[TRACKER]:
-        if not inside(component_box(component, master, plan.units), west_south):
+        if not within(component_box(component, master, plan.units), west_south):
             reasons.append(f"{component.name} ({TRACKER}) is not in the west leg's south part")
     for component, master in by_master[PROFILE]:
-        if not inside(component_box(component, master, plan.units), east):
+        if not within(component_box(component, master, plan.units), east):
             reasons.append(f"{component.name} ({PROFILE}) is not in the east leg")
+    return reasons
 
-    # HISTORY COLUMNS
+
+def rect_macro_places(plan, by_master, results):
+    reasons = []
+    snap = round(MACRO_SNAP_UM * plan.units)
+    places = {HISTORY: "banks", CALIBRATION: "logic", TRACKER: "strip", PROFILE: "logic"}
+    overhang = 0
+    for master_name, region in places.items():
+        for component, master in by_master[master_name]:
+            box = component_box(component, master, plan.units)
+            windows = plan.regions[region]
+            if not any(within(box, (w[0] - snap, w[1] - snap, w[2] + snap, w[3] + snap)) for w in windows):
+                reasons.append(f"{component.name} ({master_name}) is not in {REGION_TITLES[region]}")
+                continue
+            overhang = max(overhang, min(max(w[0] - box[0], w[1] - box[1], box[2] - w[2], box[3] - w[3], 0) for w in windows))
+    results.figure("macro_region_overhang_um", round(plan.um(overhang), 3))
+    return reasons
+
+
+def history_columns(plan, results, by_master):
+    reasons = []
     history = by_master[HISTORY]
     if not history:
         return reasons
@@ -727,11 +1030,20 @@ def main(results):
     parser.add_argument("--flow", action="append", help="a flow script or the folder of them (default flow/)")
     parser.add_argument("--stage", choices=("auto", "floorplan", "placed", "routed"), default="auto")
     parser.add_argument("--netlist", action="append", help="synthesized netlist, for the planned utilization")
-    parser.add_argument("--only", default=",".join(PARTS), help="parts to check, from " + ", ".join(PARTS))
+    parser.add_argument("--only", help="parts to check, from " + ", ".join(PARTS) + " for the L and "
+                        + ", ".join(RECT_PARTS) + " for the rectangle (default all)")
+    parser.add_argument("--geometry", help="the floorplan's geometry.tcl, whose 'set slot rect' selects the "
+                        "rectangular slot (default ../floorplan/geometry.tcl beside the DEF's folder, where it exists)")
     parser.add_argument("--sync-pattern", default=SYNC_PATTERN, help="glob of the reset synchronizers' instance names")
     arguments = parser.parse_args()
-    parts = arguments.only.split(",")
-    unknown = [part for part in parts if part not in PARTS]
+    geometry_path = arguments.geometry or Path(arguments.def_file).resolve().parent.parent / "floorplan" / "geometry.tcl"
+    geometry = read_geometry(geometry_path) if arguments.geometry or geometry_path.is_file() else {}
+    slot = geometry.get("slot", "l")
+    if slot not in ("l", "rect"):
+        raise CannotRun(f"{geometry_path} sets the unknown slot {slot!r}")
+    mode_parts = RECT_PARTS if slot == "rect" else PARTS
+    parts = arguments.only.split(",") if arguments.only else list(mode_parts)
+    unknown = [part for part in parts if part not in PARTS + RECT_PARTS]
     if unknown:
         raise CannotRun(f"unknown parts {', '.join(unknown)}")
 
@@ -740,13 +1052,19 @@ def main(results):
     set_wire_widths(technology, units)
     design = read_def(arguments.def_file, want_wires=True)
     settings = FlowSettings(arguments.flow or ["flow"])
-    plan = Floorplan(design, technology, settings)
+    if slot == "rect":
+        plan = RectFloorplan(design, technology, settings, geometry)
+    else:
+        plan = Floorplan(design, technology, settings)
     stage = detect_stage(plan) if arguments.stage == "auto" else arguments.stage
     results.note(f"stage {stage}")
+    netlist_area = netlist_cell_area(arguments.netlist, technology, settings) if arguments.netlist else None
+    if slot == "rect":
+        check_rect(plan, results, stage, netlist_area, parts, arguments, geometry_path)
+        return
 
     # Every part runs, because the notch as drawn sets the legs and the pin edge for the others.
     checks = {"notch": lambda: check_notch(plan, results)}
-    netlist_area = netlist_cell_area(arguments.netlist, technology, settings) if arguments.netlist else None
     checks["utilization"] = lambda: check_utilization(plan, results, stage, netlist_area)
     checks["keepouts"] = lambda: check_keepouts(plan, results)
     checks["pins"] = lambda: check_pins(plan, results)
@@ -762,6 +1080,33 @@ def main(results):
         reasons = checks[part]()
         if part in parts:
             results.verdict(f"floorplan_{part}", reasons)
+    for part in parts:
+        if part not in PARTS:
+            results.note(f"{part} is judged in the rectangular slot only")
+
+
+def check_rect(plan, results, stage, netlist_area, parts, arguments, geometry_path):
+    results.note(f"rectangular slot ('set slot rect' in {geometry_path}): the parts judged are {', '.join(RECT_PARTS)}, "
+                 f"and the L's notch part does not apply")
+    checks = {"outline": lambda: check_outline(plan, results),
+              "utilization": lambda: check_rect_utilization(plan, results, stage, netlist_area),
+              "keepouts": lambda: check_keepouts(plan, results),
+              "pins": lambda: check_rect_pins(plan, results),
+              "macros": lambda: check_macros(plan, results),
+              "layers": lambda: check_layers(plan, results, stage)}
+    if stage != "floorplan":
+        kinds = read_liberty_kinds(kit_liberty_files())
+        checks["scan"] = lambda: check_scan(plan, results, kinds, arguments.sync_pattern)
+    for part in RECT_PARTS:
+        if part not in checks:
+            results.note(f"{part} is not judged at the {stage} stage")
+            continue
+        reasons = checks[part]()
+        if part in parts:
+            results.verdict(f"floorplan_{part}", reasons)
+    for part in parts:
+        if part not in RECT_PARTS:
+            results.note(f"{part} does not apply to the rectangular slot")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ from pathlib import Path
 EDGE_TOLERANCE = 0.024
 BLOCK_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_PINS = ("VDD", "VSS")
+PARTS = ("south-west", "south", "south-east", "west", "middle", "east", "north-west", "north", "north-east")
 
 
 def read_geometry(path):
@@ -19,6 +20,14 @@ def read_geometry(path):
             raise ValueError(f"{path} sets no {name}")
         boxes[name] = tuple(float(value) for value in found.group(1).split())
     return boxes["die_box"], boxes["notch_box"]
+
+
+def read_slot(path):
+    found = re.search(r"^set slot (\w+)\s*$", path.read_text(), re.M)
+    slot = found.group(1) if found else "l"
+    if slot not in ("l", "rect"):
+        raise ValueError(f"{path} sets the unknown slot {slot}")
+    return slot
 
 
 def read_abstract(path):
@@ -58,7 +67,12 @@ def main():
     arguments = parser.parse_args()
     try:
         die, notch = read_geometry(arguments.geometry)
+        slot = read_slot(arguments.geometry)
         size, shapes = read_abstract(arguments.lef)
+        if slot == "rect" and notch:
+            raise ValueError(f"{arguments.geometry} sets a rectangular slot with a notch_box")
+        if slot == "l" and len(notch) != 4:
+            raise ValueError(f"{arguments.geometry} sets no notch_box of four numbers")
     except (OSError, ValueError) as error:
         print(f"CHECK abstract FAIL: cannot run: {error}")
         return 2
@@ -71,6 +85,8 @@ def main():
         failed = True
     else:
         print("CHECK abstract_outline PASS")
+    if slot == "rect":
+        return 1 if check_rectangle(die, shapes) or failed else 0
 
     # NOTCH
     intruders = []
@@ -109,6 +125,47 @@ def main():
     else:
         print("CHECK abstract_legs PASS")
     return 1 if failed else 0
+
+
+def check_rectangle(die, shapes):
+    """The rectangular slot's abstract: every shape inside the die, and metal of ours over all of it."""
+    print("NOTE the rectangular slot has no notch, so abstract_notch does not apply")
+    reasons = []
+
+    # OUTSIDE THE DIE
+    outside = [shape for shape in shapes if shape[2] < die[0] - EDGE_TOLERANCE or shape[3] < die[1] - EDGE_TOLERANCE
+               or shape[4] > die[2] + EDGE_TOLERANCE or shape[5] > die[3] + EDGE_TOLERANCE]
+    if outside:
+        owner, layer, *box = outside[0]
+        reasons.append(f"{len(outside)} shapes reach outside the die, the first {owner} on {layer} "
+                       f"at {' '.join(f'{value:g}' for value in box)}")
+
+    # COVER
+    # The die is cut into three by three parts, and each layer's obstructions must reach every part, so
+    # that no corner is left open as the L's notch was.
+    width = (die[2] - die[0]) / 3
+    height = (die[3] - die[1]) / 3
+    open_parts = {}
+    for index, part in enumerate(PARTS):
+        left = die[0] + (index % 3) * width
+        bottom = die[1] + (index // 3) * height
+        box = (left, bottom, left + width, bottom + height)
+        layers = [layer for layer in BLOCK_LAYERS
+                  if not any(shape[0] == "OBS" and shape[1] == layer and min(overlap(shape, box)) > EDGE_TOLERANCE
+                             for shape in shapes)]
+        if layers:
+            open_parts[part] = layers
+    print(f"FIGURE abstract_open_parts {len(open_parts)}")
+    for part, layers in open_parts.items():
+        reasons.append(f"no obstruction in the {part} part on {', '.join(layers)}")
+    missing = [name for name in SUPPLY_PINS if not any(shape[0] == name for shape in shapes)]
+    if missing:
+        reasons.append(f"no supply pin {', '.join(missing)}")
+    if reasons:
+        print(f"CHECK abstract_rectangle FAIL: {'; '.join(reasons)}")
+        return True
+    print("CHECK abstract_rectangle PASS")
+    return False
 
 
 if __name__ == "__main__":

@@ -23,9 +23,40 @@ def read_geometry(path):
         match = re.match(r"set (\w+) \{([-\d. ]*)\}$", line.strip())
         if match:
             values[match.group(1)] = [float(word) for word in match.group(2).split()]
+        match = re.match(r"set (\w+) \{((?:\{[-\d. ]*\}\s*)+)\}$", line.strip())
+        if match:
+            values[match.group(1)] = [[float(word) for word in box.split()]
+                                      for box in re.findall(r"\{([-\d. ]*)\}", match.group(2))]
+        match = re.match(r"set slot (\w+)$", line.strip())
+        if match:
+            values["slot"] = match.group(1)
     if "corner" not in values:
         sys.exit(f"cell_counts: no corner in {path}")
+    if values.get("slot") == "rect":
+        missing = [name for name in ("bank_blocks", "logic_box", "strip_box") if name not in values]
+        if missing:
+            sys.exit(f"cell_counts: no {', '.join(missing)} in {path}")
     return values
+
+
+def regions(geometry):
+    """The parts of the floorplan in print order, with the last one an error, and a function that names
+    the part of a cell's origin."""
+    if geometry.get("slot") == "rect":
+        # Bank blocks (with their channels) come first and the logic column next, so the strip keeps only
+        # what lies under the banks.
+        boxes = [("banks", box) for box in geometry["bank_blocks"]]
+        boxes += [("logic", geometry["logic_box"]), ("strip", geometry["strip_box"])]
+
+        def region_of(x, y):
+            return next((name for name, (x0, y0, x1, y1) in boxes if x0 <= x < x1 and y0 <= y < y1), "outside")
+        return ("banks", "logic", "strip", "outside"), region_of
+
+    corner_x, corner_y = geometry["corner"]
+
+    def leg_of(x, y):
+        return "west" if x < corner_x else "east" if y < corner_y else "notch"
+    return ("west", "east", "notch"), leg_of
 
 
 def read_placement(path):
@@ -96,7 +127,9 @@ def main():
     sizes = read_sizes()
     cells = read_netlist(arguments.netlist, sizes)
     places = read_placement(arguments.def_file)
-    corner_x, corner_y = read_geometry(arguments.geometry)["corner"]
+    geometry = read_geometry(arguments.geometry)
+    parts, part_of = regions(geometry)
+    heading = "region" if geometry.get("slot") == "rect" else "leg"
 
     unit = assign_units(cells)
 
@@ -108,7 +141,7 @@ def main():
         if master in MACROS or master.startswith(PHYSICAL):
             continue
         plain = name.replace("\\", "")
-        leg = "west" if x < corner_x else "east" if y < corner_y else "notch"
+        leg = part_of(x, y)
         # The block's size figures leave the spare cells out, so they are counted apart.
         if SPARE.match(plain):
             spares[leg] += 1
@@ -125,16 +158,18 @@ def main():
         print(f"{owner:24s} {count:8d}")
     print()
     kinds = [label for label, _ in KINDS] + ["logic"]
-    print(f"{'leg':8s} " + " ".join(f"{kind:>15s}" for kind in kinds) + f" {'total':>8s} {'spares':>8s}"
+    print(f"{heading:8s} " + " ".join(f"{kind:>15s}" for kind in kinds) + f" {'total':>8s} {'spares':>8s}"
           + f" {'with spares':>12s}")
-    for leg in ("west", "east", "notch"):
+    for leg in parts:
         placed = sum(by_leg[leg].values())
         print(f"{leg:8s} " + " ".join(f"{by_leg[leg][kind]:15d}" for kind in kinds)
               + f" {placed:8d} {spares[leg]:8d} {placed + spares[leg]:12d}")
     print(f"{'all':8s} " + " ".join(f"{by_kind[kind]:15d}" for kind in kinds) + f" {total:8d}"
           + f" {sum(spares.values()):8d} {total + sum(spares.values()):12d}")
-    if by_leg["notch"] or spares["notch"]:
-        sys.exit(f"cell_counts: {sum(by_leg['notch'].values()) + spares['notch']} cells lie in the notch")
+    stray = parts[-1]
+    if by_leg[stray] or spares[stray]:
+        where = "in the notch" if stray == "notch" else "outside the bank blocks, the logic column and the strip"
+        sys.exit(f"cell_counts: {sum(by_leg[stray].values()) + spares[stray]} cells lie {where}")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from cell_counts import PHYSICAL, assign_units, read_geometry, read_placement
+from cell_counts import PHYSICAL, assign_units, read_geometry, read_placement, regions
 from floorplan import MACROS, count_masters, read_sizes
 from unit_area import OUTPUT_PINS, read_netlist
 
@@ -84,11 +84,13 @@ def main():
     places = read_layout(arguments.def_file)
     compare(cells, places)
     try:
-        corner_x, corner_y = read_geometry(arguments.geometry)["corner"]
+        geometry = read_geometry(arguments.geometry)
+        parts, part_of = regions(geometry)
     except SystemExit as error:
         fail(str(error.code))
     except (OSError, ValueError) as error:
         fail(f"cannot read the geometry: {error}")
+    heading = "region" if geometry.get("slot") == "rect" else "leg"
     unit = assign_units(cells)
 
     # CONNECTIONS
@@ -155,19 +157,19 @@ def main():
     by_leg = defaultdict(Counter)
     for hold in holds:
         _, x, y = places[hold]
-        leg = "west" if x < corner_x else "east" if y < corner_y else "notch"
+        leg = part_of(x, y)
         by_unit[owner[hold]][kind[hold]] += 1
         by_leg[leg][kind[hold]] += 1
     totals = Counter(kind.values())
 
-    heading = " ".join(f"{label:>7s}" for label in CLASSES) + f" {'total':>7s}"
-    print(f"{'unit':24s} {heading}")
+    columns = " ".join(f"{label:>7s}" for label in CLASSES) + f" {'total':>7s}"
+    print(f"{'unit':24s} {columns}")
     for name in sorted(by_unit, key=lambda name: (-sum(by_unit[name].values()), name)):
         row = by_unit[name]
         print(f"{name:24s} " + " ".join(f"{row[label]:7d}" for label in CLASSES) + f" {sum(row.values()):7d}")
     print()
-    print(f"{'leg':24s} {heading}")
-    for leg in sorted(by_leg, key=("west", "east", "notch").index):
+    print(f"{heading:24s} {columns}")
+    for leg in sorted(by_leg, key=parts.index):
         row = by_leg[leg]
         print(f"{leg:24s} " + " ".join(f"{row[label]:7d}" for label in CLASSES) + f" {sum(row.values()):7d}")
     print(f"{'all':24s} " + " ".join(f"{totals[label]:7d}" for label in CLASSES) + f" {len(holds):7d}")

@@ -193,14 +193,23 @@ for owner, count in Counter(unit.values()).items():
 
 # OUTLINE
 die_width, die_height = die[1][0] - die[0][0], die[1][1] - die[0][1]
+# A DEF without a placement blockage in the north-east corner is the derivative's rectangular slot.
 notches = [box for box in placement_blockages if box[2] >= die_width and box[3] >= die_height]
-if len(notches) != 1:
-    fail(f"expected one placement blockage in the north-east corner, found {len(notches)}")
-notch_x, notch_y = notches[0][0], notches[0][1]
-outline = [(0, 0), (die_width, 0), (die_width, notch_y), (notch_x, notch_y), (notch_x, die_height), (0, die_height)]
+if len(notches) > 1:
+    fail(f"expected at most one placement blockage in the north-east corner, found {len(notches)}")
+rectangle = not notches
+if rectangle:
+    outline = [(0, 0), (die_width, 0), (die_width, die_height), (0, die_height)]
+else:
+    notch_x, notch_y = notches[0][0], notches[0][1]
+    outline = [(0, 0), (die_width, 0), (die_width, notch_y), (notch_x, notch_y), (notch_x, die_height), (0, die_height)]
 
 # CANVAS
 margin_left, margin_right, margin_top, margin_bottom = 34, 10, 10, 46
+# The rectangle takes its estimate pins on the north edge and its scan pins on the south edge, so it needs
+# room for their labels above the outline and for a third row below it.
+if rectangle:
+    margin_top, margin_bottom = 36, 56
 scale = (int(width) - margin_left - margin_right) / die_width
 map_height = round(die_height * scale)
 legend_top = margin_top + map_height + margin_bottom
@@ -337,13 +346,14 @@ def label(text, x, y, pixels, colour="#202020", halo=True, angle=0, bold=False, 
 
 
 # NOTCH
-left, top = to_pixel(notch_x, die_height)
-right, bottom = to_pixel(die_width, notch_y)
-painter.setPen(pya.Qt.NoPen)
-painter.setBrush(pya.QBrush(pya.QColor("#c8c8c8"), pya.Qt.BDiagPattern))
-painter.drawRect(pya.QRectF(left, top, right - left, bottom - top))
-label("notch", (left + right) / 2, (top + bottom) / 2 - 10, 14, "#505050")
-label("channel estimator FFT", (left + right) / 2, (top + bottom) / 2 + 8, 12, "#505050")
+if not rectangle:
+    left, top = to_pixel(notch_x, die_height)
+    right, bottom = to_pixel(die_width, notch_y)
+    painter.setPen(pya.Qt.NoPen)
+    painter.setBrush(pya.QBrush(pya.QColor("#c8c8c8"), pya.Qt.BDiagPattern))
+    painter.drawRect(pya.QRectF(left, top, right - left, bottom - top))
+    label("notch", (left + right) / 2, (top + bottom) / 2 - 10, 14, "#505050")
+    label("channel estimator FFT", (left + right) / 2, (top + bottom) / 2 + 8, 12, "#505050")
 
 # MACROS
 macro_boxes = []
@@ -443,6 +453,9 @@ for owner, (title, _) in UNITS.items():
 # stand close together.
 PIN_GROUPS = [(r"est_", "estimates in"), (r"rpt_", "reports out"), (r"axi_", "AXI4-Lite"),
               (r"scan_in\[", "scan in"), (r"scan_out\[", "scan out"), (r"", "clock, reset, test")]
+if rectangle:
+    # Every chain's two pins stand together on the south edge, so they share one label.
+    PIN_GROUPS[3:5] = [(r"scan_(in|out)\[", "scan")]
 pin_runs = defaultdict(list)
 for name, x, y in pins:
     title = next(title for pattern, title in PIN_GROUPS if re.match(pattern, name))
@@ -450,7 +463,9 @@ for name, x, y in pins:
         edge, position = "south", x
     elif x < 1:
         edge, position = "west", y
-    elif abs(x - notch_x) < 1 and y > notch_y:
+    elif rectangle and y > die_height - 1:
+        edge, position = "north", x
+    elif not rectangle and abs(x - notch_x) < 1 and y > notch_y:
         edge, position = "notch", y
     else:
         fail(f"pin {name} at ({x}, {y}) is on no edge the picture knows")
@@ -471,6 +486,9 @@ for (edge, title), positions in pin_runs.items():
             if edge == "south":
                 x, y = to_pixel(position, 0)
                 painter.drawLine(pya.QLineF(x, y, x, y + TICK))
+            elif edge == "north":
+                x, y = to_pixel(position, die_height)
+                painter.drawLine(pya.QLineF(x, y - TICK, x, y))
             elif edge == "west":
                 x, y = to_pixel(0, position)
                 painter.drawLine(pya.QLineF(x - TICK, y, x, y))
@@ -482,14 +500,17 @@ for (edge, title), positions in pin_runs.items():
 levels = defaultdict(list)
 for edge, title, low, high in sorted(marks, key=lambda mark: mark[2]):
     middle = (low + high) / 2
-    if edge == "south":
+    if edge in ("south", "north"):
         text_width = pya.QFontMetricsF(font(11)).horizontalAdvance(title)
-        x, y = to_pixel(middle, 0)
+        x, y = to_pixel(middle, 0 if edge == "south" else die_height)
         level = 0
-        while any(abs(x - other) < (text_width + other_width) / 2 + 6 for other, other_width in levels[level]):
+        while any(abs(x - other) < (text_width + other_width) / 2 + 6 for other, other_width in levels[edge, level]):
             level += 1
-        levels[level].append((x, text_width))
-        label(title, x, y + TICK + 9 + 14 * level, 11, halo=False)
+        levels[edge, level].append((x, text_width))
+        if edge == "south":
+            label(title, x, y + TICK + 9 + 14 * level, 11, halo=False)
+        else:
+            label(title, x, y - TICK - 9 - 14 * level, 11, halo=False)
     elif edge == "west":
         x, y = to_pixel(0, middle)
         label(title, x - TICK - 9, y, 11, halo=False, angle=-90)
