@@ -7,21 +7,31 @@ export THREADS ?= 8
 # grade from release 1.3's logic (ECO 1's patched copy of the RTL) in a folder of its own, with its own
 # clocks in constraints/func_1600mhz.sdc, on release 1.2's floorplan. The flow's scripts read GRADE where
 # a setting differs.
+#
+# DERIVATIVE=rect builds release 1.3's logic at 1.5 GHz in the SoC derivative's rectangular slot, with a
+# floorplan of its own, in build/flow_rect. ARRANGEMENT picks the macro arrangement of that floorplan.
 GRADE ?=
+DERIVATIVE ?=
+ARRANGEMENT ?= west
 RELEASE_FLOW = build/flow
-export GRADE
-ifeq ($(GRADE),)
-export FLOW_DIR ?= $(RELEASE_FLOW)
-FUNC_SDC = constraints/func.sdc
-SDC_INPUTS = constraints/func.sdc
-else
+export GRADE DERIVATIVE
+ifneq ($(GRADE),)
 export FLOW_DIR := build/flow_$(GRADE)
 FUNC_SDC = constraints/func_$(GRADE).sdc
 SDC_INPUTS = constraints/func.sdc $(FUNC_SDC)
+else ifneq ($(DERIVATIVE),)
+export FLOW_DIR := build/flow_$(DERIVATIVE)
+FUNC_SDC = constraints/func.sdc
+SDC_INPUTS = constraints/func.sdc
+else
+export FLOW_DIR ?= $(RELEASE_FLOW)
+FUNC_SDC = constraints/func.sdc
+SDC_INPUTS = constraints/func.sdc
 endif
 export SDC_FILE := $(CURDIR)/$(FUNC_SDC)
-LIMITS = signoff/archerfish_cpm$(if $(GRADE),_$(GRADE)).limits.toml
-SIGNOFF_CONFIG = signoff/archerfish_cpm$(if $(GRADE),_$(GRADE)).toml
+VARIANT = $(GRADE)$(DERIVATIVE)
+LIMITS = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).limits.toml
+SIGNOFF_CONFIG = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).toml
 export SYNC_PATTERN ?= *reset_sync*
 export CORNER_STAGE_PATTERN ?= ^broadcast\.corner_
 export GROUP_STAGE_PATTERN ?= ^broadcast\.group_\w+\[%d\]
@@ -64,7 +74,8 @@ final_inputs = $(FLOW_DIR)/route/archerfish_cpm.odb flow/common.tcl tools/hooks/
 
 $(FLOW_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; ( echo LANES=$(LANES); test -z "$(GRADE)" || echo GRADE=$(GRADE); sha256sum $($*_inputs) ) \
+	@new=$@.new.$$$$; ( echo LANES=$(LANES); test -z "$(GRADE)" || echo GRADE=$(GRADE); \
+		test -z "$(DERIVATIVE)" || echo DERIVATIVE=$(DERIVATIVE) ARRANGEMENT=$(ARRANGEMENT); sha256sum $($*_inputs) ) \
 		| sha256sum > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/archerfish_cpm.v
@@ -84,7 +95,7 @@ $(FLOW_DIR)/synth/archerfish_cpm.v: $(FLOW_DIR)/synth/inputs.sha
 $(FLOW_DIR)/floorplan/archerfish_cpm.odb: $(FLOW_DIR)/floorplan/inputs.sha
 ifeq ($(GRADE),)
 	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
-		| tee $(FLOW_DIR)/floorplan/geometry.txt
+		$(if $(DERIVATIVE),--slot $(DERIVATIVE) --arrangement $(ARRANGEMENT)) | tee $(FLOW_DIR)/floorplan/geometry.txt
 else
 	cp $(RELEASE_FLOW)/floorplan/geometry.tcl $(FLOW_DIR)/floorplan/geometry.tcl
 	cp $(RELEASE_FLOW)/floorplan/geometry.txt $(FLOW_DIR)/floorplan/geometry.txt
@@ -161,8 +172,9 @@ picture: flow/picture.py
 # folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run
 # for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
 # first, because it fails unless the whole run judged this layout.
-# make handoff writes release 1.2's views to build/handoff, ECO 1's to build/handoff_eco1 and the 1.6 GHz
-# grade's to build/handoff_1600mhz, and says whether the ECO left the abstract as it was.
+# make handoff writes release 1.2's views to build/handoff, ECO 1's to build/handoff_eco1, the 1.6 GHz
+# grade's to build/handoff_1600mhz and the rectangular derivative's to build/handoff_rect, and says whether
+# the ECO left the abstract as it was.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -174,8 +186,10 @@ VIEW_MODES = func=$(FUNC_SDC) shift=constraints/shift.sdc
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
 .PHONY: handoff-views
-handoff: final eco grade
+handoff: final eco grade rect
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views DERIVATIVE=rect HANDOFF_DIR=build/handoff_rect \
+		HANDOFF_SIGNOFF=$(RECT_SIGNOFF_DIR) HANDOFF_POWER=$(RECT_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views GRADE=$(GRADE_NAME) HANDOFF_DIR=build/handoff_$(GRADE_NAME) \
 		HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) HANDOFF_POWER=$(GRADE_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff_eco1 HANDOFF_FLOW=$(ECO_FLOW) \
@@ -231,12 +245,19 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 	python3 flow/power_report.py $(addprefix --run ,$(POWER_WORKLOADS)) --tables $(HANDOFF_DIR)/work/power \
 		--limits $(LIMITS) --def $(HANDOFF_LAYOUT).def --out $(HANDOFF_DIR)/power
 
-# The abstract check meets an abstract with an obstruction in the notch, which must fail it.
+# The abstract check meets an abstract with an obstruction in the notch, which must fail it. In the
+# rectangular slot it meets the L's abstract and one taller than the die, which must fail it too.
 check-abstract-cases:
 	@python3 checks/expect.py --name abstract_good -- python3 flow/abstract_check.py \
 		tests/cases/handoff/good.lef tests/cases/handoff/geometry.tcl
 	@python3 checks/expect.py --name abstract_notch --fails "CHECK abstract_notch FAIL: 1 shape lies in the notch" \
 		-- python3 flow/abstract_check.py tests/cases/handoff/notch_obstruction.lef tests/cases/handoff/geometry.tcl
+	@python3 checks/expect.py --name abstract_rect_good --prints "CHECK abstract_rectangle PASS" \
+		-- python3 flow/abstract_check.py tests/cases/handoff/rect_good.lef tests/cases/handoff/rect_geometry.tcl
+	@python3 checks/expect.py --name abstract_rect_l --fails "CHECK abstract_rectangle FAIL: no obstruction in the north-east part" \
+		-- python3 flow/abstract_check.py tests/cases/handoff/good.lef tests/cases/handoff/rect_geometry.tcl
+	@python3 checks/expect.py --name abstract_rect_tall --fails "CHECK abstract_outline FAIL: SIZE is (100.0, 90.0)" \
+		-- python3 flow/abstract_check.py tests/cases/handoff/rect_tall.lef tests/cases/handoff/rect_geometry.tcl
 
 # The timing-model check meets a model whose setup arc on est_valid was moved by 15 ps, which must fail it,
 # and the same arc 0.4 ps to the safe side, which may pass, and 0.4 ps to the unsafe side, which must fail.
@@ -272,7 +293,11 @@ ECO_CHECKS = CHECKS_DIR=build/checks/eco1 CHECK_ROUTED_DEF=$(ECO_FLOW)/final/arc
 	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
 GRADE_CHECKS = GRADE=$(GRADE_NAME) CHECKS_DIR=build/checks/$(GRADE_NAME) POWER_DIR=$(GRADE_POWER_DIR) \
 	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
-signoff: final eco grade
+RECT_SIGNOFF_DIR = build/signoff/archerfish_cpm_rect
+RECT_POWER_DIR = build/checks/rect/power
+RECT_CHECKS = DERIVATIVE=rect CHECKS_DIR=build/checks/rect POWER_DIR=$(RECT_POWER_DIR) \
+	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
+signoff: final eco grade rect
 	@mkdir -p build/signoff; failed=0; \
 	signoff run signoff/archerfish_cpm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" > build/signoff/power.log 2>&1 & \
@@ -285,6 +310,10 @@ signoff: final eco grade
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(GRADE_CONFIG) \
 		POWER_DIR=$(GRADE_POWER_DIR) > build/signoff/power_$(GRADE_NAME).log 2>&1 & \
 	grade_power=$$!; \
+	signoff run $(RECT_CONFIG) $(SIGNOFF_ARGS) --out $(RECT_SIGNOFF_DIR) || failed=1; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(RECT_CONFIG) \
+		POWER_DIR=$(RECT_POWER_DIR) > build/signoff/power_rect.log 2>&1 & \
+	rect_power=$$!; \
 	wait $$power || { failed=1; tail -20 build/signoff/power.log; }; \
 	echo "== release 1.2 checks"; \
 	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
@@ -295,6 +324,10 @@ signoff: final eco grade
 	echo "== $(GRADE_NAME) grade checks"; \
 	$(MAKE) --no-print-directory -k checks $(GRADE_CHECKS) POWER_FULL=$(GRADE_SIGNOFF_DIR)/report.json || failed=1; \
 	$(MAKE) --no-print-directory check-grade-pins || failed=1; \
+	wait $$rect_power || { failed=1; tail -20 build/signoff/power_rect.log; }; \
+	echo "== rectangular derivative checks"; \
+	$(MAKE) --no-print-directory -k checks $(RECT_CHECKS) POWER_FULL=$(RECT_SIGNOFF_DIR)/report.json || failed=1; \
+	$(MAKE) --no-print-directory check-released-layouts || failed=1; \
 	test $$failed -eq 0
 
 clean:
@@ -337,8 +370,55 @@ grade-gap: eco
 	cd checks && python3 vt_mix.py $(abspath $(ECO_FLOW)/final/archerfish_cpm.v) > $(abspath $(GAP_DIR)/vt.txt)
 	python3 flow/timing_gap.py $(GAP_DIR) --vt-report $(GAP_DIR)/vt.txt | tee $(GAP_DIR)/gap.txt
 
+# RELEASED LAYOUTS
+# The derivative shares the flow's scripts with the released layouts, which must come out as released:
+# release 1.2's, ECO 1's and the 1.6 GHz grade's routed DEFs against signoff/released_layouts.sha256.
+.PHONY: check-released-layouts check-released-cases
+check-released-layouts:
+	python3 checks/layout_hashes.py signoff/released_layouts.sha256
+
+check-released-cases:
+	@python3 checks/expect.py --name released_layouts_good -- python3 checks/layout_hashes.py \
+		tests/cases/layout_hashes/good.sha256 --root tests/cases/layout_hashes
+	@python3 checks/expect.py --name released_layouts_changed \
+		--fails "CHECK released_layouts FAIL: layout.def has 1493b783, released as 0493b783" \
+		-- python3 checks/layout_hashes.py tests/cases/layout_hashes/changed.sha256 --root tests/cases/layout_hashes
+	@python3 checks/expect.py --name released_layouts_missing --fails "CHECK released_layouts FAIL: cannot run" \
+		-- python3 checks/layout_hashes.py tests/cases/layout_hashes/missing.sha256 --root tests/cases/layout_hashes
+
+# THE RECTANGULAR DERIVATIVE
+# make rect builds it through GDS in build/flow_rect. rect-layout leaves out ECO 1's copy of the RTL, which
+# must be there, so that it can run beside other layouts.
+RECT_FLOW = build/flow_rect
+RECT_CONFIG = signoff/archerfish_cpm_rect.toml
+.PHONY: rect rect-layout rect-place
+rect: eco-source
+	$(MAKE) --no-print-directory rect-layout
+
+rect-layout:
+	$(MAKE) --no-print-directory DERIVATIVE=rect final
+
+rect-place: eco-source
+	$(MAKE) --no-print-directory DERIVATIVE=rect place
+
+# The placement study: global routing and the worst paths on a placed layout, and a map of the gcells
+# over capacity. STUDY_FLOW names the layout's folder.
+STUDY_FLOW ?= $(RECT_FLOW)
+MACRO_SIZES = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64,--macro-size \
+	$(macro)=$(shell awk '/^ *SIZE/ {print $$2 "x" $$4; exit}' $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef))
+.PHONY: placement-study
+placement-study:
+	FLOW_DIR=$(STUDY_FLOW) STUDY_OUT=$(STUDY_FLOW)/study $(LAYOUT) -log $(STUDY_FLOW)/study.log flow/placement_study.tcl > /dev/null
+	python3 flow/congestion_map.py --def $(STUDY_FLOW)/place/archerfish_cpm.def --congestion $(STUDY_FLOW)/study/congestion.rpt \
+		$(MACRO_SIZES) --png $(STUDY_FLOW)/study/congestion.png
+	grep -h 'GRT-0018\|GRT-9010\|GRT-9011' $(STUDY_FLOW)/study.log; cat $(STUDY_FLOW)/study/summary.txt
+
 # A grade's design is ECO 1's patched copy, and its floorplan release 1.2's, which make builds first.
-ifeq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+DESIGN_RTL_FILES = $(ECO_RTL_FILES)
+FLOORPLAN_SOURCE =
+$(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
+else ifeq ($(GRADE),)
 DESIGN_RTL_FILES = $(RTL_FILES)
 FLOORPLAN_SOURCE =
 else

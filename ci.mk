@@ -5,7 +5,7 @@
 CI_DIR ?= build/ci
 CI_CONFIG = signoff/archerfish_cpm.toml
 
-CI_STEPS = function eco flow early layout grade_early grade_layout floorplan equivalence selftest
+CI_STEPS = function eco flow early layout grade_early grade_layout rect_early floorplan equivalence selftest
 
 ci_function = signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 ci_eco = $(MAKE) --no-print-directory eco-source && \
@@ -24,11 +24,15 @@ ci_layout = signoff run $(CI_CONFIG) --only constrained,sdc,exceptions,macros,gr
 ci_grade_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/grade_early
 ci_grade_layout = signoff run $(GRADE_CONFIG) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack \
 	--out $(CI_DIR)/grade_layout
+# The rectangular derivative is built through placement and judged by the early run.
+ci_rect_early = $(MAKE) --no-print-directory rect-place THREADS=8 && \
+	signoff run $(RECT_CONFIG) --early $(RECT_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/rect_early
 ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares && \
 	$(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(GRADE_NAME) && \
-	$(MAKE) --no-print-directory check-grade-pins
+	$(MAKE) --no-print-directory check-grade-pins && \
+	$(MAKE) --no-print-directory check-placed DERIVATIVE=rect
 ci_equivalence = $(MAKE) --no-print-directory equivalence
-ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases \
+ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases check-released-cases \
 	check-sram-gate-case check-eco-cases
 
 .PHONY: ci

@@ -1,0 +1,2 @@
+DESIGN example ;
+END DESIGN
