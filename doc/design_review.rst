@@ -14,7 +14,10 @@ test sections). Rows E1 to E8 come from a review of the spare-cell and ECO 1
 plans for releases 1.2 and 1.3 (the specification's floorplan and engineering
 change sections) and of the scripts that carry them out. Rows G1 to G9 come
 from a review of the plan for the 1.6 GHz grade (the specification's section
-on it) against its first layout. Bench runs are named
+on it) against its first layout. Rows D1 to D7 come from a review of the plan
+for the rectangular derivative (the specification's section on it) against
+its placement study, and from the trace of release 1.4's routed hold repair.
+Bench runs are named
 as ``+test=NAME`` of the top-level testbench.
 
 =====  ===========================================  ========  ==========================================  ===========================
@@ -205,4 +208,37 @@ G9     The bench runs the grade at 626 ps, since    minor     Within sign-off's 
        half of 625 ps rounds to 313 ps at 1 ps                Power is understated by about 0.16%. The    grade
        resolution.                                            bench is not changed, since release 1.2
                                                               signs off with it.
+D1     The 24 bumps leave the north-west banks      serious   None in the floorplan. The grid and bump    sign-off ir of the
+       without a near VDD bump: the nearest stand             pitch are the L's, and a swap of the rails  derivative: drop at most
+       about 80 um from banks 0 and 2. A grid                 only moves the gap to VSS. The derivative   2.4% on VDD and VSS (run
+       solve on the placed layouts gave 6.75 mV at            signs off IR at its own full-load power.    record)
+       bank 0, 34% above the L's worst bank.
+D2     Nothing holds the front end, ingress and     minor     The specification states where the placer   sign-off slack of est_* at
+       calibration in the logic column. The                   puts them and what it costs. The channels   SS (run record)
+       placer put them in the bank channels, up               keep room, and utilization is judged over
+       to 150 um from the estimate pins, and the              the core.
+       estimate port's slack at placement fell
+       to +76.5 ps from +135.5 ps in the L.
+D3     The placement study could not be rebuilt:    minor     The study is a make target on committed     make placement-study; runs
+       its layouts predate the scripts, its                   scripts. Runs 40 and 41 were made again     40 and 41 in the run table
+       scan chains were the L's horizontal bands,             with them and are in the run table.
+       and runs 40 and 41 were not in the run
+       table.
+D4     The study's wire share took reset paths      minor     The share counts the 20 worst register      make placement-study
+       (16.4% came from rst_n), one net length                paths of clk. Release 1.2's placed layout
+       did not reproduce, and no baseline was                 is the baseline column. The net length
+       given.                                                 row was dropped.
+D5     The derivative shares the flow's scripts     serious   The three released DEFs are held to         check-released-layouts in
+       with the released layouts, whose stages                signoff/released_layouts.sha256 in make     make signoff; cases
+       make redoes, and only release 1.2's DEF                signoff, with failing cases.                released_layouts_changed and
+       hash was enforced.                                                                                 released_layouts_missing
+                                                                                                          must fail
+D6     Scan pins are placed before the flops, so    minor     None. Shift timing has ample room (10 ns)   sign-off shift mode;
+       some chains end 30 to 100 um from their                and the ports' func budget is met; the L's  scan_shift check
+       pins.                                                  chains ended 100 to 390 um away.
+D7     After one end missed the 5 ps hold margin    serious   A derivative's routed repair pads only the  hold buffers by class in the
+       by 2.4 ps, release 1.4's routed repair                 ends that miss the margin. On the grade     derivative's run record;
+       padded every end under about 11 ps: 856                this gave 563 hold buffers, sign-off hold   sign-off hold and setup
+       buffers on 742 nets, and the estimate                  +5.2 ps and setup +8.8 ps (trial, not
+       inputs lost 15 ps of setup.                            released).
 =====  ===========================================  ========  ==========================================  ===========================

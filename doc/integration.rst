@@ -19,7 +19,8 @@ release  run  grade    layout                                    views
 =======  ===  =======  ========================================  ============================
 1.2      34   1.5 GHz  release 1.1's, with spare cells           ``build/handoff/``
 1.3      36   1.5 GHz  ECO 1 in metal and vias on run 34         ``build/handoff_eco1/``
-1.4      39   1.6 GHz  release 1.3's logic, laid out at 625 ps       ``build/handoff_1600mhz/``
+1.4      39   1.6 GHz  release 1.3's logic, laid out at 625 ps   ``build/handoff_1600mhz/``
+1.5      42   1.5 GHz  release 1.3's logic, rectangular slot     ``build/handoff_rect/``
 =======  ===  =======  ========================================  ============================
 
 ``make handoff`` writes the views of releases 1.2 and 1.3 and says whether ECO 1 left the LEF abstract
@@ -457,6 +458,46 @@ because their capture registers are clocked early against the mean arrival from 
 budget counts. The SoC should give the grade's estimate interface its full 240 ps and no less. Hold
 inside the block is +10.8 ps at FF, which covers the 4 to 6 ps that flat timing may lose against the
 block alone.
+
+Rectangular derivative
+----------------------
+
+Release 1.5 (run 42) is release 1.3's logic at 1.5 GHz in the derivative's
+slot, a rectangle 286.42 um wide and 206.82 um tall (59,237 um2) with no
+notch. The SoC places four instances side by side in one row, between the
+channel estimators to the north and the positioning DSP to the south. The
+estimate pins are on the north edge and every other signal pin on the south
+edge, as the interface notes give them, and the west and east edges carry no
+signal pin, so instances can abut. Its clocks, port budgets, modes, supply
+and grid are release 1.3's. ``make handoff`` writes its views to
+``build/handoff_rect/``. They must not be mixed with those of releases 1.2 to
+1.4: the netlist, parasitics, Liberty models, abstract and pins all differ.
+
+The figures below come from the sign-off run with ``--record`` on run 42 and
+from ``make handoff`` on the same layout in the working copy.
+
+==========================================  ==========================  ==========================
+figure                                      release 1.5 (run 42)        release 1.3 (run 36)
+==========================================  ==========================  ==========================
+mean register clock arrival, SS             376.1 ps (clk), 366.6 ps    365.6 ps, 361.3 ps
+                                            (axi_clk)
+mean register clock arrival, FF             219.3 ps, 207.5 ps          213.0 ps, 208.9 ps
+worst setup slack                           +13.2 ps (in lane 3, SS)    +11.5 ps
+worst hold slack                            +4.7 ps (FF)                +3.5 ps (FF)
+full-load power                             160.12 mW                   158.69 mW
+full-load standard-cell power               46.47 mW                    45.05 mW
+idle, partial load (cells)                  5.6%, 30.5%                 5.2%, 30.3%
+static drop, VDD and VSS                    11.73 mV (1.68%), 8.53 mV   13.62 mV (1.95%), 9.94 mV
+                                            (1.22%)                     (1.42%)
+==========================================  ==========================  ==========================
+
+The timing-model check against flat timing passed at the slow and fast
+corners, with no group more than 0.84 ps apart, and the abstract check found
+the abstract to be the die rectangle with obstructions over all of it. The
+IR figures assume 24 bumps on a 50 um grid counted from the block's own
+lower-left corner, VDD and VSS alternating. The slot is 286.42 um wide, not
+a multiple of 50 um, so an SoC bump grid lands at a different offset over
+each of the four instances. That placement of the bumps was not analysed.
 
 What is estimated
 -----------------

@@ -158,3 +158,27 @@ W1C write and event, one cycle         the bit stays set
 core reset and AXI calibration access  SLVERR, then the sweep
 AXI reset and waiting calibration      cancelled, no response, memory unchanged
 =====================================  ==============================================
+
+Pins of the rectangular derivative
+----------------------------------
+
+Release 1.5 has the same ports, registers and behaviour as release 1.3 in a
+rectangle 286.42 um wide and 206.82 um tall. The estimates enter on the north
+edge and every other signal on the south edge, and the west and east edges,
+which face the neighbouring instances, carry no signal pin. Run 42:
+
+=======================================  ===============================  =====  =====
+ports                                    edge and span                    layer  count
+=======================================  ===============================  =====  =====
+``est_*``                                north, x from 223.16 to 238.14   M5     79
+``rpt_*``                                south, x from 223.16 to 235.84   M5     66
+``axi_*``, ``axi_clk``, ``axi_rst_n``    south, x from 120.25 to 155.58   M5     109
+``clk``, ``rst_n``, ``test_mode``,       south, x from 213.18 to 213.76   M5     4
+``scan_en``
+``scan_in[k]``, ``scan_out[k]``          south, x from 12.54 to 239.48,   M5     32
+                                         each chain's two pins together
+=======================================  ===============================  =====  =====
+
+No pin stands within 4 um of the tracker and profile memories, which stand on
+the south core edge (x from 156.16 to 197.89 um and from 246.99 um to the
+east edge).

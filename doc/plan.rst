@@ -1018,3 +1018,158 @@ grade's own layout and its own gate-level runs at 625 ps. The grade's
 settings (its pins and the port registers' clock step) are read from the
 grade's name in the flow's scripts, so release 1.2's build is unchanged, and make checks that release 1.2's routed DEF
 still matches its recorded hash before ECO 1 is made from it.
+
+Rectangular derivative
+----------------------
+
+An SoC derivative places four instances of the block side by side in one
+row, between the channel estimators to the north and the positioning DSP to
+the south. Each slot is a rectangle 207 um tall with no notch, and the
+neighbours to the west and east are other instances of the block. Release 1.5
+is release 1.3's logic (the frozen RTL with ECO 1 applied to a copy) at
+1.5 GHz, laid out again in that slot. Releases 1.2 to 1.4 keep their layouts.
+
+The derivative's die area goal is 63,820 um2, the L's own area (0.82 of
+77,826 um2). The rest of the specification holds as it stands: clocks,
+uncertainties, port budgets, the shift clock, 2.4% static IR at full load,
+signals on M1 to M7 and the supply alone on M8 and M9.
+
+Outline
+~~~~~~~
+
+The core is 750 rows tall (202.5 um), so the die is 206.82 um tall and fits
+the slot. Its width comes from the same rule as the L's: synthesized cells and
+macros fill 62% of the core. The floorplan script measures both areas from
+the netlist and sizes the box.
+
+================================  ===================================================
+quantity                          value
+================================  ===================================================
+standard cells, synthesized       9,959 um2 (scan flops add 897 um2)
+macros                            25,452 um2
+core at 62%                       282.10 x 202.50 um (57,124 um2)
+die                               286.42 x 206.82 um (59,237 um2, goal 63,820 um2)
+bank block                        199.53 x 168.27 um, flush with the north core edge
+strip under the banks             34.23 um tall
+================================  ===================================================
+
+Three 84 um banks no longer fit in a column, so the banks stand two to a
+column, eight columns in four facing pairs with a 16.2 um channel in each
+pair for the bank registers, as in the L. The columns stand flush with the
+north core edge. The 34 um strip below them holds the back end next to the
+south pins.
+
+Arrangements
+~~~~~~~~~~~~
+
+We drew two arrangements on the same netlist and settings and placed both.
+
+* West (A). The four bank pairs stand together at the west edge. The logic
+  column east of them (82.6 um wide, full height) holds the front end under
+  the estimate pins, the read tree's last levels, calibration with its two
+  memories against the banks' east side, the broadcast, the five lanes and
+  the profile memory in the south-east corner. The strip under the banks
+  holds first path, phase, the tracker with its two memories, report, the
+  register file and the sequencer. Data flows from the north pins south
+  through the front end, west into the banks' channels, back east through
+  the read tree to calibration and the broadcast, south through the lanes to
+  the profile, and west along the strip to the report pins.
+* Split (B). Two bank pairs stand at each side, and a logic column 82.9 um
+  wide between them holds the front end, read tree, calibration, broadcast
+  and lanes, with the profile memory at its south end. The strip under both
+  bank blocks holds the back end. Each bank is at most 100 um from the
+  column, against 200 um in A.
+
+Both keep the estimate pins over logic on the north edge, 40 um wide over the
+logic column's middle, so the estimate wires come down on M5 to M7 with no
+macro in the way. The study ran the placement stage and then global routing
+with the route stage's layers and adjustment (``make placement-study``) on
+both, from the derivative's own netlist (runs 40 and 41), and on release 1.2's
+placed layout as a baseline.
+
+=====================================  ===========  ===========  ============
+figure (placed, then global route)     west         split        release 1.2
+                                       (run 40)     (run 41)     (run 34)
+=====================================  ===========  ===========  ============
+half-perimeter wire length             599,662 um   640,605 um   568,323 um
+global-route wire length               808,526 um   857,001 um   775,070 um
+gcell edges over adjusted capacity     197          75           41
+edges short of tracks                  0            0            0
+tightest area                          106%         105%         103%
+setup WNS at placement                 +8.8 ps      +7.5 ps      +13.3 ps
+setup WNS at global route              -7.7 ps      +1.9 ps      +8.0 ps
+wire share, 20 worst clk paths         1.1% / 1.8%  0.9% / 1.6%  0.9% / 3.6%
+(mean / max)
+=====================================  ===========  ===========  ============
+
+The congestion in both sits at the channel edges, where the bank registers
+meet the banks' pins (the study's congestion map), and no edge is short of
+tracks. An earlier round of the same study, with the scan chains still
+stitched in the L's horizontal bands, gave west 158 edges and +7.2 ps and
+split 342 edges and -7.0 ps. The overflow count and the slack at global
+route thus moved between rounds by more than they differ between the
+arrangements. The wire length did not: west takes 6% less in both rounds.
+The worst paths are logic, with wires 2% of their delay at most, so the
+arrangement barely shows in them. We build west, for the shorter wires and
+because it keeps the history in one block and all other logic in one
+column, which the clock tree and scan chains follow more simply.
+
+Units against their room
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ==============  ===============  ==============
+region                      room            units            synthesized
+==========================  ==============  ===============  ==============
+bank channels               9,450 um2       history          1,015 um2
+logic column                14,462 um2      lanes, profile,  6,800 um2
+                                            front end,
+                                            calibration,
+                                            broadcast, top
+strip under the banks       6,108 um2       back end         2,124 um2
+==========================  ==============  ===============  ==============
+
+With the 25% that scan, the tree, repair and hold buffers added in the L, the
+logic column comes to about 59% and the strip to about 43% of their room.
+Nothing but the macros and the broadcast stages is fixed, and the placer
+puts the front end and part of calibration and ingress into the bank
+channels, next to the banks they write: in the first study round the
+channels held 2,903 um2 of cells, against the 1,015 um2 of the history
+alone. The estimate inputs then reach up to 150 um from their pins, and
+their slack at placement was +76.5 ps, against +135.5 ps in the L. The
+utilization check is made over the whole core and the channels keep room,
+so we leave the placer free there.
+
+Pins
+~~~~
+
+The estimate pins (``est_*``) stand on the north edge from x = 223 to
+263 um. The south edge takes the report pins next to the profile memory
+(223 to 247 um), ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` beside them
+(213 to 221 um), and the AXI pins, with ``axi_clk`` and ``axi_rst_n``, under
+the strip's middle (120 to 156 um). No pin stands within 4 um of a memory on
+the south edge. Each scan chain's two pins stand together: the chains of
+``clk`` spread evenly over the free south edge and those of ``axi_clk`` next
+to the AXI pins. The west and east edges take no signal pin.
+
+Supply
+~~~~~~
+
+The grid is the L's: M1 and M2 rails, M5 straps every 2.7 um, M6 every
+5.4 um, M7 every 12.5 um and 2 um M8 and M9 straps every 6.25 um. The
+banks' obstructions end at M4, so the M5 to M9 straps cross them and the
+macro grid drops vias to their M4 supply pins. Bumps stand on a 50 um grid
+over the whole rectangle (24 bumps), alternating VDD and VSS, and no bump
+is left out over the bank rows. The nearest VDD bumps stand about 80 um from
+the north-west banks (design review D1). Sign-off measured 1.68% on VDD and
+1.22% on VSS at full load on run 42, against 1.95% and 1.42% in release 1.2.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, repairs, margins and spare rule are release 1.2's, with one
+change: the hold repair after routing pads only the ends that miss its 5 ps
+margin, because on release 1.4 it padded 855 ends that met it once one end
+missed (design review D7). Scan chains run in vertical bands, north and back
+south, so that both ends of a chain lie near its pins on the south edge. The
+spare clusters follow the release 1.2 rule, every placed cell within 25 um
+of each spare kind.

@@ -44,3 +44,6 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 37,final,5,12307,1.8,0,8.0,,,12150,78740,1352,38,244,979,91,runs/grade_1600mhz.rst
 38,final,5,12307,1.6,0,5.3,,,12034,78587,566,13,49,471,33,runs/grade_1600mhz.rst
 39,final,5,12307,2.9,0,10.9,,,12093,79458,1418,13,260,1020,125,runs/grade_1600mhz.rst
+40,place,5,12307,8.8,0,-7.3,197,,,,,,,,,runs/rect_derivative.rst
+41,place,5,12307,7.5,0,-7.0,75,,,,,,,,,runs/rect_derivative.rst
+42,final,5,12307,7.4,0,5.4,,0,,76745,840,151,132,439,118,runs/rect_derivative.rst

@@ -47,3 +47,19 @@ archerfish_cpm_eco1,setup_slack_ns,0.011516
 archerfish_cpm_eco1,synth_cells,68342
 archerfish_cpm_eco1,timed_endpoints,73138
 archerfish_cpm_eco1,wire_length_um,646399
+archerfish_cpm_rect,bench_symbol_cycles,49152
+archerfish_cpm_rect,bench_window_from_ns,39090
+archerfish_cpm_rect,bench_window_to_ns,235501
+archerfish_cpm_rect,cell_area_um2,11986.9
+archerfish_cpm_rect,core_area_um2,57124.4
+archerfish_cpm_rect,die_area_um2,59236.6
+archerfish_cpm_rect,excepted_endpoints,1326
+archerfish_cpm_rect,exceptions,9
+archerfish_cpm_rect,hold_slack_ns,0.004744
+archerfish_cpm_rect,max_delays_ns,7.6667
+archerfish_cpm_rect,period_ns,0.6667
+archerfish_cpm_rect,power_mw,160.119
+archerfish_cpm_rect,setup_slack_ns,0.01324
+archerfish_cpm_rect,synth_cells,68342
+archerfish_cpm_rect,timed_endpoints,73139
+archerfish_cpm_rect,wire_length_um,672216
