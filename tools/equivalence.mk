@@ -11,15 +11,16 @@ EQUIVALENCE_WALL_S ?= 1800
 EQUIVALENCE_RSS_GB ?= 6
 EQUIVALENCE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_CELLS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
-EQUIVALENCE_MACROS = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64, \
-	$(EQUIVALENCE_LIB_DIR)/$(macro).lib)
+EQUIVALENCE_MASTERS ?= fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+EQUIVALENCE_MACROS = $(foreach macro,$(EQUIVALENCE_MASTERS),$(EQUIVALENCE_LIB_DIR)/$(macro).lib)
+EQUIVALENCE_RTL ?= $(RTL_FILES)
 
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/final/archerfish_cpm.def
 	@real=$$(mkdir -p $(EQUIVALENCE_DIR) && cd $(EQUIVALENCE_DIR) && pwd -P) && \
 	rm -rf $$real/in $$real/job.yaml $$real/report.json $$real/eqcheck.log $$real/run.log && mkdir -p $$real/in && \
 	gatesyn ref --top archerfish_cpm $(addprefix --lib ,$(EQUIVALENCE_CELLS) $(EQUIVALENCE_MACROS)) \
-		--remove-port scan_out --findings $$real/in/findings.txt -o $$real/in/reference.v $(RTL_FILES) \
+		--remove-port scan_out --findings $$real/in/findings.txt -o $$real/in/reference.v $(EQUIVALENCE_RTL) \
 		> $$real/reference.log 2>&1 || { tail -20 $$real/reference.log; exit 1; }; \
 	python3 flow/strip_netlist.py $(EQUIVALENCE_NETLIST) $$real/in/netlist.v --remove-port scan_out || exit 1; \
 	cp -r $(EQUIVALENCE_HINTS) $$real/in/hints || exit 1; \

@@ -12,7 +12,12 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 foreach vt {LVT RVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64} {
+# The wide-memory derivative holds its history and tracker state in other macros.
+set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "widemem"} {
+    set macros {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64}
+}
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
