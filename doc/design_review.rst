@@ -17,6 +17,9 @@ from a review of the plan for the 1.6 GHz grade (the specification's section
 on it) against its first layout. Rows D1 to D7 come from a review of the plan
 for the rectangular derivative (the specification's section on it) against
 its placement study, and from the trace of release 1.4's routed hold repair.
+Rows W1 to W7 come from a review of the plan for the wide-memory derivative
+(the specification's section on it, memories and floorplan) against its RTL,
+its placement study and its first routed layouts.
 Bench runs are named
 as ``+test=NAME`` of the top-level testbench.
 
@@ -241,4 +244,38 @@ D7     After one end missed the 5 ps hold margin    serious   A derivative's rou
        padded every end under about 11 ps: 856                this gave 563 hold buffers, sign-off hold   sign-off hold and setup
        buffers on 742 nets, and the estimate                  +5.2 ps and setup +8.8 ps (trial, not
        inputs lost 15 ps of setup.                            released).
+W1     The east leg's M5 straps stop at the rails   serious   In the derivative those four rows are cut   sign-off ir of the
+       1.08 um below the notch, so its four top               back to the corner, and the floorplan       derivative (run record)
+       rows are fed only from the corner. The                 stage fails if a row east of the corner
+       first routed layout put the lanes' clock               reaches above the straps. The grid is
+       root buffer and lane flops there: sign-off             release 1.2's.
+       read 4.75% on VDD and 8.47% on VSS.
+W2     The derivative's make include set            serious   The derivative's variables have names of    make check-timing-model-
+       MODEL_CASES, which the timing-model self-              their own.                                  cases in CI's selftest step
+       test of the released hand-off also uses, so
+       that self-test failed.
+W3     The register files' clock leads their        minor     Counted, not changed. The specification     hold buffers by class in
+       registers by 13 to 21 ps, against the tree             says that both pins of a file hang on one   the run record; sign-off
+       script's aim of 45 ps, and at the fast                 tap after the tree.                         hold
+       corner arrives after them: 56 hold buffers
+       stand at their inputs in west, none in
+       south.
+W4     Sign-off charges each macro its Liberty      minor     The run record gives full-load power with   run record, table against
+       power, about the same for every kit memory,            its macro and standard-cell parts apart,    release 1.3
+       plus the limits' figure, so the eight banks            against release 1.3.
+       read about 33 mW below release 1.3's
+       sixteen for a reason in the views alone.
+W5     Two utilization figures for one layout:      minor     The floorplan check measures the            floorplan_utilization on
+       66.4% over the rows' L in the floorplan                derivative over release 1.2's L core.       the placed derivative
+       script's geometry, 61.6% in the floorplan              Documents quote its figure alone.
+       check over release 1.2's L.
+W6     The plan left out the derivative's clock     minor     The specification gives both, with their    floorplan_scan on the
+       tree, scan order and repairs, and did not              reasons: the L's scan bands, since the      derivative; run record
+       choose between west and south, whose read              pins are release 1.2's, and west for its
+       tree had +234 ps and +80 ps on the trial               shorter memory distances.
+       routes.
+W7     The report-word comparison needed bench      minor     widemem/bench.patch is applied by make to   check-report-words in make
+       edits that no make rule applied, and the               the derivative's copy and to a reference    signoff; widemem-function
+       same edits in ECO 1's copy would change a              copy of release 1.3 alone. ECO 1's copy is  in CI
+       released configuration's stimulus.                     untouched.
 =====  ===========================================  ========  ==========================================  ===========================

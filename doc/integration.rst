@@ -21,6 +21,7 @@ release  run  grade    layout                                    views
 1.3      36   1.5 GHz  ECO 1 in metal and vias on run 34         ``build/handoff_eco1/``
 1.4      39   1.6 GHz  release 1.3's logic, laid out at 625 ps   ``build/handoff_1600mhz/``
 1.5      42   1.5 GHz  release 1.3's logic, rectangular slot     ``build/handoff_rect/``
+1.6      45   1.5 GHz  release 1.3's function, 13 memories       ``build/handoff_widemem/``
 =======  ===  =======  ========================================  ============================
 
 ``make handoff`` writes the views of releases 1.2 and 1.3 and says whether ECO 1 left the LEF abstract
@@ -134,10 +135,39 @@ On run 31 no setup or hold figure lay more than 0.005 ps on the unsafe side. The
 came to 0.10 ps at most. On run 18 seven figures lay more than 0.1 ps on the safe side, by at most
 0.19 ps, at ``rpt_ready`` and at the setup of three AXI valid inputs. We did not trace the AXI paths.
 
+Our layout tool can time two inputs of a gate that carry one signal, such as a net and its inverse, as
+switching together, and does so by default. Sign-off's timer times every input on its own. On the
+wide-memory derivative this moves the hold of ``axi_bready`` in the tool's flat analysis by 5.9 ps,
+because its path ends at an AO32 that takes a net and, 10 ps later, its inverse. The model writer times
+that gate the same way, and on the released layouts the models and the flat analysis agree. In the
+derivative, synthesis gave the 46 AXI write register bits a clock gate and kept their enable multiplexer
+beside it. Synthesis reports no such bit in any released netlist, where these registers have the
+multiplexer alone. For 15 of these bits the port reaches an AO21 directly and again through an AO32, 46
+ps later at SS. The flat analysis times these two inputs apart, but the model writer timed them as one
+edge, and the check failed on these ports on run 45, with up to 15.4 ps at SS and 7.8 ps at FF on the
+model's safe side. The derivative's models are therefore written, and checked, with every input timed on
+its own (``VIEW_SEPARATE_INPUTS`` in the Makefile and ``--separate-inputs`` of the check, which run the
+layout tool's ``separate_inputs`` hook). For the hold of ``axi_awaddr[2]`` at SS (rising, in ps):
+
+======================  ======  ======  ==========
+timing of gate inputs   model   flat    difference
+======================  ======  ======  ==========
+the tool's default      303.09  287.74  +15.35
+every input on its own  287.73  287.73  -0.00
+======================  ======  ======  ==========
+
+OpenSTA, the timer that sign-off runs inside OpenROAD, gave 287.65 ps for the same figure when run on
+its own. At SS it also agreed to 0.1 ps with the input-by-input setup and hold of ``axi_awaddr[3]``,
+``axi_awaddr[5]``, ``axi_bready`` and ``est_valid``. The released views keep the tool's default, so that
+they come out as released. Release 1.5's models, written again with every input on its own, came out up
+to 6.45 ps lower at SS and 2.85 ps at FF (the hold of ``axi_rready``) and never higher, so they err by
+at most that much, on the SoC's safe side. The other released models were not written again.
+
 ``make check-timing-model-cases`` runs the check on a small model that agrees with its flat figures and
 on the same model with the setup arc of ``est_valid`` moved by 15 ps, which must fail it. It also runs
 the same arc moved by 0.4 ps to each side. The move to the safe side must pass and the move to the
-unsafe side must fail.
+unsafe side must fail. Asked to time every input on its own where the layout tool has no hook for it,
+the check must fail as unable to run.
 
 The check passed on runs 34 and 36, when the release run built the views of releases 1.2 and 1.3, but
 that run kept only the verdict (run record "Releases 1.2 and 1.3"). The table below is therefore run
@@ -498,6 +528,56 @@ IR figures assume 24 bumps on a 50 um grid counted from the block's own
 lower-left corner, VDD and VSS alternating. The slot is 286.42 um wide, not
 a multiple of 50 um, so an SoC bump grid lands at a different offset over
 each of the four instances. That placement of the bumps was not analysed.
+
+Wide-memory derivative
+----------------------
+
+Release 1.6 (run 45) has release 1.3's function, register map and ports at
+1.5 GHz in release 1.2's L slot, with release 1.2's outline, pins and bump
+grid. Its history stands in eight 256x256 macros and its tracker state in two
+register files, so it carries 13 memories instead of 21. ``make handoff``
+writes its views to ``build/handoff_widemem/``. Only the pins and the outline
+are shared with releases 1.2 and 1.3: its netlist, parasitics, Liberty
+models, abstract (its obstructions follow its own macros) and power differ,
+and must not be mixed with theirs.
+
+Memories for the SoC's memory test plan, each with its own test collar and
+repair:
+
+==========================================  =======================  =====  ===============
+instances                                   macro                    count  words x bits
+==========================================  =======================  =====  ===============
+``history.banks[0..7].memory.macro``        ``fakeram7_256x256``     8      256 x 256
+``calibrate.memories[0..1].memory.macro``   ``fakeram7_256x32``      2      256 x 32
+``profile.memory.macro``                    ``fakeram7_64x256``      1      64 x 256
+``tracker.u_unwrap.u_macro``,               ``fakeregfile_128x64``   2      128 x 64, one
+``tracker.u_latest.u_macro``                                                read and one
+                                                                            write port
+==========================================  =======================  =====  ===============
+
+The figures below come from sign-off's whole run with ``--record`` on run 45
+and from the project's checks on the same layout.
+
+==========================================  ==========================  ==========================
+figure                                      release 1.6 (run 45)        release 1.3 (run 36)
+==========================================  ==========================  ==========================
+mean clock latency, SS (sign-off)           381.6 ps                    365.6 ps
+worst setup slack                           +14.8 ps (SS)               +11.5 ps
+worst hold slack                            +2.9 ps (FF, scan hop),     +3.5 ps (FF)
+                                            +4.0 ps at a port
+full-load power                             125.4 mW                    158.7 mW
+full-load standard-cell power               45.1 mW                     45.1 mW
+idle, partial load (cells)                  5.4%, 30.2%                 5.2%, 30.3%
+static drop, VDD and VSS                    7.64 mV (1.09%), 9.15 mV    13.62 mV (1.95%), 9.94 mV
+                                            (1.31%)                     (1.42%)
+==========================================  ==========================  ==========================
+
+The full-load power falls because sign-off charges each memory its Liberty
+view's power, about the same for every kit memory, besides the
+specification's figure, and the derivative has eight fewer. The
+specification gives the history 32 mW in both. The worst hold path at a
+port, ``axi_wdata[25]``, keeps +4.0 ps at FF, so a flat SoC analysis should
+keep its own hold margin at the AXI inputs (What was not run).
 
 What is estimated
 -----------------

@@ -182,3 +182,25 @@ ports                                    edge and span                    layer 
 No pin stands within 4 um of the tracker and profile memories, which stand on
 the south core edge (x from 156.16 to 197.89 um and from 246.99 um to the
 east edge).
+
+Pins and memories of the wide-memory derivative
+-----------------------------------------------
+
+Release 1.6 has the same ports, registers and behaviour as release 1.3, and
+the same outline, pins and bump grid as release 1.2. Its floorplan copies
+release 1.2's pins and compares them name by name (292 pins, none differs on
+run 45). Its memories differ:
+
+=========================================  ======================  ===============  ==============
+instance                                   macro                   size             place (run 45)
+=========================================  ======================  ===============  ==============
+``history.banks[0..7].memory.macro``       ``fakeram7_256x256``    33.25 x 84.0 um  west leg
+``calibrate.memories[0..1].memory.macro``  ``fakeram7_256x32``     8.36 x 42.0 um   release 1.2's
+``profile.memory.macro``                   ``fakeram7_64x256``     33.25 x 46.8 um  release 1.2's
+``tracker.u_unwrap.u_macro``,              ``fakeregfile_128x64``  8.36 x 33.6 um   south edge, x
+``tracker.u_latest.u_macro``                                                        173.29 um
+=========================================  ======================  ===============  ==============
+
+The register file has a read port and a masked write port (its LEF and
+Liberty). We take a write mask bit of 1 to write its bit, since neither view
+gives the polarity.

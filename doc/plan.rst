@@ -1173,3 +1173,294 @@ missed (design review D7). Scan chains run in vertical bands, north and back
 south, so that both ends of a chain lie near its pins on the south edge. The
 spare clusters follow the release 1.2 rule, every placed cell within 25 um
 of each spare kind.
+
+Wide-memory derivative
+----------------------
+
+The SoC's next derivative cuts the block's macro count, since each macro
+carries its own test collar and repair. Release 1.6 keeps release 1.3's
+function, register map and ports, runs at 1.5 GHz and sits in the L slot
+with release 1.2's outline, pins and bump grid. Its RTL is release 1.3's
+(the frozen RTL with ECO 1 applied to a copy) with one more patch applied to
+a copy of that. Releases 1.2 to 1.5 keep their RTL and layouts.
+
+The specification's limits for the derivative take 4.0 mW for each
+256x256 macro, what two 256x128 banks drew, and 0.8 mW for each register
+file. Clocks, uncertainties, port budgets, the shift clock, the die-area
+goal of 77,830 um2, 2.4% static IR, M7 as the top signal layer and
+``bench_symbol_cycles`` of at most 53,500 are unchanged.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =========================  =====  =====================================
+wrapper                macro                      count  use
+=====================  =========================  =====  =====================================
+cpm_sram_256x256       ``fakeram7_256x256``       8      history, 2 buffers x 4 banks
+cpm_sram_256x32        ``fakeram7_256x32``        2      calibration, as in release 1.3
+cpm_sram_64x256        ``fakeram7_64x256``        1      delay profile, as in release 1.3
+cpm_regfile_128x64     ``fakeregfile_128x64``     2      tracker unwrap state and phases
+=====================  =========================  =====  =====================================
+
+That is 13 macros instead of 21. A 256x256 bank is 33.25 x 84 um
+(2,793 um2), as tall as a 256x128 bank and 1.99 times as wide, so the
+history's macro area is 22,344 um2 against 22,464 um2. A register file is
+8.36 x 33.6 um (281 um2).
+
+History packing
+~~~~~~~~~~~~~~~
+
+Eight points form one 256-bit history word, point ``j`` of the word at bits
+``32j+15:32j`` (I) and ``32j+31:32j+16`` (Q). Word ``w`` (0 to 31) of
+antenna ``a`` goes to bank ``a / 8`` of the buffer, address
+``(a mod 8) * 32 + w``, so word ``w`` holds points ``8w`` to ``8w+7``. Bank
+``b`` of buffer ``u`` is instance ``4u + b``.
+
+We keep this packing, with each antenna's 32 words in one bank, because the
+front end then writes one bank for 32 writes in a row and the search reads
+one bank for 256 cycles, and because a symbol with fewer antennas leaves the
+banks of the missing ones idle (their ``ce_in`` stays low): with 8 antennas
+or fewer only bank 0 of the buffer is used. Interleaving antennas over the
+banks would spread the same accesses over all four banks and gain nothing,
+since a bank takes one access a cycle and each path asks for at most one in
+four cycles.
+
+======================================  ==================  ==================
+figure                                  release 1.3         derivative
+======================================  ==================  ==================
+points a history word                   4                   8
+words an antenna                        64                  32
+history writes a symbol                 ``NA * 64``         ``NA * 32``
+history reads a symbol                  ``P * NA * 64``     ``P * NA * 32``
+at full load (``NA = 32``, ``P = 5``)   2,048 and 10,240    1,024 and 5,120
+======================================  ==================  ==================
+
+Write path
+~~~~~~~~~~
+
+The 256x256 macro has no write mask, so every write is a full word. The
+front end fills a 256-bit write register in point order and sends the
+request with the word's eighth point (with ``F = 1``, whose beats give two
+points, with the pair that ends the word). The next word's first point can
+replace slot 0 on the edge that the history takes the request, as in release
+1.3. An antenna's 256 points are exactly 32 words, so no partial word is
+ever written. With ``F = 1`` the points of one word arrive in four beats, and
+with any other ``F`` in eight beats or more, so the front end requests at
+most one write every four cycles.
+
+Each bank has its own registers for ``ce_in``, ``we_in``, the address and
+the 256 data bits, beside the bank, as in release 1.3: 8 x 256 data flops
+against 16 x 128.
+
+Read path
+~~~~~~~~~
+
+The search reads one 256-bit word every eight cycles from bank ``a / 8`` of
+the buffer in search, at address ``(a mod 8) * 32 + w``. Each buffer's four
+banks feed an AND-OR tree of their own beside them, and the two trees' outputs
+are ORed in front of the word register, whose select follows the read through
+the bank register and the macro as in release 1.3. The word is serialized
+into points in order ``j = 0..7``, one a cycle, and each point is normalized
+as before. The latency from a read strobe to its first point is release
+1.3's, so a pass still streams one point a cycle and the calibration read
+still comes with the first point of every 16-point subband, now with every
+second word (``w`` even, subband ``w / 2``).
+
+Buffers, est_ready and the search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer states (free, filling, full, in search), the order in which the
+front end and the search take buffers, the conditions under which
+``est_ready`` is low and the sequencing of the search are as specified
+under "History buffers" and "Sequencing". Within a symbol ``est_ready``
+stays high, since the front end writes at most one word in four cycles and a
+bank takes a request every cycle. The front end and the search never use one
+buffer at once, so no bank is written and read on one edge (an assertion in
+the history unit). The bound on ``SEARCH_CYCLES`` is unchanged::
+
+    P * NA * 256  <=  SEARCH_CYCLES  <=  P * (NA * 256 + 64)
+
+Tracker memories
+~~~~~~~~~~~~~~~~
+
+The unwrap and phase memories are ``fakeregfile_128x64`` register files
+with the entries and fields given under "State". A register file has a read
+port (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and a write port
+(``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``) in its LEF
+and its Liberty view. The kit's Verilog view of it shows a single port
+instead. The project's wrapper and its simulation model follow the LEF and
+Liberty, and the model is the project's own. Neither view states the write
+mask's polarity, and we take a mask bit of 1 to write its data bit.
+
+* Read port. An update reads both memories at its start through the read
+  port's own address and enable registers, as it read the single port in
+  release 1.3. The model returns the word on the ``rclk`` edge with
+  ``ren_in`` high and unknown data after an edge with ``ren_in`` low.
+* Write port. The unwrap entry is written back after the three-cycle
+  update, with the whole mask. The phase word is written back two cycles
+  after its read data is registered with the mask over the 16 bits of the
+  symbol's comb offset alone, so the other three phases are no longer
+  merged from the read word. The sweep after a core reset writes zeros
+  through the write port with the whole mask.
+* Clocks. Both clock pins of both files hang on the tracker's gated clock,
+  the net that clocked the SRAMs in release 1.3. As for every memory, the
+  clock pins are taken off before the tree is built and joined afterwards to
+  one tap of the register tree, so the two pins of a file arrive together.
+  No other clock reaches them.
+* Timing of updates. The update start, the hazard check and the pipeline
+  keep release 1.3's cycles, including the wait while a write-back address
+  is loaded, so the tracker's report words come out on the same cycles as
+  in release 1.3. The separate write port would allow an update to start in
+  those cycles, which would change nothing the specification asks for.
+
+Read during write. The Liberty view gives no read-during-write behaviour,
+so the tracker does not depend on one. A read and a write of one address
+on one edge cannot happen: different antennas have different entries and
+phase words, and an update waits while an update of the same antenna is in
+any of its five stages. An update's last write-back reaches the macro on the
+edge after its stage 4, and the next update of that antenna, starting at
+the earliest in the cycle after stage 4, reads on the edge after that. The
+sweep writes while no update starts. The tracker asserts that its two ports
+never address one entry on one edge, and the bench's model of the register
+file fails a run on such an edge as well, returning unknown data.
+
+Simulation models
+~~~~~~~~~~~~~~~~~
+
+The bench models of ``fakeram7_256x256`` and ``fakeregfile_128x64`` are
+the project's own. The first behaves as the other single-port models: it
+overwrites the addressed word on a write and returns unknown read data after
+a write and while ``ce_in`` is low. The second is as described above. Each
+is seen to fail the derivative's bench once on a bad copy of itself: a lost
+write, a wrong mask bit, and a read from the write port's address.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 1.2's die (302.78 x 257.04 um), core, notch
+corner (181.66, 141.48), rows, pins, supply grid and bumps. The floorplan
+script reads them from release 1.2's floorplan, copies its pins and fails if
+any pin differs, and the power sources it writes must equal release 1.2's.
+The calibration memories and the profile memory keep release 1.2's places.
+
+=================================  ==========================================
+quantity                           value
+=================================  ==========================================
+standard cells, synthesized        10,191 um2 (scan flops add 903 um2)
+macros                             25,164 um2 (8 x 2,793 + 2 x 351 + 1,556 + 2 x 281)
+cells                              70,739 (12,390 registers), against 68,363
+                                   (12,311) in release 1.3
+=================================  ==========================================
+
+Three 84 um banks fill the core's height, as in release 1.2. Six banks
+stand in two facing columns of three against the west edge, with a 16.2 um
+channel between their pin edges for the bank registers. Buffer 0 (banks 0
+to 3) takes the two northern rows and banks 4 and 5 of buffer 1 the southern
+row. The two arrangements differ in where banks 6 and 7 and the register
+files stand.
+
+* West (A). Banks 6 and 7 form a third column (x 85.2 to 118.4 um) in the
+  middle and southern rows, mirrored so that their pins face east into a
+  33.6 um strip that ends at the calibration memories. The northern slot of
+  that column is logic. The register files stand on the south edge against
+  the corner line (x 173.3 um), pins west to the back end. Data flows from
+  the estimate pins into the front end, which sits between the calibration
+  memories and the notch, north of bank 6. It writes through the pair
+  channel and the third column's pin face. Buffer 0's read tree lies in the
+  north of the channel and buffer 1's in its south and at the column face,
+  and the word register sits between them. Calibration stands beside its
+  memories, then the broadcast's corner stage, the lanes in the east leg and
+  the profile in the south-east corner. First path, phase, the tracker and
+  the report unit sit in the south of the strip beside the report pins.
+* South (B). Banks 6 and 7 form a facing pair of their own on the south
+  edge (x 85.2 and 134.6 um), so buffer 1 is one row of four along the south
+  edge and buffer 0 a block of two by two in the north-west. That leaves a
+  logic region 96 um wide (x 85 to 182 um, y 87 to 255 um) for the front
+  end, the word register, calibration and the broadcast. The register files
+  stand against the south pair (x 168.2 um), pins east into the east leg,
+  where the back end sits beside the report pins. Buffer 1's read tree lies
+  in the two southern channels.
+
+Both keep every bank within 16.2 um of its registers across a channel or a
+pin face, and no bank is rotated by 90 degrees, so the M4 supply pins of
+every macro stay under the M5 straps. The grid over the macros is release
+1.2's: M5 to M9 straps cross the banks and the register files, and the macro
+grid drops vias to their M4 supply pins. A register file's M4 obstruction
+stops 0.1 um short of its pin edge, so a routing blockage on M5 covers that
+edge, and the router reaches the pins on M4. The spare clusters follow
+release 1.2's rule over the L.
+
+Release 1.5's calibration logic stood about 150 um from its memories and
+cost 143 hold buffers. Here every memory's input registers must stand
+beside it: after global placement, a register that drives a macro input
+from more than 25 um away is moved beside the pin it drives and held there
+while placement settles, then released for legalization and repair. The
+placer otherwise pulled the profile memory's four exponent bits to 190 um
+away, beside the history, where the macro's clock lead does not reach them.
+Output registers follow their loads. The word register that all eight banks
+feed can stand beside only some of them.
+
+Both arrangements are placed from one netlist with the same settings and
+judged by ``make placement-study``: wire length, overflow, slack, wire
+share, the congestion map, the picture, and for every memory the distance
+to the registers that drive its inputs and take its outputs.
+
+Choice of arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+Both arrangements were placed from one netlist with the same settings
+(runs 43 and 44), and the placement study ran global routing on each.
+
+=====================================  ===============  ===============  =============
+figure (placed, then global route)     west (run 43)    south (run 44)   release 1.2
+=====================================  ===============  ===============  =============
+half-perimeter wire length             590,071 um       598,277 um       568,323 um
+global-route wire length               811,831 um       808,420 um       775,070 um
+gcell edges over adjusted capacity     84               81               41
+setup WNS at global route              -4.1 ps          +8.0 ps          +8.0 ps
+wire share, 20 worst clk paths         1.2% / 2.8%      1.4% / 7.9%      0.9% / 3.6%
+(mean / max)
+history banks to the word register     83.3 / 157.3     97.4 / 199.3     96.8 / 184.4
+(mean / max)
+registers into the banks               25.5 / 59.0      26.9 / 106.7     26.1 / 96.5
+calibration memories to their          37.0 / 72.1      46.9 / 77.1      54.7 / 104.2
+output registers
+registers into the register files      13.0 / 26.4      15.2 / 39.8      14.3 / 28.7
+=====================================  ===============  ===============  =============
+
+Distances are Manhattan, in um, from each memory's pin centroid to the
+registers that drive its inputs or take its outputs (release 1.2's column
+is for its own memories). The overflow sits at the bank channels' edges in
+both (the study's congestion map), and no edge is short of tracks. The worst
+paths at global route are in units that the derivative does not change (the
+front end's scaling and the lanes' correlators) with wires at most 3% of
+their delay in west, so the 12 ps between the two is not the floorplan's.
+We build west. Every memory's registers stand nearer to it than in south,
+which is what this floorplan is for, and the placed wire is 1.4% shorter.
+In south the word register stands up to 199 um from a bank, and a trial
+route of both gave the read tree +234 ps of setup slack in west against
++80 ps in south (design review W6). West costs hold buffers at the register
+files, whose clock leads their registers less than in south (design review
+W3).
+
+Clock tree, scan and repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, margins, repairs and spare rule are release 1.2's, and the
+hold repair after routing pads only the ends that miss its margin, as in
+release 1.5. The scan chains are the L's, in horizontal bands with their
+pins on the west edge, because the derivative keeps release 1.2's scan pins.
+Release 1.5's vertical bands served pins on a south edge.
+
+Rows under the notch edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east leg's M5 straps stop at the rails 1.08 um below the notch, so the
+four rows above them draw current only from the west leg's straps at the
+corner. In release 1.2 few cells stood there. The derivative's first layout
+put the lanes' clock root buffer and lane flops there, 28 um east of the
+corner, and sign-off measured 4.75% of drop on VDD and 8.47% on VSS, against
+the limit of 2.4% (design review W1). In the derivative those four rows are
+cut back to the corner, as the notch's rows are, and the floorplan stage
+fails if a row east of the corner reaches above the straps. The grid and the
+released layouts are unchanged.

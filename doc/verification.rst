@@ -424,6 +424,85 @@ The new writes are weak in these ways:
 - Only two strobe patterns are used. A write with no strobe is not made, since the interface notes give
   no rule for it.
 
+Wide-memory derivative
+----------------------
+
+The derivative's RTL is a copy under ``build/widemem`` with ECO 1's patch,
+its own patch (``widemem/widemem.patch``) and a bench patch
+(``widemem/bench.patch``). The locked bench and cases stay as they are in the
+main tree. The bench patch makes three additions:
+
+- every report word is printed as the bench takes it (``REPORT_WORD``);
+- a run with bubbles always has one right after a symbol's third beat, where
+  the skid buffer is empty with the first beat at its head, which the random
+  bubbles seldom reach;
+- ``+then=NAME`` runs a second case after the run's own case, once that has
+  passed its final checks, behind a reset of both domains. The
+  ``one_antenna`` run takes ``+then=antenna_mix``, a generated case of four
+  back-to-back symbols with 2, 4, 1 and 3 antennas.
+
+A reference copy of release 1.3 (ECO 1's copy with the bench patch alone)
+gives release 1.3's report words under the same stimulus. Sign-off's bench
+and gate-level runs of the derivative print its words, and
+``checks/report_words.py`` compares them with release 1.3's, run by run and
+word by word. It fails on a changed word, a missing run or log, a run without
+words and a different count (``make check-report-words-cases``).
+
+The models of ``fakeram7_256x256`` and ``fakeregfile_128x64`` in
+``tb/models`` are the project's own. ``make check-widemem-models`` runs the
+derivative's twelve runs with each bad copy in ``tests/cases/models`` in
+place of its model, and every one fails:
+
+==========================  ==============================================================
+bad copy                    first failure
+==========================  ==============================================================
+bank loses its tenth write  ``full_load``: report word 0 (symbol 3, antenna 0) differs from
+                            the model's
+mask bit 3 inverted         ``full_load``: ``rpt_data`` unknown while ``rpt_valid`` is high
+reads the write address     ``full_load``: report word 0 differs from the model's
+==========================  ==============================================================
+
+A small bench drives the register file model alone and fails on a read and a
+write of one entry on one edge. The model arms that check once its read port
+has been idle for 16 edges, because the flops that drive both ports hold
+their start values until the reset acts, and a gate-level run from all ones
+gives them equal addresses with both enables high. The tracker RTL asserts the
+same rule on every edge after its reset.
+
+Mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the derivative's mutants over all its modules, and only 14
+of the 53 drawn fell in the units that it changes. CI therefore also writes
+a configuration of its own that includes the derivative's and keeps every
+module whose text equals release 1.3's, so that a second draw falls in the
+history, the front end, the tracker and the top. The memory wrappers cannot
+be kept, since sign-off finds no instance of them to keep.
+
+=====================================  =========  ===========
+draw (CI of commit 33e8406)            all        control
+=====================================  =========  ===========
+derivative, all modules                27 of 30   20 of 20
+changed modules                        27 of 30   19 of 20
+=====================================  =========  ===========
+
+The changed-module draw caught ``in_first`` stuck at 1 for
+``frame_antennas`` in the front end only once ``antenna_mix`` ran. Its
+survivors, by reading of the RTL and not by a proof:
+
+- The history's ``point_q[4]`` inverted while it holds: release 1.3's own
+  draw proved this one equivalent, and here the proof fails only because the
+  kept modules are cut out of it.
+- The front end's gate test pin stuck at 0 changes nothing while
+  ``scan_en`` is low. Only the scan checks can see it.
+- The history's ``exponent_valid`` inverted writes each exponent one cycle
+  late with the same value, long before any search reads it.
+- The front end's gate enable reset to 1 opens the gate for cycles in which
+  the estimate path is empty, during the 256-cycle sweep after a reset.
+
+The derivative's own draw leaves release 1.3's three survivors (Mutant
+survivors above).
+
 Not checked
 -----------
 
