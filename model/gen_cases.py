@@ -840,8 +840,26 @@ def smallest():
     return case
 
 
+def antenna_mix():
+    # Symbols of different antenna counts and averaging follow each other with no gap, so the next symbol's
+    # configuration is written while the front end still frames the last beats of the one before.
+    case = Case("antenna_mix", 113)
+    rng = case.rng
+    gains = distortion(rng)
+    cal = case.add_cal(cal_from_distortion(gains))
+    plan = [(2, 1, 3), (4, 2, 8), (1, 1, 5), (3, 4, 10)]
+    for index, (antennas, average, first) in enumerate(plan):
+        base = configure(antennas, average, 1, step=0x100)
+        paths = scene_paths(rng, antennas, [first, first + 4, first + 9], [0.5, 1.0, 0.7])
+        beats = synthesize(rng, base, paths, gains, amplitudes(rng, antennas))
+        result = trial_search(case, beats, base, case.calsets[cal])
+        thresh = pick_threshold([result], [first])
+        case.add_symbol(case.add_data(beats), with_thresh(base, thresh), cal, tag(70 + index, 0))
+    return case
+
+
 RUNS = [full_load, idle, partial, backpressure, cal_midsearch, core_reset, axi_reset, cal_cancel, malformed,
-        one_antenna, edges, smallest]
+        one_antenna, edges, smallest, antenna_mix]
 
 
 def main():
