@@ -10,6 +10,11 @@ export THREADS ?= 8
 #
 # DERIVATIVE=rect builds release 1.3's logic at 1.5 GHz in the SoC derivative's rectangular slot, with a
 # floorplan of its own, in build/flow_rect. ARRANGEMENT picks the macro arrangement of that floorplan.
+#
+# DERIVATIVE=widemem builds the wide-memory derivative (release 1.6) from its own copy of the RTL in
+# build/flow_widemem, in release 1.2's slot: its outline, pins, grid and bumps, with the macros in the
+# arrangement that ARRANGEMENT picks (west or south). Its constraints name its own memories. A second
+# arrangement can be kept beside the first with FLOW_DIR on the command line.
 GRADE ?=
 DERIVATIVE ?=
 ARRANGEMENT ?= west
@@ -19,6 +24,13 @@ ifneq ($(GRADE),)
 export FLOW_DIR := build/flow_$(GRADE)
 FUNC_SDC = constraints/func_$(GRADE).sdc
 SDC_INPUTS = constraints/func.sdc $(FUNC_SDC)
+RELEASE_SLOT = 1
+else ifeq ($(DERIVATIVE),widemem)
+export FLOW_DIR := build/flow_$(DERIVATIVE)
+FUNC_SDC = constraints/func_$(DERIVATIVE).sdc
+SHIFT_SDC = constraints/shift_$(DERIVATIVE).sdc
+SDC_INPUTS = constraints/func.sdc $(FUNC_SDC)
+RELEASE_SLOT = 1
 else ifneq ($(DERIVATIVE),)
 export FLOW_DIR := build/flow_$(DERIVATIVE)
 FUNC_SDC = constraints/func.sdc
@@ -28,6 +40,7 @@ export FLOW_DIR ?= $(RELEASE_FLOW)
 FUNC_SDC = constraints/func.sdc
 SDC_INPUTS = constraints/func.sdc
 endif
+SHIFT_SDC ?= constraints/shift.sdc
 export SDC_FILE := $(CURDIR)/$(FUNC_SDC)
 VARIANT = $(GRADE)$(DERIVATIVE)
 LIMITS = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).limits.toml
@@ -91,18 +104,25 @@ $(FLOW_DIR)/synth/archerfish_cpm.v: $(FLOW_DIR)/synth/inputs.sha
 	python3 flow/unit_area.py $@ > $(FLOW_DIR)/synth/units.txt
 
 # A grade keeps release 1.2's outline, macro places, pins and grid, so it takes that floorplan's geometry
-# in place of sizing one from its own netlist.
+# in place of sizing one from its own netlist. The wide-memory derivative keeps that outline, pins and grid
+# and places its own macros.
 $(FLOW_DIR)/floorplan/archerfish_cpm.odb: $(FLOW_DIR)/floorplan/inputs.sha
-ifeq ($(GRADE),)
-	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
-		$(if $(DERIVATIVE),--slot $(DERIVATIVE) --arrangement $(ARRANGEMENT)) | tee $(FLOW_DIR)/floorplan/geometry.txt
-else
+ifneq ($(GRADE),)
 	cp $(RELEASE_FLOW)/floorplan/geometry.tcl $(FLOW_DIR)/floorplan/geometry.tcl
 	cp $(RELEASE_FLOW)/floorplan/geometry.txt $(FLOW_DIR)/floorplan/geometry.txt
+else ifeq ($(DERIVATIVE),widemem)
+	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl --slot widemem \
+		--arrangement $(ARRANGEMENT) --reference $(RELEASE_FLOW)/floorplan/geometry.tcl > $(FLOW_DIR)/floorplan/geometry.txt
+	cat $(FLOW_DIR)/floorplan/geometry.txt
+else
+	python3 flow/floorplan.py $(FLOW_DIR)/synth/archerfish_cpm.v $(FLOW_DIR)/floorplan/geometry.tcl \
+		$(if $(DERIVATIVE),--slot $(DERIVATIVE) --arrangement $(ARRANGEMENT)) | tee $(FLOW_DIR)/floorplan/geometry.txt
+endif
+ifneq ($(RELEASE_SLOT),)
 	python3 flow/pin_copy.py $(RELEASE_FLOW)/floorplan/archerfish_cpm.def $(FLOW_DIR)/floorplan/release_pins.tcl
 endif
 	$(LAYOUT) -log $(FLOW_DIR)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
-ifneq ($(GRADE),)
+ifneq ($(RELEASE_SLOT),)
 	cd checks && python3 same_pins.py $(abspath $(RELEASE_FLOW)/floorplan/archerfish_cpm.def) \
 		$(abspath $(FLOW_DIR)/floorplan/archerfish_cpm.def)
 endif
@@ -146,7 +166,7 @@ hold-causes: cells
 hold-ends: $(FLOW_DIR)/final/archerfish_cpm.def
 	SDC_FILE=$(SDC_FILE) HOLD_ENDS=macro_inputs \
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_func.log flow/hold_ends.tcl > /dev/null
-	SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_ENDS=scan_inputs \
+	SDC_FILE=$(CURDIR)/$(SHIFT_SDC) HOLD_ENDS=scan_inputs \
 		$(LAYOUT) -log $(FLOW_DIR)/final/hold_ends_shift.log flow/hold_ends.tcl > /dev/null
 	grep -h '^HOLD_ENDS\|^HOLD_MACRO' $(FLOW_DIR)/final/hold_ends_func.log $(FLOW_DIR)/final/hold_ends_shift.log
 
@@ -173,8 +193,8 @@ picture: flow/picture.py
 # for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
 # first, because it fails unless the whole run judged this layout.
 # make handoff writes release 1.2's views to build/handoff, ECO 1's to build/handoff_eco1, the 1.6 GHz
-# grade's to build/handoff_1600mhz and the rectangular derivative's to build/handoff_rect, and says whether
-# the ECO left the abstract as it was.
+# grade's to build/handoff_1600mhz, the rectangular derivative's to build/handoff_rect and the wide-memory
+# derivative's to build/handoff_widemem, and says whether the ECO left the abstract as it was.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -182,12 +202,20 @@ HANDOFF_POWER ?= $(POWER_DIR)
 HANDOFF_LAYOUT = $(HANDOFF_FLOW)/final/archerfish_cpm
 HANDOFF_GEOMETRY ?= $(HANDOFF_FLOW)/floorplan/geometry.tcl
 VIEW_CORNERS = slow typical fast
-VIEW_MODES = func=$(FUNC_SDC) shift=constraints/shift.sdc
+VIEW_MODES = func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
+# The wide-memory derivative's models are written and checked with the inputs of each gate timed one by
+# one, as sign-off times them, because 15 of its AXI inputs reach two inputs of one gate, which the model
+# writer would otherwise time as one edge. The released views keep the layout tool's default, so that they
+# come out as released.
+VIEW_SEPARATE_INPUTS = $(if $(filter widemem,$(DERIVATIVE)),1)
+
 .PHONY: handoff-views
-handoff: final eco grade rect
+handoff: final eco grade rect widemem
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views DERIVATIVE=widemem HANDOFF_DIR=build/handoff_widemem \
+		HANDOFF_SIGNOFF=$(WIDEMEM_SIGNOFF_DIR) HANDOFF_POWER=$(WIDEMEM_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views DERIVATIVE=rect HANDOFF_DIR=build/handoff_rect \
 		HANDOFF_SIGNOFF=$(RECT_SIGNOFF_DIR) HANDOFF_POWER=$(RECT_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views GRADE=$(GRADE_NAME) HANDOFF_DIR=build/handoff_$(GRADE_NAME) \
@@ -214,11 +242,13 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 	done
 
 # views
-	{ grep '^set core_period' $(FUNC_SDC); grep -v set_driving_cell constraints/func.sdc; } > $(HANDOFF_DIR)/work/func_model.sdc
+	{ grep '^set \(core_period\|sram_macros\) ' $(FUNC_SDC); grep -v set_driving_cell constraints/func.sdc; } \
+		> $(HANDOFF_DIR)/work/func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_DATABASE=$(HANDOFF_LAYOUT).odb VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
 		VIEW_PARASITICS=$(HANDOFF_DIR)/archerfish_cpm_$$corner.spef VIEW_LIBERTY=$(HANDOFF_DIR)/archerfish_cpm_$$corner.lib \
 		VIEW_CONSTRAINTS= VIEW_ABSTRACT=$$(test $$corner = slow && echo $(HANDOFF_DIR)/archerfish_cpm.lef) \
+		VIEW_SEPARATE_INPUTS=$(VIEW_SEPARATE_INPUTS) \
 		$(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
@@ -233,7 +263,8 @@ handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/
 	python3 checks/timing_model.py --model slow=$(HANDOFF_DIR)/archerfish_cpm_slow.lib \
 		--model fast=$(HANDOFF_DIR)/archerfish_cpm_fast.lib --netlist $(HANDOFF_DIR)/archerfish_cpm.v \
 		--spef slow=$(HANDOFF_DIR)/archerfish_cpm_slow.spef --spef fast=$(HANDOFF_DIR)/archerfish_cpm_fast.spef \
-		--sdc $(HANDOFF_DIR)/work/func_model.sdc --layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(HANDOFF_DIR)/work/timing_model \
+		--sdc $(HANDOFF_DIR)/work/func_model.sdc $(if $(VIEW_SEPARATE_INPUTS),--separate-inputs) \
+		--layout-tool '$(CHECK_LAYOUT_TOOL)' --out $(HANDOFF_DIR)/work/timing_model \
 		> $(HANDOFF_DIR)/timing_model.rpt; status=$$?; grep -v '^FIGURE' $(HANDOFF_DIR)/timing_model.rpt; exit $$status
 
 # power reports
@@ -261,6 +292,7 @@ check-abstract-cases:
 
 # The timing-model check meets a model whose setup arc on est_valid was moved by 15 ps, which must fail it,
 # and the same arc 0.4 ps to the safe side, which may pass, and 0.4 ps to the unsafe side, which must fail.
+# Asked to time the inputs of each gate one by one where the layout tool has no step for it, it cannot run.
 .PHONY: check-timing-model-cases
 MODEL_CASES = tests/cases/handoff/timing_model
 check-timing-model-cases:
@@ -276,6 +308,10 @@ check-timing-model-cases:
 	@python3 checks/expect.py --name timing_model_unsafe_side --fails "CHECK timing_model FAIL: slow: setup of est_valid" \
 		-- python3 checks/timing_model.py --model slow=$(MODEL_CASES)/unsafe_side.lib --model fast=$(MODEL_CASES)/good.lib \
 		--flat slow=$(MODEL_CASES)/flat.tsv --flat fast=$(MODEL_CASES)/flat.tsv
+	@LAYOUT_HOOKS=$(MODEL_CASES) python3 checks/expect.py --name timing_model_no_separate_inputs \
+		--fails "CHECK timing_model FAIL: cannot run: --separate-inputs needs" -- python3 checks/timing_model.py \
+		--model slow=$(MODEL_CASES)/good.lib --model fast=$(MODEL_CASES)/good.lib --separate-inputs \
+		--layout-tool 'true {script}' --out $(SELFTEST_DIR)/timing_model_no_hook
 
 # The whole sign-off run gives the full-load power; the idle and partial-load runs and the project's own
 # checks follow on the same layout. Each whole run goes alone, since one takes up to 20 GB, and the power
@@ -297,7 +333,7 @@ RECT_SIGNOFF_DIR = build/signoff/archerfish_cpm_rect
 RECT_POWER_DIR = build/checks/rect/power
 RECT_CHECKS = DERIVATIVE=rect CHECKS_DIR=build/checks/rect POWER_DIR=$(RECT_POWER_DIR) \
 	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
-signoff: final eco grade rect
+signoff: final eco grade rect widemem
 	@mkdir -p build/signoff; failed=0; \
 	signoff run signoff/archerfish_cpm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" > build/signoff/power.log 2>&1 & \
@@ -314,6 +350,10 @@ signoff: final eco grade rect
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(RECT_CONFIG) \
 		POWER_DIR=$(RECT_POWER_DIR) > build/signoff/power_rect.log 2>&1 & \
 	rect_power=$$!; \
+	signoff run $(WIDEMEM_CONFIG) $(SIGNOFF_ARGS) --out $(WIDEMEM_SIGNOFF_DIR) || failed=1; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(WIDEMEM_CONFIG) \
+		POWER_DIR=$(WIDEMEM_POWER_DIR) > build/signoff/power_widemem.log 2>&1 & \
+	widemem_power=$$!; \
 	wait $$power || { failed=1; tail -20 build/signoff/power.log; }; \
 	echo "== release 1.2 checks"; \
 	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
@@ -327,6 +367,11 @@ signoff: final eco grade rect
 	wait $$rect_power || { failed=1; tail -20 build/signoff/power_rect.log; }; \
 	echo "== rectangular derivative checks"; \
 	$(MAKE) --no-print-directory -k checks $(RECT_CHECKS) POWER_FULL=$(RECT_SIGNOFF_DIR)/report.json || failed=1; \
+	wait $$widemem_power || { failed=1; tail -20 build/signoff/power_widemem.log; }; \
+	echo "== wide-memory derivative checks"; \
+	$(MAKE) --no-print-directory -k checks $(WIDEMEM_CHECKS) POWER_FULL=$(WIDEMEM_SIGNOFF_DIR)/report.json || failed=1; \
+	$(MAKE) --no-print-directory equivalence-widemem || failed=1; \
+	$(MAKE) --no-print-directory check-report-words || failed=1; \
 	$(MAKE) --no-print-directory check-released-layouts || failed=1; \
 	test $$failed -eq 0
 
@@ -335,6 +380,8 @@ clean:
 
 include ci.mk
 include eco/eco.mk
+-include widemem/widemem.mk
+-include widemem/checks.mk
 
 # THE 1.6 GHZ GRADE
 # make grade builds it through GDS, with the description that its sign-off reads: ECO 1's copy's, with
@@ -371,8 +418,9 @@ grade-gap: eco
 	python3 flow/timing_gap.py $(GAP_DIR) --vt-report $(GAP_DIR)/vt.txt | tee $(GAP_DIR)/gap.txt
 
 # RELEASED LAYOUTS
-# The derivative shares the flow's scripts with the released layouts, which must come out as released:
-# release 1.2's, ECO 1's and the 1.6 GHz grade's routed DEFs against signoff/released_layouts.sha256.
+# The derivatives share the flow's scripts with the released layouts, which must come out as released:
+# the routed DEFs of release 1.2, ECO 1, the 1.6 GHz grade and the rectangular derivative against
+# signoff/released_layouts.sha256.
 .PHONY: check-released-layouts check-released-cases
 check-released-layouts:
 	python3 checks/layout_hashes.py signoff/released_layouts.sha256
@@ -401,32 +449,47 @@ rect-layout:
 rect-place: eco-source
 	$(MAKE) --no-print-directory DERIVATIVE=rect place
 
-# The placement study: global routing and the worst paths on a placed layout, and a map of the gcells
-# over capacity. STUDY_FLOW names the layout's folder.
+# The placement study: global routing and the worst paths on a placed layout, a map of the gcells over
+# capacity, and the distance from every memory to the registers on its inputs and outputs. STUDY_FLOW names
+# the layout's folder, STUDY_OUT the study's. The map takes the size of every memory master that the placed
+# layout holds.
 STUDY_FLOW ?= $(RECT_FLOW)
-MACRO_SIZES = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64,--macro-size \
+STUDY_OUT ?= $(STUDY_FLOW)/study
+STUDY_MACROS = $(sort $(shell awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {exit} \
+	inside && $$1 == "-" && $$3 ~ /^fake/ {print $$3}' $(STUDY_FLOW)/place/archerfish_cpm.def))
+MACRO_SIZES = $(foreach macro,$(STUDY_MACROS),--macro-size \
 	$(macro)=$(shell awk '/^ *SIZE/ {print $$2 "x" $$4; exit}' $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef))
+# The layout tool reads the wide-memory derivative's memories where the placed DEF holds them.
+STUDY_DERIVATIVE = $(if $(filter fakeram7_256x256 fakeregfile_128x64,$(STUDY_MACROS)),widemem,$(DERIVATIVE))
 .PHONY: placement-study
 placement-study:
-	FLOW_DIR=$(STUDY_FLOW) STUDY_OUT=$(STUDY_FLOW)/study $(LAYOUT) -log $(STUDY_FLOW)/study.log flow/placement_study.tcl > /dev/null
-	python3 flow/congestion_map.py --def $(STUDY_FLOW)/place/archerfish_cpm.def --congestion $(STUDY_FLOW)/study/congestion.rpt \
-		$(MACRO_SIZES) --png $(STUDY_FLOW)/study/congestion.png
-	grep -h 'GRT-0018\|GRT-9010\|GRT-9011' $(STUDY_FLOW)/study.log; cat $(STUDY_FLOW)/study/summary.txt
+	@mkdir -p $(STUDY_OUT)
+	DERIVATIVE=$(STUDY_DERIVATIVE) FLOW_DIR=$(STUDY_FLOW) STUDY_OUT=$(STUDY_OUT) \
+		$(LAYOUT) -log $(STUDY_OUT).log flow/placement_study.tcl > /dev/null
+	python3 flow/congestion_map.py --def $(STUDY_FLOW)/place/archerfish_cpm.def --congestion $(STUDY_OUT)/congestion.rpt \
+		$(MACRO_SIZES) --png $(STUDY_OUT)/congestion.png
+	grep -h 'GRT-0018\|GRT-9010\|GRT-9011' $(STUDY_OUT).log; cat $(STUDY_OUT)/summary.txt
 
-# A grade's design is ECO 1's patched copy, and its floorplan release 1.2's, which make builds first.
-ifneq ($(DERIVATIVE),)
+# A grade's design is ECO 1's patched copy, and its floorplan release 1.2's, which make builds first. The
+# wide-memory derivative's design is its own copy, which widemem/widemem.mk makes, in release 1.2's slot.
+ifeq ($(DERIVATIVE),widemem)
+DESIGN_RTL_FILES = $(WIDEMEM_RTL_FILES)
+$(FLOW_DIR)/synth/inputs.sha: $(WIDEMEM_DIR)/source.sha
+else ifneq ($(DERIVATIVE),)
 DESIGN_RTL_FILES = $(ECO_RTL_FILES)
-FLOORPLAN_SOURCE =
 $(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
 else ifeq ($(GRADE),)
 DESIGN_RTL_FILES = $(RTL_FILES)
-FLOORPLAN_SOURCE =
 else
 DESIGN_RTL_FILES = $(ECO_RTL_FILES)
+$(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
+endif
+ifneq ($(RELEASE_SLOT),)
 FLOORPLAN_SOURCE = $(RELEASE_FLOW)/floorplan/geometry.tcl $(RELEASE_FLOW)/floorplan/archerfish_cpm.def flow/pin_copy.py \
 	checks/same_pins.py
-$(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
 $(FLOW_DIR)/floorplan/inputs.sha: $(FLOORPLAN_SOURCE)
 $(RELEASE_FLOW)/floorplan/geometry.tcl $(RELEASE_FLOW)/floorplan/archerfish_cpm.def:
-	$(MAKE) --no-print-directory GRADE= FLOW_DIR=$(RELEASE_FLOW) floorplan
+	$(MAKE) --no-print-directory GRADE= DERIVATIVE= FLOW_DIR=$(RELEASE_FLOW) floorplan
+else
+FLOORPLAN_SOURCE =
 endif

@@ -5,7 +5,8 @@
 CI_DIR ?= build/ci
 CI_CONFIG = signoff/archerfish_cpm.toml
 
-CI_STEPS = function eco flow early layout grade_early grade_layout rect_early floorplan equivalence selftest
+CI_STEPS = function eco flow early layout grade_early grade_layout rect_early widemem_early widemem_function floorplan \
+	equivalence selftest
 
 ci_function = signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 ci_eco = $(MAKE) --no-print-directory eco-source && \
@@ -27,13 +28,19 @@ ci_grade_layout = signoff run $(GRADE_CONFIG) --only constrained,sdc,exceptions,
 # The rectangular derivative is built through placement and judged by the early run.
 ci_rect_early = $(MAKE) --no-print-directory rect-place THREADS=8 && \
 	signoff run $(RECT_CONFIG) --early $(RECT_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/rect_early
+# The wide-memory derivative is built through placement and judged by the early run. Its bench, coverage and
+# mutants run on its copy of the RTL, with a second draw of mutants over the modules that it changes.
+ci_widemem_early = $(MAKE) --no-print-directory widemem-place THREADS=8 && \
+	signoff run $(WIDEMEM_CONFIG) --early $(WIDEMEM_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/widemem_early
+ci_widemem_function = $(MAKE) --no-print-directory widemem-function
 ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares && \
 	$(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(GRADE_NAME) && \
 	$(MAKE) --no-print-directory check-grade-pins && \
-	$(MAKE) --no-print-directory check-placed DERIVATIVE=rect
+	$(MAKE) --no-print-directory check-placed DERIVATIVE=rect && \
+	$(MAKE) --no-print-directory check-placed DERIVATIVE=widemem
 ci_equivalence = $(MAKE) --no-print-directory equivalence
 ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases check-released-cases \
-	check-sram-gate-case check-eco-cases
+	check-sram-gate-case check-eco-cases check-widemem-cases check-widemem-models check-report-words-cases
 
 .PHONY: ci
 ci:

@@ -11,6 +11,9 @@ POWER_RUNS ?= full_load idle partial
 POWER_FULL ?= $(POWER_DIR)/full_load/report.json
 POWER_IDLE ?= $(POWER_DIR)/idle/report.json
 POWER_PARTIAL ?= $(POWER_DIR)/partial/report.json
+# A layout with the wide-memory derivative's memories keeps release 1.2's die, notch and pins, which the
+# floorplan check reads from release 1.2's routed DEF. Other layouts leave it unread.
+CHECK_RELEASE_DEF ?= build/flow/final/archerfish_cpm.def
 
 # CHECKS
 .PHONY: checks check-placed check-routed check-vt check-gating check-power power-runs check-clock-tree \
@@ -20,10 +23,11 @@ checks: check-placed check-routed check-vt check-gating check-power check-clock-
 	check-spares
 
 check-placed:
-	python3 checks/floorplan_check.py $(CHECK_PLACED_DEF) --stage placed --netlist $(CHECK_SYNTH_NETLIST)
+	python3 checks/floorplan_check.py $(CHECK_PLACED_DEF) --stage placed --netlist $(CHECK_SYNTH_NETLIST) \
+		--release-def $(CHECK_RELEASE_DEF)
 
 check-routed:
-	python3 checks/floorplan_check.py $(CHECK_ROUTED_DEF) --stage routed
+	python3 checks/floorplan_check.py $(CHECK_ROUTED_DEF) --stage routed --release-def $(CHECK_RELEASE_DEF)
 
 check-vt:
 	python3 checks/vt_mix.py $(CHECK_FINAL_NETLIST)
@@ -195,6 +199,42 @@ check-selftest:
 		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/dangling.v --def $(HOLD_CASES)/good.def; \
 	run $(EXPECT) --name hold_buffers_missing --fails "CHECK hold_buffers FAIL: the DEF does not match the netlist: 1 only in the netlist (hold3)" \
 		-- $(HOLD_BUFFERS) --netlist $(HOLD_CASES)/good.v --def $(HOLD_CASES)/missing_hold.def; \
+	exit $$status
+
+# WIDE-MEMORY CASES
+# The floorplan check meets the L of its own cases with the derivative's memories, held to ../floorplan/good.def
+# as release 1.2's DEF: a wider die, a moved notch, a moved and a missing pin, a bank short and an SRAM in a
+# register file's place must fail it, and so must a layout without a DEF to hold it to. The hold-buffer count
+# puts buffers on a register file's mask and read address and on a 256x256 bank's data in the macro class,
+# and those on the register file's read clock in no checked class.
+.PHONY: check-widemem-cases
+WIDE_CASES := $(CASES)/floorplan_widemem
+FLOORPLAN_WIDE := $(FLOORPLAN) --release-def $(CASES)/floorplan/good.def
+WIDE_HOLD_CASES := tests/cases/hold_buffers_widemem
+
+check-widemem-cases:
+	@status=0; \
+	run() { "$$@" || status=1; }; \
+	run $(EXPECT) --name floorplan_wide_good --prints "FIGURE release_pins_differ 0" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/good.def; \
+	run $(EXPECT) --name floorplan_wide_die --fails "CHECK floorplan_notch FAIL: the die (0.000 0.000 261.000 280.000) is not release 1.2's" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/die_wider.def; \
+	run $(EXPECT) --name floorplan_wide_notch --fails "CHECK floorplan_notch FAIL: the notch corner (157.000, 154.000) um is not release 1.2's" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/notch_moved.def; \
+	run $(EXPECT) --name floorplan_wide_pin_moved --fails "CHECK floorplan_pins FAIL: 1 pin differs from release 1.2's (rpt_valid)" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/pin_moved.def; \
+	run $(EXPECT) --name floorplan_wide_pin_missing --fails "CHECK floorplan_pins FAIL: 1 pin of release 1.2 is missing (axi_awready)" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/pin_missing.def; \
+	run $(EXPECT) --name floorplan_wide_seven_banks --fails "CHECK floorplan_macros FAIL: 7 fakeram7_256x256 macros are placed, not 8" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/seven_banks.def; \
+	run $(EXPECT) --name floorplan_wide_tracker_sram --fails "CHECK floorplan_macros FAIL: 1 fakeregfile_128x64 macros are placed, not 2; unexpected macros: fakeram7_128x64" \
+		-- $(FLOORPLAN_WIDE) $(WIDE_CASES)/tracker_sram.def; \
+	run $(EXPECT) --name floorplan_wide_no_release --fails "CHECK floorplan_check FAIL: cannot run: the layout holds the wide-memory derivative's memories" \
+		-- $(FLOORPLAN) $(WIDE_CASES)/good.def; \
+	run $(EXPECT) --name hold_buffers_wide --prints "FIGURE hold_buffers_macro 3" --prints "FIGURE hold_buffers_scan 1" \
+		--prints "FIGURE hold_buffers_other 2" --prints "other: 2 at logic" \
+		-- python3 flow/hold_buffers.py --geometry $(WIDE_HOLD_CASES)/geometry.tcl --netlist $(WIDE_HOLD_CASES)/good.v \
+		--def $(WIDE_HOLD_CASES)/good.def; \
 	exit $$status
 
 # The SRAM clock's gate check meets a macro whose tap was moved behind a clock gate other than its own,

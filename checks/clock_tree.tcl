@@ -22,7 +22,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
+set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64}
 foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }

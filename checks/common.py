@@ -10,7 +10,9 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 KIT_LEF = PLATFORM / "lef"
 KIT_LIB = PLATFORM / "lib" / "NLDM"
-MACROS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64")
+# The memories of release 1.2 and those that the wide-memory derivative adds
+MACROS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64", "fakeram7_256x256",
+          "fakeregfile_128x64")
 
 
 class CannotRun(Exception):

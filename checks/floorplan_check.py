@@ -7,8 +7,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from common import CannotRun, need_file, read_make_settings, run_main, setting_words
-from layout import (clip, component_box, kit_lef_files, read_def, read_lef, set_wire_widths, union_area,
-                    uncovered_area)
+from layout import (clip, component_box, kit_lef_files, read_def, read_def_slot, read_lef, set_wire_widths,
+                    union_area, uncovered_area)
 from netlist import kit_liberty_files, read_liberty_kinds
 
 NOTCH_X = 0.6  # notch starts at 0.6 W and 0.55 H, from the specification's floorplan
@@ -33,6 +33,14 @@ PROFILE = "fakeram7_64x256"
 TRACKER = "fakeram7_128x64"
 MACRO_COUNTS = {HISTORY: 16, CALIBRATION: 2, PROFILE: 1, TRACKER: 2}
 PARTS = ("notch", "utilization", "keepouts", "pins", "macros", "layers", "scan")
+
+# WIDE-MEMORY DERIVATIVE
+# A layout that holds the 256x256 history banks or the register files is release 1.6, which keeps release
+# 1.2's die, notch and pins exactly, so it is held to release 1.2's DEF. The specification gives no places
+# for its memories yet, so their legs and the history columns are reported and not judged.
+WIDE_HISTORY = "fakeram7_256x256"
+REGISTER_FILE = "fakeregfile_128x64"
+WIDE_COUNTS = {WIDE_HISTORY: 8, CALIBRATION: 2, PROFILE: 1, REGISTER_FILE: 2}
 
 # RECTANGULAR SLOT
 # The derivative's slot has no notch, so its outline part takes the notch part's place. Its budget is the
@@ -72,13 +80,15 @@ class Floorplan:
                 raise CannotRun(f"the master {component.master} of {component.name} is in no LEF that was read")
             self.masters[component.name] = master
         self.core = self._core()
+        self.wide = any(c.master in (WIDE_HISTORY, REGISTER_FILE) for c in design.components.values())
+        self.release = None
 
     def um(self, value):
         return value / self.units
 
-    def _core(self):
+    def _core(self, design=None):
         boxes = []
-        for site, x, y, count_x, count_y, step_x, step_y in self.design.rows:
+        for site, x, y, count_x, count_y, step_x, step_y in (design or self.design).rows:
             if site not in self.technology.sites:
                 raise CannotRun(f"the row site {site} is in no LEF that was read")
             site_width, site_height = (round(size * self.units) for size in self.technology.sites[site])
@@ -126,6 +136,7 @@ class RectFloorplan(Floorplan):
     def __init__(self, design, technology, settings, geometry):
         super().__init__(design, technology, settings)
         self.notch = None
+        self.wide = False
         self.geometry = geometry
         self.die_box = self.geometry_box("die_box")
         self.core_box = self.geometry_box("core_box")
@@ -278,6 +289,8 @@ def check_notch(plan, results):
         reasons.append(f"the notch is drawn from ({plan.um(drawn[0]):.3f}, {plan.um(drawn[1]):.3f}) um, "
                        f"away from 0.6 W x 0.55 H at ({plan.um(nominal[0]):.3f}, {plan.um(nominal[1]):.3f}) um")
     plan.notch = drawn
+    if plan.release is not None:
+        reasons += release_outline(plan, results)
     results.figure("die_width_um", round(plan.um(plan.width), 3))
     results.figure("die_height_um", round(plan.um(plan.height), 3))
     results.figure("notch_x_um", round(plan.um(drawn[0] - plan.die[0]), 3))
@@ -319,6 +332,38 @@ def check_notch(plan, results):
         reasons.append(f"the supply nets {', '.join(sorted(supply))} have metal in the notch")
     results.figure("notch_components", len(components))
     results.figure("notch_signal_nets", len(signal))
+    return reasons
+
+
+def drawn_notch(design, nominal):
+    """The notch as its hard placement blockages draw it, or None where none lies in the nominal notch."""
+    blockages = [clip(b[1:], design.die) for b in design.placement_blockages if b[0] == "hard"]
+    inside = [b for b in blockages if b and overlaps(b, nominal)]
+    if not inside:
+        return None
+    return (min(b[0] for b in inside), min(b[1] for b in inside), design.die[2], design.die[3])
+
+
+def release_outline(plan, results):
+    """The die and the notch's corner against release 1.2's, which the wide-memory derivative keeps."""
+    release = plan.release
+    reasons = []
+    scale = plan.units / release.units
+    die = tuple(round(value * scale) for value in release.die)
+    if plan.die != die:
+        reasons.append(f"the die ({' '.join(f'{plan.um(v):.3f}' for v in plan.die)}) is not release 1.2's "
+                       f"({' '.join(f'{plan.um(v):.3f}' for v in die)})")
+    x0, y0, x1, y1 = release.die
+    nominal = (x0 + round(NOTCH_X * (x1 - x0)), y0 + round(NOTCH_Y * (y1 - y0)), x1, y1)
+    notch = drawn_notch(release, nominal)
+    if notch is None:
+        raise CannotRun("release 1.2's DEF draws no notch with a hard placement blockage")
+    corner = (round(notch[0] * scale), round(notch[1] * scale))
+    if plan.notch[:2] != corner:
+        reasons.append(f"the notch corner ({plan.um(plan.notch[0]):.3f}, {plan.um(plan.notch[1]):.3f}) um is not "
+                       f"release 1.2's ({plan.um(corner[0]):.3f}, {plan.um(corner[1]):.3f}) um")
+    results.figure("release_die_differs", int(plan.die != die))
+    results.figure("release_notch_differs", int(plan.notch[:2] != corner))
     return reasons
 
 
@@ -391,7 +436,11 @@ def blocked_rects(plan):
 
 
 def check_utilization(plan, results, stage, netlist_area):
-    core = plan.core
+    # The derivative's first bank column is twice as wide as release 1.2's, and the rows, which set the core,
+    # start east of it. Its utilization is measured over release 1.2's core, so that the two compare.
+    core = plan._core(plan.release) if plan.release is not None else plan.core
+    if plan.release is not None:
+        results.note("utilization measured over release 1.2's L core, from the rows of its DEF")
     notch_in_core = clip(plan.notch, core)
     notch_area = 0 if notch_in_core is None else (notch_in_core[2] - notch_in_core[0]) * (notch_in_core[3] - notch_in_core[1])
     l_area = plan.um(plan.um((core[2] - core[0]) * (core[3] - core[1]) - notch_area))
@@ -568,6 +617,33 @@ def check_pins(plan, results):
     if groups["est_"]:
         top = max(max(s[4] for s in pin.shapes) for pin, _ in groups["est_"])
         results.figure("est_pins_top_um", round(plan.um(top - plan.die[1]), 3))
+    if plan.release is not None:
+        reasons += release_pins(plan, results)
+    return reasons
+
+
+def release_pins(plan, results):
+    """Every signal pin against release 1.2's by name: direction, layers, shapes and placement."""
+    scale = plan.units / plan.release.units
+
+    def signal_pins(design, factor):
+        return {pin.name: (pin.direction, pin.placed, sorted((shape[0], *(round(v * factor) for v in shape[1:]))
+                                                            for shape in pin.shapes))
+                for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")}
+    release = signal_pins(plan.release, scale)
+    layout = signal_pins(plan.design, 1)
+    missing = sorted(set(release) - set(layout))
+    extra = sorted(set(layout) - set(release))
+    moved = sorted(name for name in set(release) & set(layout) if release[name] != layout[name])
+    results.figure("release_pins", len(release))
+    results.figure("release_pins_differ", len(missing) + len(extra) + len(moved))
+    reasons = []
+    for names, singular, plural in ((missing, "of release 1.2 is missing", "of release 1.2 are missing"),
+                                    (extra, "is not release 1.2's", "are not release 1.2's"),
+                                    (moved, "differs from release 1.2's", "differ from release 1.2's")):
+        if names:
+            reasons.append(f"{counted(len(names), 'pin', 'pins')} {singular if len(names) == 1 else plural} "
+                           f"({', '.join(names[:5])}{' and more' if len(names) > 5 else ''})")
     return reasons
 
 
@@ -681,10 +757,14 @@ def check_macros(plan, results):
     by_master = defaultdict(list)
     for component, master in plan.each("macro"):
         by_master[component.master].append((component, master))
-    for name, count in MACRO_COUNTS.items():
+    counts = WIDE_COUNTS if plan.wide else MACRO_COUNTS
+    if plan.wide:
+        results.note("the layout holds the wide-memory derivative's memories: "
+                     + ", ".join(f"{count} {name}" for name, count in counts.items()))
+    for name, count in counts.items():
         if len(by_master[name]) != count:
             reasons.append(f"{len(by_master[name])} {name} macros are placed, not {count}")
-    extra = sorted(set(by_master) - set(MACRO_COUNTS))
+    extra = sorted(set(by_master) - set(counts))
     if extra:
         reasons.append(f"unexpected macros: {', '.join(extra)}")
 
@@ -697,8 +777,12 @@ def check_macros(plan, results):
             if not component.status:
                 reasons.append(f"{component.name} is not placed")
 
+    if plan.wide:
+        for reason in history_columns(plan, results, by_master, WIDE_HISTORY):
+            results.note(f"not judged: {reason}")
+        return reasons
     places = l_macro_places if plan.notch is not None else rect_macro_places
-    return reasons + places(plan, by_master, results) + history_columns(plan, results, by_master)
+    return reasons + places(plan, by_master, results) + history_columns(plan, results, by_master, HISTORY)
 
 
 def within(box, window):
@@ -740,9 +824,9 @@ def rect_macro_places(plan, by_master, results):
     return reasons
 
 
-def history_columns(plan, results, by_master):
+def history_columns(plan, results, by_master, history_master):
     reasons = []
-    history = by_master[HISTORY]
+    history = by_master[history_master]
     if not history:
         return reasons
     unrotated = pin_side(history[0][1])
@@ -1035,6 +1119,8 @@ def main(results):
     parser.add_argument("--geometry", help="the floorplan's geometry.tcl, whose 'set slot rect' selects the "
                         "rectangular slot (default ../floorplan/geometry.tcl beside the DEF's folder, where it exists)")
     parser.add_argument("--sync-pattern", default=SYNC_PATTERN, help="glob of the reset synchronizers' instance names")
+    parser.add_argument("--release-def", help="release 1.2's DEF, whose die, notch and pins a layout with the "
+                        "wide-memory derivative's memories must keep")
     arguments = parser.parse_args()
     geometry_path = arguments.geometry or Path(arguments.def_file).resolve().parent.parent / "floorplan" / "geometry.tcl"
     geometry = read_geometry(geometry_path) if arguments.geometry or geometry_path.is_file() else {}
@@ -1056,6 +1142,12 @@ def main(results):
         plan = RectFloorplan(design, technology, settings, geometry)
     else:
         plan = Floorplan(design, technology, settings)
+        if plan.wide:
+            if not arguments.release_def:
+                raise CannotRun("the layout holds the wide-memory derivative's memories, so it must keep release "
+                                "1.2's slot, and no --release-def names release 1.2's DEF")
+            plan.release = read_def_slot(arguments.release_def)
+            results.note(f"die, notch and pins held to release 1.2's in {arguments.release_def}")
     stage = detect_stage(plan) if arguments.stage == "auto" else arguments.stage
     results.note(f"stage {stage}")
     netlist_area = netlist_cell_area(arguments.netlist, technology, settings) if arguments.netlist else None

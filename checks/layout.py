@@ -2,7 +2,7 @@ import gzip
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from common import KIT_LEF, CannotRun, need_file
+from common import KIT_LEF, MACROS, CannotRun, need_file
 
 # LEF
 
@@ -37,7 +37,7 @@ class Technology:
 def kit_lef_files():
     technology = sorted(KIT_LEF.glob("asap7_tech_*.lef"))
     cells = sorted(KIT_LEF.glob("asap7sc7p5t_28_*_1x_*.lef"))
-    macros = [KIT_LEF / f"{name}.lef" for name in ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64")]
+    macros = [KIT_LEF / f"{name}.lef" for name in MACROS]
     files = technology + cells + macros
     if not technology or not cells:
         raise CannotRun(f"the kit's LEF files are missing in {KIT_LEF}")
@@ -249,12 +249,7 @@ def read_def(path, want_wires=True):
             elif key == "UNITS":
                 design.units = int(words[3])
             elif key == "DIEAREA":
-                points, _ = _points(line.replace("(", " ( ").replace(")", " ) ").split(), 1)
-                coordinates = [(int(p[0]), int(p[1])) for p in points]
-                design.die_points = coordinates
-                xs = [p[0] for p in coordinates]
-                ys = [p[1] for p in coordinates]
-                design.die = (min(xs), min(ys), max(xs), max(ys))
+                _read_die(line, design)
             elif key == "ROW":
                 _read_row(words, design)
             elif key == "VIAS":
@@ -286,6 +281,52 @@ def read_def(path, want_wires=True):
     if "COMPONENTS" not in design.sections:
         raise CannotRun(f"{path} has no COMPONENTS section")
     return design
+
+
+def read_def_slot(path):
+    """The die, rows, pins and blockages of a DEF, which fix its slot, without reading its cells and wires."""
+    design = Design()
+    with _open(path) as stream:
+        lines = iter(stream)
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "UNITS":
+                design.units = int(words[3])
+            elif key == "DIEAREA":
+                _read_die(line, design)
+            elif key == "ROW":
+                _read_row(words, design)
+            elif key == "PINS":
+                design.sections.add("PINS")
+                for statement in _statements(lines, "PINS"):
+                    _read_pin(statement, design)
+            elif key == "BLOCKAGES":
+                design.sections.add("BLOCKAGES")
+                for statement in _statements(lines, "BLOCKAGES"):
+                    _read_blockage(statement, design)
+            elif key in ("COMPONENTS", "NETS", "SPECIALNETS", "VIAS", "GROUPS", "FILLS", "REGIONS") and len(words) > 1:
+                for skipped in lines:
+                    if skipped.split()[:2] == ["END", key]:
+                        break
+                else:
+                    raise CannotRun(f"{path} ends inside its {key} section")
+    if design.die is None:
+        raise CannotRun(f"{path} has no DIEAREA")
+    if "PINS" not in design.sections:
+        raise CannotRun(f"{path} has no PINS section")
+    return design
+
+
+def _read_die(line, design):
+    points, _ = _points(line.replace("(", " ( ").replace(")", " ) ").split(), 1)
+    coordinates = [(int(p[0]), int(p[1])) for p in points]
+    design.die_points = coordinates
+    xs = [p[0] for p in coordinates]
+    ys = [p[1] for p in coordinates]
+    design.die = (min(xs), min(ys), max(xs), max(ys))
 
 
 def _read_row(words, design):

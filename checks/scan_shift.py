@@ -260,8 +260,15 @@ def main(results):
     masters = {cell.master for cell in flat.cells}
     wrappers = folder / "flavours.v"
     wrappers.write_text(flavour_models(masters, technology, defined))
-    macros = [need_file(path, "macro model") for path in arguments.macro_models] if arguments.macro_models is not None \
-        else [path for path in macro_models() if path.name.startswith("fakeram")]
+    if arguments.macro_models is not None:
+        macros = [need_file(path, "macro model") for path in arguments.macro_models]
+    else:
+        # Models of the memories that the netlist holds
+        memories = {name for name in masters if name in technology.masters and technology.masters[name].is_macro}
+        macros = [path for path in macro_models() if path.stem in memories]
+        missing = sorted(memories - {path.stem for path in macros})
+        if missing:
+            raise CannotRun(f"tb/models/ has no model of {', '.join(missing)}")
 
     # SIMULATION
     cycles = max(chain["length"] for chain in chains.values()) + EXTRA_CYCLES

@@ -244,9 +244,21 @@ def model_figures(arcs, loads):
 
 # FLAT ANALYSIS
 
+def separate_inputs_hook():
+    """The layout tool's step that times the inputs of each gate one by one, from its hook folder."""
+    folder = os.environ.get("LAYOUT_HOOKS")
+    if not folder:
+        raise CannotRun("--separate-inputs needs the layout tool's hook folder in LAYOUT_HOOKS")
+    hook = Path(folder) / "separate_inputs.tcl"
+    if not hook.is_file():
+        raise CannotRun(f"--separate-inputs needs {hook}, which is missing")
+    return hook
+
+
 def run_flat(corner, arguments, folder):
     if not arguments.layout_tool or "{script}" not in arguments.layout_tool:
         raise CannotRun("no layout tool command with {script} was given (--layout-tool or CHECK_LAYOUT_TOOL)")
+    hook = separate_inputs_hook() if arguments.separate_inputs else None
     for path, what in ((arguments.netlist, "routed netlist"), (arguments.sdc, "constraints"),
                        (arguments.spef.get(corner), f"{corner} parasitics")):
         if path is None:
@@ -257,7 +269,8 @@ def run_flat(corner, arguments, folder):
     table.unlink(missing_ok=True)
     environment = dict(os.environ, CHECK_CORNER=corner, CHECK_NETLIST=str(Path(arguments.netlist).resolve()),
                        CHECK_SPEF=str(Path(arguments.spef[corner]).resolve()), CHECK_SDC=str(Path(arguments.sdc).resolve()),
-                       CHECK_TABLE=str(table.resolve()), CHECK_PORTS=PORT_PATTERNS)
+                       CHECK_TABLE=str(table.resolve()), CHECK_PORTS=PORT_PATTERNS,
+                       CHECK_TIMING_HOOK=str(hook.resolve()) if hook else "")
     command = arguments.layout_tool.format(script=shlex.quote(str(Path(SCRIPT).resolve())))
     log = folder / f"flat_{corner}.log"
     try:
@@ -355,6 +368,8 @@ def main(results):
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=SPEF")
     parser.add_argument("--netlist")
     parser.add_argument("--sdc", help="the constraints the models were written from")
+    parser.add_argument("--separate-inputs", action="store_true",
+                        help="time the inputs of each gate one by one in the flat analysis, as the models were written")
     parser.add_argument("--layout-tool", default=os.environ.get("CHECK_LAYOUT_TOOL"),
                         help="command template that runs a Tcl script, with {script}")
     parser.add_argument("--out", default="build/checks/timing_model")

@@ -5,6 +5,7 @@ set spef $::env(CHECK_SPEF)
 set sdc_file $::env(CHECK_SDC)
 set table_file $::env(CHECK_TABLE)
 set port_patterns $::env(CHECK_PORTS)
+set timing_hook [expr {[info exists ::env(CHECK_TIMING_HOOK)] ? $::env(CHECK_TIMING_HOOK) : ""}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/asap7
 
@@ -14,7 +15,7 @@ proc cannot_run {reason} {
 }
 
 if {![dict exists {slow SS fast FF} $corner]} { cannot_run "CHECK_CORNER must be slow or fast" }
-foreach file [list $netlist $spef $sdc_file] {
+foreach file [concat [list $netlist $spef $sdc_file] $timing_hook] {
     if {![file isfile $file]} { cannot_run "$file is missing" }
 }
 
@@ -24,7 +25,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
+set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64}
 foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
@@ -48,6 +49,10 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# A model written with the inputs of each gate timed one by one is held to a flat analysis that times
+# them the same way.
+if {$timing_hook ne ""} { source $timing_hook }
 
 # PORT TIMING
 # Each figure is what the model states for the port: for an input, the setup or hold requirement at the

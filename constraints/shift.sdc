@@ -24,8 +24,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are characterized at the typical corner only, so they get twice the cell derate.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256 */fakeram7_128x64}]
+# The SRAM views are characterized at the typical corner only, so they get twice the cell derate. A
+# derivative with other memories names its masters in sram_macros before it reads this file.
+if {![info exists sram_macros]} { set sram_macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64} }
+set sram_patterns {}
+foreach sram_macro $sram_macros { lappend sram_patterns */$sram_macro }
+set sram_cells [get_lib_cells $sram_patterns]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

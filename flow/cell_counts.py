@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from floorplan import MACROS, read_sizes
+from floorplan import PLATFORM, read_sizes
 from unit_area import OUTPUT_PINS, read_netlist, unit_of
 
 PHYSICAL = ("FILLER", "TAP", "DECAP", "FILLCELL")
@@ -15,6 +15,39 @@ KINDS = [
     ("repair buffers", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_length|fanout)\d*")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
 ]
+
+
+def read_memories():
+    """Every block macro of the kit with its size, output pins and clock pins, from its LEF and Liberty."""
+    sizes, outputs, clocks = {}, set(), {}
+    for path in sorted((PLATFORM / "lef").glob("*.lef")):
+        text = path.read_text()
+        name = re.search(r"^MACRO\s+(\S+)", text, re.M)
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
+        if not name or not size or not re.search(r"^\s*CLASS\s+BLOCK\b", text, re.M):
+            continue
+        master = name.group(1)
+        sizes[master] = (float(size.group(1)), float(size.group(2)))
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n\s*DIRECTION\s+OUTPUT", text, re.M):
+            outputs.add(pin.group(1).split("[")[0])
+        liberty = PLATFORM / "lib" / "NLDM" / f"{master}.lib"
+        pins = re.findall(r"pin\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?\bclock\s*:\s*true", liberty.read_text()) \
+            if liberty.is_file() else []
+        clocks[master] = set(pins)
+    if not sizes:
+        sys.exit(f"cell_counts: no block macro in {PLATFORM / 'lef'}")
+    return sizes, outputs, clocks
+
+
+MEMORY_SIZES, MEMORY_OUTPUTS, MEMORY_CLOCKS = read_memories()
+MEMORIES = set(MEMORY_SIZES)
+OUTPUTS = OUTPUT_PINS | MEMORY_OUTPUTS
+
+
+def read_library():
+    sizes = read_sizes()
+    sizes.update(MEMORY_SIZES)
+    return sizes
 
 
 def read_geometry(path):
@@ -87,11 +120,11 @@ def assign_units(cells):
     driver = {}
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
-            if pin.split("[")[0] in OUTPUT_PINS:
+            if pin.split("[")[0] in OUTPUTS:
                 driver[net] = name
     unit = {}
     sequential = [name for name, (master, _) in cells.items()
-                  if master in MACROS or master.startswith(("DFF", "SDF", "ICG"))]
+                  if master in MEMORIES or master.startswith(("DFF", "SDF", "ICG"))]
     for name in sequential:
         unit[name] = unit_of(name)
 
@@ -108,7 +141,7 @@ def assign_units(cells):
     while pending:
         name, owner = pending.pop()
         for pin, net in cells[name][1].items():
-            if pin.split("[")[0] in OUTPUT_PINS:
+            if pin.split("[")[0] in OUTPUTS:
                 continue
             source = driver.get(net)
             if source and source not in unit and not cells[source][0].startswith("ICG"):
@@ -124,7 +157,7 @@ def main():
     parser.add_argument("--geometry", required=True)
     arguments = parser.parse_args()
 
-    sizes = read_sizes()
+    sizes = read_library()
     cells = read_netlist(arguments.netlist, sizes)
     places = read_placement(arguments.def_file)
     geometry = read_geometry(arguments.geometry)
@@ -138,7 +171,7 @@ def main():
     by_leg = defaultdict(Counter)
     spares = Counter()
     for name, (master, x, y) in places.items():
-        if master in MACROS or master.startswith(PHYSICAL):
+        if master in MEMORIES or master.startswith(PHYSICAL):
             continue
         plain = name.replace("\\", "")
         leg = part_of(x, y)

@@ -3,6 +3,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set sram_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
 
+# The wide-memory derivative holds the history in 256x256 macros and the tracker state in register files.
+proc widemem_derivative {} {
+    return [expr {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "widemem"}]
+}
+if {[widemem_derivative]} {
+    set sram_masters {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64}
+}
+
 # Setup is judged and repaired at the slow corner and hold at both, so every step reads both corners'
 # views. The SRAMs have a typical view only, which serves both.
 proc read_libraries {} {

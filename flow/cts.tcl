@@ -5,15 +5,28 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well apart from their registers. Their
-# clock pins are taken off before the tree is built and joined afterwards by flow/sram_clock.tcl.
+# clock pins are taken off before the tree is built and joined afterwards by flow/sram_clock.tcl. A register
+# file has a read and a write clock pin on one gated net, and both are taken off and joined together.
+proc sram_clock_pins {inst} {
+    set pins {}
+    foreach name {clk rclk wclk} {
+        set pin [$inst findITerm $name]
+        if {$pin ne "NULL"} { lappend pins $pin }
+    }
+    return $pins
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
+    set pins [sram_clock_pins $inst]
+    set net [[lindex $pins 0] getNet]
     if {[llength [$net getITerms]] < 3} continue
+    foreach pin $pins {
+        if {[$pin getNet] ne $net} { error "sram clock: [$inst getName] has its clock pins on different nets" }
+    }
     dict set sram_clocks [$inst getName] [$net getName]
-    $pin disconnect
+    foreach pin $pins { $pin disconnect }
 }
 
 # CLOCK TREE

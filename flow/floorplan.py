@@ -8,7 +8,9 @@ from pathlib import Path
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef"]
-MACROS = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64"]
+RELEASE_MACROS = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64"]
+WIDEMEM_MACROS = ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x256", "fakeregfile_128x64"]
+MACROS = sorted(set(RELEASE_MACROS + WIDEMEM_MACROS))
 
 # SIZES AND MARGINS
 UTILIZATION = 0.62        # synthesized cells and macros over the L's core
@@ -22,6 +24,7 @@ MACRO_GAP = 0.27          # between macros that stand back to back or stacked, r
 HALO_X = 1.08             # rows are cut this far from a macro's sides
 BANKS_PER_COLUMN = 3
 MIN_WEST_STRIP = 30.0     # logic beside the bank block in the west leg
+ARRANGEMENTS = {"l": ["west"], "rect": ["west", "split"], "widemem": ["west", "south"]}
 
 
 def snap(value, step):
@@ -66,9 +69,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--slot", choices=["l", "rect"], default="l")
-    parser.add_argument("--arrangement", choices=["west", "split"], default="west")
+    parser.add_argument("--slot", choices=["l", "rect", "widemem"], default="l")
+    parser.add_argument("--arrangement", choices=["west", "split", "south"], default="west")
+    parser.add_argument("--reference", help="release 1.2's geometry.tcl, whose outline the wide-memory derivative keeps")
     args = parser.parse_args()
+    if args.arrangement not in ARRANGEMENTS[args.slot]:
+        sys.exit(f"floorplan.py: the {args.slot} slot has no arrangement {args.arrangement}")
+    if args.slot == "widemem" and not args.reference:
+        sys.exit("floorplan.py: the wide-memory derivative needs --reference")
+    macros = WIDEMEM_MACROS if args.slot == "widemem" else RELEASE_MACROS
 
     sizes = read_sizes()
     counts = count_masters(args.netlist)
@@ -85,7 +94,7 @@ def main():
         if master not in sizes:
             continue
         width, height = sizes[master]
-        if master in MACROS:
+        if master in macros:
             macro_area += width * height * count
             macro_counts[master] = count
             continue
@@ -94,9 +103,14 @@ def main():
         if twin:
             scan_area += (sizes[twin][0] - width) * height * count
     expected = {"fakeram_256x128": 16, "fakeram7_256x32": 2, "fakeram7_64x256": 1, "fakeram7_128x64": 2}
+    if args.slot == "widemem":
+        expected = {"fakeram7_256x256": 8, "fakeram7_256x32": 2, "fakeram7_64x256": 1, "fakeregfile_128x64": 2}
     if macro_counts != expected:
         sys.exit(f"floorplan.py: macros {macro_counts}, expected {expected}")
 
+    if args.slot == "widemem":
+        widemem_plan(args, sizes, cell_area, scan_area, macro_area)
+        return
     if args.slot == "rect":
         rect_plan(args, sizes, cell_area, scan_area, macro_area)
         return
@@ -373,6 +387,160 @@ def rect_plan(args, sizes, cell_area, scan_area, macro_area):
                      f"{core_height - column_height:.2f} um tall",
                      f"free core area {free_area:.0f} um2, utilization over the core {(cell_area + macro_area) / core_area:.1%} "
                      f"at synthesis, {(cell_area + scan_area + macro_area) / core_area:.1%} with the scan flops"]))
+
+
+# WIDE-MEMORY DERIVATIVE
+# Release 1.6 sits in release 1.2's slot, so the die, core, notch, pin spans and the places of the
+# calibration and profile memories are read from release 1.2's geometry. Its eight 256x256 banks are as
+# tall as release 1.2's and twice as wide. Six stand in two facing columns of three against the west edge,
+# buffer 0 in the northern two rows and two banks of buffer 1 in the southern row. The other two banks of
+# buffer 1 stand in a third column east of the pair, pins east into the logic beside it ('west'), or as a
+# facing pair of their own along the south edge, which makes buffer 1 one row of four ('south').
+def read_reference(path):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^set (\w+) (?:\{(.*)\}|(\S+))$", line)
+        if match:
+            values[match.group(1)] = match.group(2) if match.group(2) is not None else match.group(3)
+    for name in ("die_box", "core_box", "notch_box", "corner", "calibration_slots", "profile_slot"):
+        if name not in values:
+            sys.exit(f"floorplan.py: {path} sets no {name}")
+    return values
+
+
+def numbers(text):
+    return [float(value) for value in text.split()]
+
+
+def slots_of(text):
+    return [(float(x), float(y), orient) for x, y, orient in re.findall(r"\{(\S+) (\S+) (\w+)\}", text)]
+
+
+def overlap(box, other):
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def widemem_plan(args, sizes, cell_area, scan_area, macro_area):
+    reference = read_reference(args.reference)
+    die_width, die_height = numbers(reference["die_box"])[2:]
+    x0, y0, x1, y1 = numbers(reference["core_box"])
+    corner_x, corner_y = numbers(reference["corner"])
+    core_height = round(y1 - y0, 3)
+
+    # BANKS
+    bank_width, bank_height = sizes["fakeram7_256x256"]
+    rows = [snap_down(y1 - bank_height, MACRO_GRID)]
+    while len(rows) < BANKS_PER_COLUMN:
+        rows.append(snap_down(rows[-1] - MACRO_GAP - bank_height, MACRO_GRID))
+    if rows[-1] < y0:
+        sys.exit(f"floorplan.py: three banks do not fit the core height {core_height}")
+    north, middle, south = rows
+    columns = [x0, snap_up(x0 + bank_width + BANK_CHANNEL, SITE_WIDTH)]
+    columns.append(snap_up(columns[1] + bank_width + MACRO_GAP, SITE_WIDTH))
+    pair_east = round(columns[1] + bank_width, 3)
+    slots = [(columns[0], north, "MY"), (columns[1], north, "R0"), (columns[0], middle, "MY"), (columns[1], middle, "R0"),
+             (columns[0], south, "MY"), (columns[1], south, "R0")]
+    blocks = [(x0, south, pair_east, round(north + bank_height, 3))]
+    channels = [("pair", round(columns[1] - columns[0] - bank_width, 3))]
+    if args.arrangement == "west":
+        slots += [(columns[2], middle, "MY"), (columns[2], south, "MY")]
+        blocks.append((columns[2], south, round(columns[2] + bank_width, 3), round(middle + bank_height, 3)))
+    else:
+        columns.append(snap_up(columns[2] + bank_width + BANK_CHANNEL, SITE_WIDTH))
+        slots += [(columns[2], south, "MY"), (columns[3], south, "R0")]
+        blocks.append((columns[2], south, round(columns[3] + bank_width, 3), round(south + bank_height, 3)))
+        channels.append(("south pair", round(columns[3] - columns[2] - bank_width, 3)))
+    bank_east = max(block[2] for block in blocks)
+
+    # OTHER MEMORIES
+    # The calibration and profile memories keep release 1.2's places. The register files stand at the
+    # south edge: against the corner line with their pins west to the back end beside the banks ('west'),
+    # or against the south pair with their pins east to the back end in the east leg ('south').
+    calibration_slots = slots_of(reference["calibration_slots"])
+    profile_slot = slots_of("{" + reference["profile_slot"] + "}")[0]
+    tracker_width, tracker_height = sizes["fakeregfile_128x64"]
+    tracker_top = round(y0 + tracker_height + MACRO_GAP, 3)
+    if args.arrangement == "west":
+        tracker_x = snap_down(corner_x - tracker_width, SITE_WIDTH)
+        tracker_slots = [(tracker_x, y0, "R0"), (tracker_x, tracker_top, "R0")]
+    else:
+        tracker_x = snap_up(bank_east + MACRO_GAP, SITE_WIDTH)
+        tracker_slots = [(tracker_x, y0, "MY"), (tracker_x, tracker_top, "MY")]
+
+    calibration_width, calibration_height = sizes["fakeram7_256x32"]
+    profile_width, profile_height = sizes["fakeram7_64x256"]
+    macros = [(f"bank {index}", "fakeram7_256x256", slot) for index, slot in enumerate(slots)]
+    macros += [(f"calibration {index}", "fakeram7_256x32", slot) for index, slot in enumerate(calibration_slots)]
+    macros += [(f"tracker {index}", "fakeregfile_128x64", slot) for index, slot in enumerate(tracker_slots)]
+    macros.append(("profile", "fakeram7_64x256", profile_slot))
+    boxes = [(name, (x, y, round(x + sizes[master][0], 3), round(y + sizes[master][1], 3)), orient)
+             for name, master, (x, y, orient) in macros]
+    for index, (name, box, _) in enumerate(boxes):
+        if box[0] < x0 or box[1] < y0 or box[2] > x1 or box[3] > y1:
+            sys.exit(f"floorplan.py: {name} leaves the core")
+        if box[2] > corner_x and box[3] > corner_y:
+            sys.exit(f"floorplan.py: {name} reaches into the notch")
+        for other, other_box, _ in boxes[index + 1:]:
+            if overlap(box, other_box):
+                sys.exit(f"floorplan.py: {name} overlaps {other}")
+
+    # AREAS
+    # As in release 1.2, the first column stands flush with the west core edge over its full height, so
+    # the rows, and the L's core as the floorplan check measures it, begin east of that column.
+    row_x0 = x0 + bank_width + HALO_X
+    l_area = (x1 - row_x0) * core_height - (x1 - corner_x) * (y1 - corner_y)
+    west_area = (corner_x - row_x0) * core_height
+    east_area = (x1 - corner_x) * (corner_y - y0)
+    legs = {"west": (x0, y0, corner_x, y1), "east": (corner_x, y0, x1, corner_y)}
+    room = {leg: (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, macro) for _, macro, _ in boxes)
+            for leg, box in legs.items()}
+
+    def slot_list(items):
+        return "{" + " ".join(f"{{{x} {y} {orient}}}" for x, y, orient in items) + "}"
+
+    lines = ["# Generated by flow/floorplan.py from the synthesized netlist; do not edit.",
+             f"set arrangement {args.arrangement}",
+             f"set cell_area {cell_area:.1f}",
+             f"set scan_area {scan_area:.1f}",
+             f"set macro_area {macro_area:.1f}",
+             f"set l_area {l_area:.1f}",
+             f"set west_area {west_area:.1f}",
+             f"set east_area {east_area:.1f}",
+             f"set die_box {{{reference['die_box']}}}",
+             f"set core_box {{{reference['core_box']}}}",
+             f"set notch_box {{{reference['notch_box']}}}",
+             f"set corner {{{reference['corner']}}}",
+             f"set bank_slots {slot_list(slots)}",
+             "set bank_blocks {" + " ".join("{" + " ".join(str(value) for value in block) + "}" for block in blocks) + "}",
+             f"set calibration_slots {slot_list(calibration_slots)}",
+             f"set tracker_slots {slot_list(tracker_slots)}",
+             f"set profile_slot {{{reference['profile_slot']}}}"]
+    for name in ("estimate_pin_span", "report_pin_span", "axi_pin_span", "control_pin_span", "scan_pin_span"):
+        if name in reference:
+            lines.append(f"set {name} {{{reference[name]}}}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+
+    # GEOMETRY REPORT
+    report = [f"arrangement {args.arrangement}",
+              f"cells {cell_area:.0f} um2, scan swap adds {scan_area:.0f}",
+              f"macros {macro_area:.0f} um2",
+              f"die {die_width} x {die_height} um, core {reference['core_box']}, corner at ({corner_x}, {corner_y})",
+              f"notch {reference['notch_box']}",
+              f"L core {l_area:.0f} um2: west leg {west_area:.0f}, east leg {east_area:.0f}",
+              f"utilization over the L {(cell_area + macro_area) / l_area:.1%} at synthesis, "
+              f"{(cell_area + scan_area + macro_area) / l_area:.1%} with the scan flops"]
+    for name, box, orient in boxes:
+        report.append(f"macro {name:<14} {orient:<2} ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})")
+    for name, width in channels:
+        report.append(f"channel {name}: {width:.3f} um between facing bank pins")
+    if args.arrangement == "west":
+        report.append(f"channel third column: {calibration_slots[0][0] - bank_east:.3f} um from its pins to the "
+                      f"calibration memories, {corner_x - bank_east:.3f} um to the corner line")
+    for leg, box in legs.items():
+        report.append(f"room {leg} leg: {room[leg]:.0f} um2 free of macros in ({box[0]}, {box[1]}) to ({box[2]}, {box[3]})")
+    print("\n".join(report))
 
 
 if __name__ == "__main__":

@@ -6,6 +6,8 @@ import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 sram_masters = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64"]
+if os.environ.get("DERIVATIVE") == "widemem":
+    sram_masters = ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x256", "fakeregfile_128x64"]
 
 # TECHNOLOGY
 technology = pya.Technology()
@@ -18,8 +20,8 @@ config.lef_files += [os.path.join(platform, "lef", f"{name}.lef") for name in sr
 config.read_lef_with_def = False
 
 # CELL LAYOUTS
-# The standard cells come from the kit's GDS. The SRAMs have none, so they keep their LEF abstracts
-# (pins and obstructions), as the sign-off command expects for these macros.
+# The standard cells come from the kit's GDS. The SRAMs and register files have none, so they keep their
+# LEF abstracts (pins and obstructions), as the sign-off command expects for these macros.
 cell_layouts = []
 for vt in ("L", "R", "SL"):
     cells = pya.Layout()

@@ -4,9 +4,10 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from cell_counts import PHYSICAL, assign_units, read_geometry, read_placement, regions
-from floorplan import MACROS, count_masters, read_sizes
-from unit_area import OUTPUT_PINS, read_netlist
+from cell_counts import MEMORIES, MEMORY_CLOCKS, OUTPUTS, PHYSICAL, assign_units, read_geometry, read_library, \
+    read_placement, regions
+from floorplan import count_masters
+from unit_area import read_netlist
 
 CLASSES = ("macro", "scan", "data", "other")
 HOLD = re.compile(r"^hold\d+$")
@@ -79,7 +80,7 @@ def main():
     parser.add_argument("--data-pins", help="file to take the flop D pins that hold buffers reach")
     arguments = parser.parse_args()
 
-    sizes = read_sizes()
+    sizes = read_library()
     cells, outputs = read_design(arguments.netlist, sizes)
     places = read_layout(arguments.def_file)
     compare(cells, places)
@@ -97,7 +98,7 @@ def main():
     loads = defaultdict(list)
     for name, (master, pins) in cells.items():
         for pin, expression in pins.items():
-            if pin not in OUTPUT_PINS:
+            if pin not in OUTPUTS:
                 for net in bits(expression):
                     loads[net].append((name, pin))
     holds = sorted((name for name in cells if HOLD.match(name)), key=lambda name: int(name[4:]))
@@ -128,7 +129,7 @@ def main():
                     if cell not in seen:
                         seen.add(cell)
                         pending.append(sink_pins["Y"])
-                elif sink_master in MACROS and pin != "clk":
+                elif sink_master in MEMORIES and pin not in MEMORY_CLOCKS[sink_master]:
                     ends.append(("macro", cell, pin))
                 elif sink_master.startswith(FLOPS) and pin == "SI":
                     ends.append(("scan", cell, pin))

@@ -30,8 +30,19 @@ foreach name $endpoints {
     if {$from_port} {
         set launch $first_arrival
     } else {
-        # The earliest arrival over both corners is the fast corner's.
-        set launch [get_property [get_pins -of_objects [$start instance] -filter "name == CLK"] arrival_min_rise]
+        # The earliest arrival over both corners is the fast corner's. A macro has no CLK pin and launches
+        # from the clock pin with an arc to its output (clk, or rclk on a register file).
+        set inst [$start instance]
+        set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
+        if {![llength $clock_pin]} {
+            foreach lib_pin [get_lib_pins [get_property $inst ref_name]/*] {
+                if {![get_property $lib_pin is_clock]} continue
+                set candidate [get_pins -of_objects $inst -filter "name == [get_name $lib_pin]"]
+                if {[llength [get_timing_edges -from $candidate -to $start]]} { set clock_pin $candidate }
+            }
+        }
+        if {![llength $clock_pin]} { error "no clock pin launches [get_full_name $start]" }
+        set launch [get_property $clock_pin arrival_min_rise]
     }
     set capture [sta::time_sta_ui [$path target_clk_arrival]]
     set pessimism [sta::time_sta_ui [$path crpr]]

@@ -11,7 +11,7 @@ from pathlib import Path
 RAILS = ("VDD", "VSS")
 REQUIRED_PCT = 3.0  # the specification's static drop per rail
 REQUIRED_SCALE = 1.25  # at this multiple of full-load power
-MACROS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_128x64")
+MEMORY_PREFIXES = ("fakeram", "fakeregfile")  # the kit's SRAMs and register files
 
 
 def fail(message):
@@ -51,7 +51,7 @@ def component_masters(def_file):
                 break
             elif inside and line.lstrip().startswith("- "):
                 words = line.split()
-                if words[2] in MACROS:
+                if words[2].startswith(MEMORY_PREFIXES):
                     found[words[1].replace("\\", "")] = words[2]
     return found
 

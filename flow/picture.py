@@ -29,7 +29,7 @@ OTHER = "other"
 OTHER_COLOUR = "#9a9a9a"
 SMALL_UNIT = 50           # cells, below which a unit without a colour of its own is drawn as other
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
-UNWALKED_PINS = {"CLK", "clk", "SE"}
+UNWALKED_PINS = {"CLK", "clk", "rclk", "wclk", "SE"}
 
 
 def unit_of(name):
@@ -42,9 +42,18 @@ def fail(message):
     sys.exit(1)
 
 
+def font(pixels, bold=False):
+    result = pya.QFont("DejaVu Sans")
+    result.setPixelSize(pixels)
+    result.setBold(bold)
+    return result
+
+
 # LIBRARY
+# Every block macro of the kit counts as a memory, so the picture draws whatever memories the layout holds.
 sizes = {}
 outputs = defaultdict(set)
+memories = set()
 if "FLOW_HOME" not in os.environ:
     fail("FLOW_HOME is not set")
 for path in glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/*.lef")):
@@ -57,6 +66,8 @@ for path in glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef
             master = words[1]
         elif words[0] == "SIZE" and master:
             sizes[master] = (float(words[1]), float(words[3]))
+        elif words[:2] == ["CLASS", "BLOCK"] and master:
+            memories.add(master)
         elif words[0] == "PIN" and master:
             pin = words[1]
         elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
@@ -204,6 +215,23 @@ else:
     notch_x, notch_y = notches[0][0], notches[0][1]
     outline = [(0, 0), (die_width, 0), (die_width, notch_y), (notch_x, notch_y), (notch_x, die_height), (0, die_height)]
 
+# CAPTION
+# A caption wider than the picture is broken after the comma nearest its middle.
+lanes = sorted(owner for owner in set(unit.values()) if owner.startswith("lanes["))
+memory_count = sum(1 for master, *_ in cells.values() if master in memories)
+register_files = sum(1 for master, *_ in cells.values() if master in memories and "regfile" in master)
+placed_cells = sum(1 for name in unit if cells[name][0] not in memories)
+cells_text = f"{placed_cells:,} placed and {spare_count} spare cells" if spare_count else f"{placed_cells:,} placed cells"
+memories_text = f"{memory_count} SRAMs"
+if register_files:
+    memories_text = f"{memory_count - register_files} SRAMs and {register_files} register files"
+caption = (f"Archerfish-CPM, {run}: {len(lanes)} lanes, {cells_text}, {memories_text}, "
+           f"{die_width:.1f} x {die_height:.1f} um")
+if pya.QFontMetricsF(font(12)).horizontalAdvance(caption) > int(width) - 20:
+    cut = min((index for index in range(len(caption)) if caption.startswith(", ", index)),
+              key=lambda index: abs(index - len(caption) / 2))
+    caption = caption[:cut + 1] + "\n" + caption[cut + 2:]
+
 # CANVAS
 margin_left, margin_right, margin_top, margin_bottom = 34, 10, 10, 46
 # The rectangle takes its estimate pins on the north edge and its scan pins on the south edge, so it needs
@@ -215,7 +243,7 @@ map_height = round(die_height * scale)
 legend_top = margin_top + map_height + margin_bottom
 COLUMNS = 4
 legend_rows = -(-(len(UNITS) + 3 + bool(spare_places)) // COLUMNS) + bool(spare_places)
-image_height = legend_top + legend_rows * 18 + 34
+image_height = legend_top + legend_rows * 18 + 34 + 14 * caption.count("\n")
 image = pya.QImage(int(width), image_height, pya.QImage.Format_RGB32)
 image.fill(pya.QColor("#ffffff"))
 
@@ -239,7 +267,7 @@ def colour_of(owner):
 area = defaultdict(Counter)
 for name, owner in unit.items():
     master, x, y, orient = cells[name]
-    if master.startswith("fakeram"):
+    if master in memories:
         continue
     cell_width, cell_height = sizes[master]
     left, top = to_pixel(x, y + cell_height)
@@ -316,13 +344,6 @@ def pen(colour, line_width, style=None):
     return result
 
 
-def font(pixels, bold=False):
-    result = pya.QFont("DejaVu Sans")
-    result.setPixelSize(pixels)
-    result.setBold(bold)
-    return result
-
-
 def label(text, x, y, pixels, colour="#202020", halo=True, angle=0, bold=False, align="centre"):
     path = pya.QPainterPath()
     metrics = pya.QFontMetricsF(font(pixels, bold))
@@ -358,7 +379,7 @@ if not rectangle:
 # MACROS
 macro_boxes = []
 for name, (master, x, y, orient) in cells.items():
-    if not master.startswith("fakeram"):
+    if master not in memories:
         continue
     macro_width, macro_height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -380,8 +401,12 @@ for name, (master, x, y, orient) in cells.items():
     else:
         text = words[0] + "\nmemory"
     tall = bottom - top > 1.5 * (right - left)
-    label(text, (left + right) / 2, (top + bottom) / 2, 11 if tall or right - left > 60 else 9, halo=False,
-          angle=-90 if tall else 0)
+    # A register file is too narrow for two lines turned upright, so its label takes one line.
+    if tall and "\n" in text:
+        text, size = text.replace("\n", " "), 9
+    else:
+        size = 11 if tall or right - left > 60 else 9
+    label(text, (left + right) / 2, (top + bottom) / 2, size, halo=False, angle=-90 if tall else 0)
 
 # OUTLINE
 painter.setPen(pen("#202020", 2))
@@ -519,14 +544,13 @@ for edge, title, low, high in sorted(marks, key=lambda mark: mark[2]):
         label(title, x + TICK + 4, y, 11, halo=False, align="left")
 
 # LEGEND
-lanes = sorted(owner for owner in set(unit.values()) if owner.startswith("lanes["))
 entries = []
 for owner, (title, _) in UNITS.items():
     if owner in set(unit.values()):
         entries.append(("unit", [colour_of(owner)], title))
     if owner == "broadcast" and lanes:
         entries.append(("unit", [colour_of(lane) for lane in lanes], f"lanes 0 to {len(lanes) - 1}"))
-entries.append(("macro", [], "SRAM macro"))
+entries.append(("macro", [], "SRAM or register file" if register_files else "SRAM macro"))
 if spare_places:
     # The long last entry starts a row of its own.
     entries.append(("spare", [], f"spare-cell cluster ({len(spare_places)})"))
@@ -552,12 +576,7 @@ for index, entry in enumerate(entries):
         painter.drawRect(pya.QRectF(x, y, 22, 12))
     label(title, x + 28, y + 6, 11, halo=False, align="left")
 
-# CAPTION
-placed_cells = sum(1 for name in unit if not cells[name][0].startswith("fakeram"))
-cells_text = f"{placed_cells:,} placed and {spare_count} spare cells" if spare_count else f"{placed_cells:,} placed cells"
-caption = (f"Archerfish-CPM, {run}: {len(lanes)} lanes, {cells_text}, {len(macro_boxes)} SRAMs, "
-           f"{die_width:.1f} x {die_height:.1f} um")
-label(caption, int(width) / 2, image_height - 14, 12, halo=False)
+label(caption, int(width) / 2, image_height - 14 - 7 * caption.count("\n"), 12, halo=False)
 painter.end()
 
 image.setText("Comment", "Generated by 'make picture' (flow/picture.py) from the layout's DEF.")

@@ -11,9 +11,49 @@ set density 0.60
 global_placement -timing_driven -routability_driven -density $density
 foreach inst $broadcast_registers { $inst setPlacementStatus PLACED }
 
+# MEMORY INPUT REGISTERS
+# In the wide-memory derivative a register that feeds a macro input and lies more than memory_reach from
+# the macro is moved beside the pin that it drives and held there while placement settles. The placer
+# otherwise pulls such a register towards its fan-in: the profile memory's four exponent bits stood
+# 190 um away, beside the history, where the macro's clock cannot lead them as it leads the rest.
+set guided_registers {}
+if {[widemem_derivative]} {
+    set memory_reach 25.0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach pin [$macro getITerms] {
+            if {![$pin isInputSignal] || [[$pin getMTerm] getName] in {clk rclk wclk}} continue
+            set net [$pin getNet]
+            set register ""
+            while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+                set inst [$driver getInst]
+                if {[[$inst getMaster] isSequential]} { set register $inst; break }
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+                set net [[$inst findITerm A] getNet]
+            }
+            if {$register eq "" || $register in $guided_registers} continue
+            lassign [$register getLocation] x y
+            set gap [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
+            if {$gap <= $memory_reach * $dbu} continue
+            lassign [$pin getAvgXY] found pin_x pin_y
+            set side [expr {$pin_x < $middle ? -1 : 1}]
+            set width [[$register getMaster] getWidth]
+            set x [expr {$side < 0 ? $pin_x - round(3 * $dbu) - $width : $pin_x + round(3 * $dbu)}]
+            $register setLocation $x $pin_y
+            $register setPlacementStatus FIRM
+            lappend guided_registers $register
+        }
+    }
+    puts "memory registers: [llength $guided_registers] held beside their macros"
+}
+
 # SCAN CHAINS
 source $::env(FLOW_ROOT)/flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $density
+foreach inst $guided_registers { $inst setPlacementStatus PLACED }
 
 # REPAIR
 estimate_parasitics -placement

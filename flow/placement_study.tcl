@@ -41,3 +41,6 @@ set summary [open $out/summary.txt w]
 puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 close $summary
+
+# MEMORIES
+source $::env(FLOW_ROOT)/flow/memory_distance.tcl

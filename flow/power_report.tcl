@@ -7,7 +7,7 @@ foreach file [list $::env(POWER_DATABASE) $run/parasitics/TT.spef $run/activity/
 # LIBRARIES
 # Power is reported at the typical corner, as sign-off measures it. The SRAM views are typical only.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
+set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -48,5 +48,5 @@ report_activity_annotation > $::env(POWER_OUT).annotation
 
 # REPORTS
 report_power -digits 6 -format json > $::env(POWER_OUT).groups.json
-set memories [get_cells -filter "ref_name =~ fakeram*" *]
+set memories [get_cells -filter "ref_name =~ fake*" *]
 report_power -instances $memories -digits 6 > $::env(POWER_OUT).macros.txt

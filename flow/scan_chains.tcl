@@ -63,7 +63,7 @@ proc drop_dangling {net} {
 # geometry loaded; later stages read its slot from the file, in an interpreter of its own, so that none of
 # its names reach the stage's scope.
 proc rect_slot {} {
-    if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} { return 1 }
+    if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} { return [expr {$::env(DERIVATIVE) eq "rect"}] }
     if {[info exists ::slot]} { return [expr {$::slot eq "rect"}] }
     set geometry [interp create -safe]
     set file [open $::env(FLOW_DIR)/floorplan/geometry.tcl]

@@ -22,7 +22,7 @@ proc is_buffer {inst} {
 proc launch_registers {macro} {
     set found {}
     foreach pin [$macro getITerms] {
-        if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "clk"} continue
+        if {![$pin isInputSignal] || [[$pin getMTerm] getName] in {clk rclk wclk}} continue
         set pending [list [$pin getNet]]
         while {[llength $pending]} {
             set net [lindex $pending 0]
@@ -64,6 +64,15 @@ proc early_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-\d.]+):} $text -> early]} { error "sram clock: no clk arrival at [get_full_name $pin]" }
     return $early
+}
+
+# A register file's two clock pins share one net, and the later of them counts.
+proc macro_arrival {macro corner} {
+    set arrival -inf
+    foreach pin [sram_clock_pins $macro] {
+        set arrival [expr {max($arrival, [early_arrival [sta_pin $macro [[$pin getMTerm] getName]] $corner])}]
+    }
+    return $arrival
 }
 
 # The buffer sits at the pin of its tree net nearest the macro, so that the tree net gains only a short
@@ -111,7 +120,7 @@ dict for {name root_name} $sram_clocks {
         if {[llength $path]} { lappend paths $path }
     }
     if {![llength $paths]} {
-        lassign [[$macro findITerm clk] getAvgXY] found x y
+        lassign [[lindex [sram_clock_pins $macro] 0] getAvgXY] found x y
         set best_distance inf
         foreach net [tree_nets $root] {
             foreach pin [$net getITerms] {
@@ -147,7 +156,7 @@ set sram_level {}
 set index 0
 dict for {name common} $sram_candidates {
     set macro [$block findInst $name]
-    lassign [[$macro findITerm clk] getAvgXY] found x y
+    lassign [[lindex [sram_clock_pins $macro] 0] getAvgXY] found x y
     set input_net [lindex $common 0]
     set buffers {}
     foreach cell $sram_clock_cells suffix [lrange {tap drive} 0 [llength $sram_clock_cells]-1] {
@@ -164,7 +173,7 @@ dict for {name common} $sram_candidates {
         set input_net $net
         lappend buffers $buffer
     }
-    [$macro findITerm clk] connect $input_net
+    foreach pin [sram_clock_pins $macro] { $pin connect $input_net }
     dict set sram_level $name 0
     dict set sram_buffers $name $buffers
     incr index
@@ -186,7 +195,7 @@ for {set step 0} {$step <= $sram_clock_steps + 1} {incr step} {
         foreach inst [dict get $sram_registers $name] {
             set register_arrival [expr {min($register_arrival, [early_arrival [sta_pin $inst CLK] fast])}]
         }
-        set lead [expr {$register_arrival - [early_arrival [sta_pin $macro clk] fast]}]
+        set lead [expr {$register_arrival - [macro_arrival $macro fast]}]
         set level [dict get $sram_level $name]
         if {![dict exists $sram_best $name] || $lead > [lindex [dict get $sram_best $name] 1]} {
             dict set sram_best $name [list $level $lead]
@@ -198,7 +207,7 @@ for {set step 0} {$step <= $sram_clock_steps + 1} {incr step} {
             foreach inst [dict get $sram_registers $name] {
                 set slow_arrival [expr {min($slow_arrival, [early_arrival [sta_pin $inst CLK] slow])}]
             }
-            set slow_lead [expr {$slow_arrival - [early_arrival [sta_pin $macro clk] slow]}]
+            set slow_lead [expr {$slow_arrival - [macro_arrival $macro slow]}]
             puts [format "sram clock: %s %.1f ps ahead of its %d registers at fast and %.1f ps at slow, %d nets above their common leaf net" \
                 [string map {\\ ""} $name] $lead [llength [dict get $sram_registers $name]] $slow_lead $level]
             continue
@@ -206,7 +215,7 @@ for {set step 0} {$step <= $sram_clock_steps + 1} {incr step} {
         set level [expr {$level + 1 < [llength $common] ? $level + 1 : $best_level}]
         dict set sram_level $name $level
         lassign [dict get $sram_buffers $name] tap drive
-        lassign [[$macro findITerm clk] getAvgXY] found x y
+        lassign [[lindex [sram_clock_pins $macro] 0] getAvgXY] found x y
         [$tap findITerm A] disconnect
         place_beside $tap [lindex $common $level] $x $y
         if {$drive ne ""} { place_between $drive $tap $x $y }
@@ -222,7 +231,15 @@ for {set step 0} {$step <= $sram_clock_steps + 1} {incr step} {
 proc check_sram_gates {} {
     dict for {name root_name} $::sram_clocks {
         set root [$::block findNet $root_name]
-        set net [[[$::block findInst $name] findITerm clk] getNet]
+        set pins [sram_clock_pins [$::block findInst $name]]
+        set net [[lindex $pins 0] getNet]
+        foreach pin $pins {
+            if {[$pin getNet] ne $net} {
+                set message "[string map {\\ ""} $name] has its clock pins on different nets"
+                puts "CHECK sram_gates FAIL: $message"
+                error "sram clock: $message"
+            }
+        }
         while {$net ne $root} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {

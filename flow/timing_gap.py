@@ -13,6 +13,8 @@ ENDPOINT = re.compile(r"^(\S+) \((\S+)\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((
 ENDPOINT_PORT = re.compile(r"^(\S+) \((?:output|input)\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)$")
 STEP = re.compile(r"^\s*([-\d.]+)\s+([-\d.]+)\s+([v^])\s+(\S+) \((\S+)\)$")
 BINS = [-80, -60, -40, -30, -20, -10, 0, 10, 20, 40, 80]
+CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")  # flops, SRAMs, the register files' two ports
+MEMORY_PREFIXES = ("fakeram", "fakeregfile")
 
 
 class GapError(Exception):
@@ -95,11 +97,11 @@ def breakdown(block):
         raise GapError(f"no launch edge in the path from {start}")
     launch_latency = 0.0
     data = steps
-    clock_pin = next((i for i, step in enumerate(steps) if step[2] == f"{start}/CLK" or step[2] == f"{start}/clk"), None)
+    clock_pin = next((i for i, step in enumerate(steps) if step[2] in (f"{start}/{pin}" for pin in CLOCK_PINS)), None)
     if clock_pin is not None:
         launch_latency = steps[clock_pin][1] - edge
         output = steps[clock_pin + 1]
-        parts["clock_to_output_sram" if "fakeram" in output[3] else "clock_to_output_flop"] += output[0]
+        parts["clock_to_output_sram" if output[3].startswith(MEMORY_PREFIXES) else "clock_to_output_flop"] += output[0]
         data = steps[clock_pin + 2:]
     for index, step in enumerate(data):
         following = data[index + 1] if index + 1 < len(data) else None

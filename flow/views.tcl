@@ -40,7 +40,14 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # VIEWS
+# By default the layout tool times two inputs of a gate that carry one signal as switching together. Its
+# model writer does so even where one input follows the other by 46 ps, as at the AO21 behind 15 AXI
+# inputs of the wide-memory derivative, which its flat analysis times apart. That put the hold of
+# axi_awaddr[2] 15.4 ps above its flat figure, so there the inputs are timed one by one.
 if {$::env(VIEW_LIBERTY) ne ""} {
+    if {[info exists ::env(VIEW_SEPARATE_INPUTS)] && $::env(VIEW_SEPARATE_INPUTS) ne ""} {
+        run_hook separate_inputs
+    }
     write_timing_model -library_name archerfish_cpm_$corner $::env(VIEW_LIBERTY)
 }
 if {$::env(VIEW_CONSTRAINTS) ne ""} {
