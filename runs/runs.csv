@@ -47,3 +47,8 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 40,place,5,12307,8.8,0,-7.3,197,,,,,,,,,runs/rect_derivative.rst
 41,place,5,12307,7.5,0,-7.0,75,,,,,,,,,runs/rect_derivative.rst
 42,final,5,12307,7.4,0,5.4,,0,,76745,840,151,132,439,118,runs/rect_derivative.rst
+43,place,5,12386,7.8,0,,84,,,,,,,,,runs/widemem_derivative.rst
+43,final,5,12386,8.5,0,5.3,,0,,79089,532,71,59,336,66,runs/widemem_derivative.rst
+44,place,5,12386,12.3,0,,81,,,,,,,,,runs/widemem_derivative.rst
+44,final,5,12386,5.1,0,6.5,,0,,,528,19,,,,runs/widemem_derivative.rst
+45,final,5,12386,8.7,0,5.3,,0,12062,78586,461,71,58,322,10,runs/widemem_derivative.rst
