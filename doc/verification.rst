@@ -480,7 +480,7 @@ history, the front end, the tracker and the top. The memory wrappers cannot
 be kept, since sign-off finds no instance of them to keep.
 
 =====================================  =========  ===========
-draw (CI of commit 33e8406)            all        control
+draw (CI, earlier session)             all        control
 =====================================  =========  ===========
 derivative, all modules                27 of 30   20 of 20
 changed modules                        27 of 30   19 of 20

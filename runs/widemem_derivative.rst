@@ -13,8 +13,8 @@ cut back, signed off.
 Memories
 --------
 
-The specification's memory plan came first (commit a0c8fcd), then the RTL
-patch (commit 0e268a2). The history packs eight points a 256-bit word, so a
+The specification's memory plan came first, then the RTL
+patch (both landed again as commits 3420d3a and 0f70cb6). The history packs eight points a 256-bit word, so a
 symbol at full load takes 1,024 history writes and 5,120 reads against
 release 1.3's 2,048 and 10,240. The front end sends one full word at most
 every four cycles, and the search reads one word every eight cycles through
@@ -89,8 +89,8 @@ repair found six ends under its 5 ps margin and mended them::
     [INFO RSZ-0046] Found 6 endpoints with hold violations.
     [INFO RCX-0911] Round 1 kept: setup slack 8.754, total 0.000, hold slack 5.277, pins at or over limits 0.
 
-Sign-off's whole run with ``--record`` on run 45 in the working copy at
-commit 48c25b7 gave::
+Sign-off's whole run with ``--record`` on run 45 in a working copy
+of an earlier session, whose commits did not land, gave::
 
     PASS  slack        36 of 36 items passed, 248 s
     PASS  power        4 of 4 items passed, 1758 s
@@ -106,7 +106,7 @@ register (+4.0 ps at FF). The static drop is 7.64 mV (1.09%) on VDD and
 9.15 mV (1.31%) on VSS, against 1.95% and 1.42% in release 1.2.
 
 As a rehearsal for the release run, sign-off's whole run with ``--release``
-on the same layout in the working copy at commit 3156591 gave ``SIGNOFF
+on the same layout in that working copy gave ``SIGNOFF
 PASS archerfish_cpm_widemem: 30 passed``, its figures equal to the recorded
 ones (``record`` 18 of 18). It was not made in a fresh clone and does not
 stand for the release run.
@@ -183,7 +183,7 @@ Continuous integration
 CI takes the derivative through placement and sign-off's early run, and runs
 its bench, coverage, both draws of mutants, the report words of its bench
 runs against release 1.3's, the model cases and its floorplan check.
-``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 33e8406 passed
+``.ci/run`` with an empty ``HOME`` in a fresh clone of that session's work passed
 all 13 steps from an empty ``build/``::
 
     PASS widemem_early
@@ -214,7 +214,7 @@ What was not run or stays weak
 - Run 44's routed database was overwritten, so the south trial's hold
   buffers by class are not known.
 - The new rule of the floorplan stage (no row east of the corner above the
-  straps) was seen to fail once, on a scratch copy of commit 2bfe3c2 whose
+  straps) was seen to fail once, on a scratch copy of that session's work whose
   floorplan leaves the four rows whole, run by hand on run 45's netlist:
   ``floorplan: row ROW_512_5 reaches east of the corner above the M5
   straps``. It is not a case that CI runs.
