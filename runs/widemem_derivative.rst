@@ -199,8 +199,9 @@ from synthesis, kept their release hashes (1718dcff and 7179958b).
 What was not run or stays weak
 ------------------------------
 
-- The release run of all five configurations in a fresh clone has not been
-  made (README, What is closed and what is open).
+- The release run of all five configurations in a fresh clone was made
+  afterwards and passed (run record "Release 1.6 and the release run of all
+  five configurations"); its DEF for the derivative equals run 45's.
 
 - The register files take 63 hold buffers: their clock cannot lead their
   registers in this arrangement (design review W3). South had none there,
