@@ -14,8 +14,10 @@ Model and cases
 The quarter-wave sine table is the only value built from a formula, once, as the specification defines it.
 The model never sees the lane count, since every hypothesis is computed on its own and the profile merge
 does not change a value. Its ``Core`` object holds what outlives a symbol (calibration memory, tracker
-memories, the measured flags and the last occasion and comb offset), and a core reset returns it to the
-swept state.
+memories, the measured flags, the last occasion and comb offset, and a count of the occasions that the back
+end has begun), and a core reset returns it to the swept state. Each track keeps the count of its last
+update, so it continues only after an update in the occasion processed just before, as the specification's
+Update section asks, however the 6-bit tag has wrapped.
 
 One figure in the model belongs to the built design and not to the specification. Every search at five
 lanes takes exactly ``P * NA * 256 + 137`` cycles (``SEARCH_EXTRA``), whatever the antennas and the data,
@@ -65,7 +67,7 @@ file          contents
 ============  ======================================================================================
 
 Each file starts with a comment line saying that it is generated and by which command. The cases take
-about 6 MB.
+about 6.6 MB.
 
 Testbench
 ---------
@@ -218,6 +220,76 @@ its own assertion.
 
 In ``one_antenna`` a symbol period is an odd number of ``clk`` cycles, so it alternates between two lengths
 in ``axi_clk`` cycles. The bench therefore takes the next period to equal the one before the last.
+
+Added cases
+~~~~~~~~~~~
+
+Sign-off's bench takes at most twelve runs, and every run keeps its own stimulus, checks and report
+words. Three runs therefore go on with an added case once their own case has passed its final checks. The
+bench asserts both resets with the block idle, reads the added case's files from ``tests/cases/``, raises
+the resets as at power-up and drives the case, which ends with the same final checks. The run's name and
+plusargs stay as they are. Its messages name it ``RUN then CASE``, and its watchdog counts both cases.
+
+================  ================  =============================================================  =======
+case              rides on          stimulus and own checks                                        cycles
+================  ================  =============================================================  =======
+``search_order``  ``backpressure``  Symbols A, B and C (15 antennas, ``F = 4``) and D (3           90k
+                                    antennas, ``F = 1``), one comb offset, ``THRESH`` 300,
+                                    occasions 0 to 3, back to back. The sink takes A's first word
+                                    and holds ``rpt_ready`` low until 20 cycles after C's last
+                                    beat, then takes B's first word and holds it low until 300
+                                    cycles after D's last beat. C and D are then full together, C
+                                    the older, and C's words must leave first (specification,
+                                    History buffers). Fifteen antennas are more than the report
+                                    queue's 12 credits, so the held sink keeps the profile.
+                                    Before each release ``STATUS`` must show no search, or the
+                                    two buffers never met.
+``cal_reset``     ``core_reset``    ``rst_n`` is low for 6 cycles with the block idle, and a       13k
+                                    calibration write or read is accepted on each edge from one
+                                    before the last edge that sees ``rst_n`` low to three after
+                                    it. One accepted while ``STATUS.core_reset`` reads 1 (up to
+                                    two edges after) must end with SLVERR in a few cycles, and
+                                    its word must read ``0x00007FFF`` after the sweep. Then nine
+                                    one-antenna searches each hold a calibration write and read
+                                    of one word, accepted 0 to 4 ``axi_clk`` cycles apart in
+                                    either order. 200 cycles later ``rst_n`` is low for 4 cycles,
+                                    or 5 where both were accepted together. Both must end with
+                                    SLVERR and the word must read ``0x00007FFF`` (interface
+                                    notes, Calibration window).
+``track_gap``     ``malformed``     2 antennas, one comb offset, default ``GAINS``, ``THRESH`` 0.  182k
+                                    Occasion 10 is measured, occasions 11 to 74 carry zeros, so
+                                    none has a peak or touches a track, and occasion 75 (tag 11)
+                                    is measured. Its tracks must restart, with phase fields
+                                    ``0x00059C7`` and ``0x0003383``, where tracks continued from
+                                    occasion 10 (``0x000199F`` and ``0x000B331``) would give
+                                    ``0x00029A9`` and ``0x0009345`` (specification, Update). Each
+                                    antenna holds one sample on every subcarrier, which the
+                                    generator chooses so that the phases come out exactly.
+================  ================  =============================================================  =======
+
+The order of ``search_order`` and the phase of ``track_gap`` are judged at the falling edge before the
+word can be taken, so a failure names the occasion or phase that the port offers ahead of the
+word-by-word comparison. ``cal_reset`` counts its edges from the bench's own copy of the synchronizer and
+fails if any edge from one before the last low edge to two after it met no access. With the added cases
+the twelve runs took 11.5 s of simulation in sign-off's bench on release 1.7's RTL, and 19.8 s with the
+machine fully loaded.
+
+Each added case fails on release 1.3's RTL, where the search takes D before C, the accesses end with OKAY
+after the sweep and the tracks continue. Their scenario checks were each seen to fail on a bad copy of
+the stimulus: a sink that takes four of A's words first, accesses offered one ``axi_clk`` cycle late, a
+waiting write offered one cycle later than planned, a wrong expected word after a write just after the
+reset, and a missing case folder, which fails the run before it starts.
+
+The added cases are weak in these ways:
+
+- ``search_order`` makes one timing of the race and does not sweep the holds cycle by cycle. It sees the
+  order only through report words, so two symbols of comb offsets before the last could be searched out
+  of order without a failure.
+- ``cal_reset`` meets a 6-cycle reset with the block idle only on calibration memory 0, and the waiting
+  accesses only on memory 1. It does not check the read data that comes with SLVERR.
+- ``track_gap`` makes one gap of 65 occasions, all processed, on comb offset 0. Gaps of 129 occasions or
+  more, an antenna left out by a lower ``NA`` for 64 occasions, and 64 occasions with no symbol at all,
+  after which the specification lets the track continue, are not run.
 
 AXI reset at the end of a search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +465,12 @@ Decisions where the specification is silent
   reset or after its sweep, so either SLVERR with 0 at once or OKAY with ``0x00007FFF`` after the sweep is
   accepted.
 - "Two cycles apart" is checked as exactly two cycles.
-- The locked testbench makes no write to a read-only register, because releases 1.2 and earlier answer
+- A calibration access refused in a core reset must be answered "in a few cycles", which ``cal_reset``
+  checks as at most 32 ``clk`` cycles from its acceptance.
+- An access accepted on the first edge after the core's synchronized reset has ended may be refused at once
+  or served after the sweep. A write then reads back as swept or as written, to match its response.
+- The holds of ``search_order`` count from a symbol's last beat, a few cycles before its buffer is full.
+- The testbench in ``tb/`` makes no write to a read-only register, because releases 1.2 and earlier answer
   it with OKAY, a response that ECO 1 changes. ECO 1's patch adds the writes (see ECO 1 below).
 - A W1C write and an event meet in one cycle when the clear would show on ``axi_irq`` on the same edge as
   the event does. The clear's delay is measured in the run from the first clear that finds the bit set.

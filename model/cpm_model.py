@@ -211,19 +211,22 @@ def gain_term(error, shift):
 
 
 class Track:
-    def __init__(self, unwrapped=0, rate=0, valid=0, tag=0):
+    def __init__(self, unwrapped=0, rate=0, valid=0, tag=0, number=0):
         self.unwrapped = unwrapped
         self.rate = rate
         self.valid = valid
         self.tag = tag
+        self.number = number  # back-end occasion of the last update, which the memory word does not hold
 
     def pack(self):
         return self.unwrapped | (self.rate << 32) | (self.valid << 48) | (self.tag << 49)
 
 
-def track_update(track, phase, occasion, shifts):
+def track_update(track, phase, occasion, shifts, number):
+    # A track continues only after an update in the occasion that the back end processed just before
+    # this one (number - 1), and only when that occasion is occasion - 1. The tag alone repeats after 64.
     a1, a2, b1, b2 = shifts
-    if track.valid and track.tag == (occasion - 1) % 64:
+    if track.valid and track.number == number - 1 and track.tag == (occasion - 1) % 64:
         predicted = (track.unwrapped + signed(track.rate, 16)) & 0xFFFFFFFF
         error = signed(phase - (predicted & 0xFFFF), 16)
         unwrapped = (predicted + gain_term(error, a1) + gain_term(error, a2)) & 0xFFFFFFFF
@@ -231,7 +234,7 @@ def track_update(track, phase, occasion, shifts):
     else:
         unwrapped = phase & 0xFFFF
         rate = 0
-    return Track(unwrapped, rate, 1, occasion & 0x3F)
+    return Track(unwrapped, rate, 1, occasion & 0x3F, number)
 
 
 def integer_cycles(phase_last, phase_first, ratio):
@@ -298,7 +301,7 @@ def search(beats, config, cal):
 
 # CORE
 class Core:
-    """Core state that outlives a symbol: calibration, tracker memories and the measured flags."""
+    """Core state that outlives a symbol: calibration, tracker memories, measured flags and the occasion count."""
 
     def __init__(self):
         self.reset()
@@ -310,6 +313,7 @@ class Core:
         self.measured = [0] * ANTENNAS
         self.last_occasion = None
         self.last_comb = None
+        self.occasions = 0
 
     def write_cal(self, word, value):
         self.cal[word] = value & 0xFFFFFFFF
@@ -324,6 +328,7 @@ class Core:
         # A tag seen again with a comb offset not above the last one is a new occasion, since tags repeat.
         if self.last_occasion is None or occasion != self.last_occasion or comb <= self.last_comb:
             self.measured = [0] * ANTENNAS
+            self.occasions += 1
         self.last_occasion = occasion
         self.last_comb = comb
         measured = result.peak is not None and not result.tag_error
@@ -337,7 +342,7 @@ class Core:
             if measured:
                 phase, x = rotate(*lobe(result.profile[antenna], result.peak))
                 entry = 4 * antenna + comb
-                track = track_update(self.tracks[entry], phase, occasion, config.shifts)
+                track = track_update(self.tracks[entry], phase, occasion, config.shifts, self.occasions)
                 self.tracks[entry] = track
                 phase_first = self.phases[antenna][0]
                 self.phases[antenna][comb] = phase

@@ -13,7 +13,7 @@ NONE24 = 0xFFFFFF
 
 # SYMBOL FLAGS
 WAIT_IDLE = 1       # all earlier work finished before this symbol starts
-RESET_SEARCH = 2    # core reset in pass 2 of this symbol's search
+RESET_SEARCH = 2    # core reset during this symbol's search
 RESET_FRONT = 4     # core reset halfway through this symbol's beats
 AXI_RESET = 8       # AXI reset during this symbol's search
 CAL_MID = 16        # next symbol's calibration written during this search
@@ -138,6 +138,7 @@ class Case:
         self.idle = idle
         self.stall_from = stall_from
         self.settings_checks = []
+        self.phase_checks = []
         self.beats = []
         self.regsets = []
         self.calsets = [[model.CAL_RESET] * model.CAL_WORDS]
@@ -247,6 +248,9 @@ class Case:
         self.counters = dict(symbols=searched, tag_errors=tag_errors, reports=since_core_reset)
         for index, other in self.settings_checks:
             self.check_settings(index, other)
+        for index, phases in self.phase_checks:
+            fields = [word & 0xFFFFFFF for word in self.symbols[index]["words"]]
+            assert fields == phases, f"{self.name}: symbol {index} gives phase fields {fields}, not {phases}"
 
     def check_absent(self, symbol, result, words, stale, core):
         # The words must lack the absent offsets, and an offset-0 phase left from an earlier occasion
@@ -858,8 +862,106 @@ def antenna_mix():
     return case
 
 
+# CASES ADDED TO A RUN
+def search_order():
+    # Symbol A's search frees buffer 0 while B waits full in buffer 1 and the sink holds A's words, so C fills
+    # buffer 0 beside the full B. Once B has been searched, D fills buffer 1 beside the full C while the sink
+    # holds B's words. C is then the older full buffer and must be searched first.
+    case = Case("search_order", 114)
+    rng = case.rng
+    gains = distortion(rng)
+    cal = case.add_cal(cal_from_distortion(gains))
+    wide = configure(15, 4, 1, step=0x100, thresh=300)
+    narrow = configure(3, 1, 1, step=0x100, thresh=300)
+    for occasion, (config, first) in enumerate([(wide, 5), (wide, 8), (wide, 3), (narrow, 10)]):
+        paths = scene_paths(rng, config.antennas, [first, first + 4, first + 9], [0.5, 1.0, 0.7])
+        beats = synthesize(rng, config, paths, gains, amplitudes(rng, config.antennas))
+        result = trial_search(case, beats, config, case.calsets[cal])
+        assert model.first_peak(result.power, config.thresh) == first
+        case.add_symbol(case.add_data(beats), config, cal, tag(occasion, 0))
+    return case
+
+
+def cal_reset():
+    # Each symbol only keeps a search running while a calibration write and read wait behind it. The bench
+    # places the core reset that cuts the search, so no symbol gives a report.
+    case = Case("cal_reset", 115)
+    rng = case.rng
+    config = configure(1, 1, 1, step=0x100)
+    unit = np.ones((1, 16), complex)
+    for trial in range(9):
+        paths = scene_paths(rng, 1, [4, 9], [0.6, 1.0])
+        beats = synthesize(rng, config, paths, unit, np.array([8000.0]))
+        case.add_symbol(case.add_data(beats), config, 0, tag(trial, 0), flags=RESET_SEARCH)
+    return case
+
+
+def constant_beats(sample, count):
+    i, q = sample
+    word = (i & 0xFFFF) | ((q & 0xFFFF) << 16)
+    return [word | (word << 32)] * (count // 2)
+
+
+def aimed_sample(target, step):
+    """A sample that, held on every subcarrier, puts the peak at hypothesis 0 with exactly the target phase."""
+    # The lobe value is 2 * C[0] + C[1], where C[1] leaks 0 or -1 per part. For each V on the target's ray
+    # that the rotator maps to the target, the sample is chosen in the middle of the accumulator step that
+    # gives C[0], and the model decides.
+    single = configure(1, 1, 1, step=step, thresh=0)
+    turn = 2 * math.pi * target / 65536
+    cos, sin = model.PHASORS[0]
+    share = (1 << 30) / model.POINTS / (cos * cos + sin * sin)
+    for radius in range(500, 300, -1):
+        centre_i = round(radius * math.cos(turn))
+        centre_q = round(radius * math.sin(turn))
+        for v_i in range(centre_i - 1, centre_i + 2):
+            for v_q in range(centre_q - 1, centre_q + 2):
+                if model.rotate(v_i, v_q)[0] != target:
+                    continue
+                for leak_i, leak_q in ((0, 0), (-1, 0), (0, -1), (-1, -1)):
+                    if (v_i - leak_i) % 2 or (v_q - leak_q) % 2:
+                        continue
+                    c_i = (v_i - leak_i) // 2 + 0.5
+                    c_q = (v_q - leak_q) // 2 + 0.5
+                    sample = (round(share * (c_i * cos + c_q * sin)), round(share * (c_q * cos - c_i * sin)))
+                    beats = [(word, 0, 0) for word in constant_beats(sample, model.POINTS)]
+                    result = model.search(beats, single, [model.CAL_RESET] * model.CAL_WORDS)
+                    if result.peak == 0 and model.rotate(*model.lobe(result.profile[0], 0))[0] == target:
+                        return sample
+    raise AssertionError(f"no sample measures phase {target:04x}")
+
+
+def track_gap():
+    # Occasion 10 is measured, the 64 occasions after it have no peak and touch no track, and occasion 75
+    # (tag 11) is measured again. Its tracks must restart although the tag follows occasion 10's.
+    case = Case("track_gap", 116)
+    config = configure(2, 1, 1, step=0x100, thresh=0)
+    first = [0x199F, 0xB331]
+    later = [0x59C7, 0x3383]
+    measured = []
+    for phases in (first, later):
+        beats = []
+        for phase in phases:
+            beats.extend(constant_beats(aimed_sample(phase, config.step), model.POINTS))
+        measured.append(case.add_data(beats))
+    silent = case.add_data([0] * config.beats)
+    case.add_symbol(measured[0], config, 0, tag(10, 0))
+    for occasion in range(11, 75):
+        case.add_symbol(silent, config, 0, tag(occasion, 0), absent=1)
+    case.add_symbol(measured[1], config, 0, tag(75, 0))
+
+    # A restarted track reports the phase itself. One continued from occasion 10 would move by a share of
+    # the residual instead, so the words tell the two apart.
+    case.phase_checks.append((0, first))
+    case.phase_checks.append((65, later))
+    for old, new in zip(first, later):
+        continued = model.track_update(model.Track(old, 0, 1, 10, 1), new, 75, config.shifts, 2)
+        assert continued.unwrapped != new
+    return case
+
+
 RUNS = [full_load, idle, partial, backpressure, cal_midsearch, core_reset, axi_reset, cal_cancel, malformed,
-        one_antenna, edges, smallest, antenna_mix]
+        one_antenna, edges, smallest, antenna_mix, search_order, cal_reset, track_gap]
 
 
 def main():
