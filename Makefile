@@ -3,18 +3,19 @@ export FLOW_ROOT := $(CURDIR)
 export THREADS ?= 8
 
 # GRADES
-# Without GRADE, make builds the 1.5 GHz grade, release 1.2, in build/flow. GRADE=1600mhz builds the 1.6 GHz
-# grade from release 1.3's logic (ECO 1's patched copy of the RTL) in a folder of its own, with its own
-# clocks in constraints/func_1600mhz.sdc, on release 1.2's floorplan. The flow's scripts read GRADE where
-# a setting differs.
+# Without GRADE, make builds release 1.2 from the frozen RTL in build/flow. Its floorplan is the slot that
+# every later release keeps. GRADE=1500mhz builds release 1.7 (release17/release17.mk makes its copy of the
+# RTL) at 1.5 GHz, and GRADE=1600mhz its 1.6 GHz grade, each in a folder of its own with its clocks in
+# constraints/func_GRADE.sdc, on release 1.2's floorplan. The flow's scripts read GRADE where a setting
+# differs.
 #
-# DERIVATIVE=rect builds release 1.3's logic at 1.5 GHz in the SoC derivative's rectangular slot, with a
+# DERIVATIVE=rect builds release 1.7's logic at 1.5 GHz in the SoC derivative's rectangular slot, with a
 # floorplan of its own, in build/flow_rect. ARRANGEMENT picks the macro arrangement of that floorplan.
 #
-# DERIVATIVE=widemem builds the wide-memory derivative (release 1.6) from its own copy of the RTL in
-# build/flow_widemem, in release 1.2's slot: its outline, pins, grid and bumps, with the macros in the
-# arrangement that ARRANGEMENT picks (west or south). Its constraints name its own memories. A second
-# arrangement can be kept beside the first with FLOW_DIR on the command line.
+# DERIVATIVE=widemem builds the wide-memory derivative from its own copy of the RTL in build/flow_widemem,
+# in release 1.2's slot: its outline, pins, grid and bumps, with the macros in the arrangement that
+# ARRANGEMENT picks (west or south). Its constraints name its own memories. A second arrangement can be
+# kept beside the first with FLOW_DIR on the command line.
 GRADE ?=
 DERIVATIVE ?=
 ARRANGEMENT ?= west
@@ -192,9 +193,9 @@ picture: flow/picture.py
 # folder. The parasitics, power and IR come from the sign-off runs that judged that layout: the whole run
 # for the parasitics, full load and IR, and the power runs for idle and partial load. The IR report goes
 # first, because it fails unless the whole run judged this layout.
-# make handoff writes release 1.2's views to build/handoff, ECO 1's to build/handoff_eco1, the 1.6 GHz
-# grade's to build/handoff_1600mhz, the rectangular derivative's to build/handoff_rect and the wide-memory
-# derivative's to build/handoff_widemem, and says whether the ECO left the abstract as it was.
+# make handoff writes the views of release 1.7 at 1.5 GHz to build/handoff, the 1.6 GHz grade's to
+# build/handoff_1600mhz, the rectangular derivative's to build/handoff_rect and the wide-memory derivative's
+# to build/handoff_widemem.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -212,22 +213,14 @@ POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partia
 VIEW_SEPARATE_INPUTS = $(if $(filter widemem,$(DERIVATIVE)),1)
 
 .PHONY: handoff-views
-handoff: final eco grade rect widemem
-	$(MAKE) --no-print-directory handoff-views
+handoff: main grade rect widemem
+	$(MAKE) --no-print-directory handoff-views GRADE=$(MAIN_NAME) HANDOFF_SIGNOFF=$(SIGNOFF_DIR) HANDOFF_POWER=$(MAIN_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views DERIVATIVE=widemem HANDOFF_DIR=build/handoff_widemem \
 		HANDOFF_SIGNOFF=$(WIDEMEM_SIGNOFF_DIR) HANDOFF_POWER=$(WIDEMEM_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views DERIVATIVE=rect HANDOFF_DIR=build/handoff_rect \
 		HANDOFF_SIGNOFF=$(RECT_SIGNOFF_DIR) HANDOFF_POWER=$(RECT_POWER_DIR)
 	$(MAKE) --no-print-directory handoff-views GRADE=$(GRADE_NAME) HANDOFF_DIR=build/handoff_$(GRADE_NAME) \
 		HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR) HANDOFF_POWER=$(GRADE_POWER_DIR)
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff_eco1 HANDOFF_FLOW=$(ECO_FLOW) \
-		HANDOFF_GEOMETRY=$(FLOW_DIR)/floorplan/geometry.tcl HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) \
-		HANDOFF_POWER=$(ECO_POWER_DIR)
-	@if cmp -s build/handoff/archerfish_cpm.lef build/handoff_eco1/archerfish_cpm.lef; then \
-		echo "handoff: ECO 1 leaves the LEF abstract unchanged"; \
-	else \
-		echo "handoff: ECO 1 changes the LEF abstract"; diff build/handoff/archerfish_cpm.lef build/handoff_eco1/archerfish_cpm.lef | head -20; \
-	fi
 
 handoff-views: $(HANDOFF_LAYOUT).gds flow/views.tcl flow/abstract_check.py flow/strip_netlist.py checks/timing_model.py \
 		checks/timing_model.tcl flow/power_report.tcl flow/power_report.py flow/ir_report.py
@@ -319,29 +312,24 @@ check-timing-model-cases:
 # fails if any of them failed.
 # SIGNOFF_ARGS passes --release for a release, or --record after a change that moves the recorded figures.
 SIGNOFF_DIR = build/signoff/archerfish_cpm
-ECO_SIGNOFF_DIR = build/signoff/archerfish_cpm_eco1
-ECO_POWER_DIR = build/checks/eco1/power
+MAIN_POWER_DIR = build/checks/$(MAIN_NAME)/power
 GRADE_SIGNOFF_DIR = build/signoff/archerfish_cpm_$(GRADE_NAME)
 GRADE_POWER_DIR = build/checks/$(GRADE_NAME)/power
 SIGNOFF_ARGS ?=
-ECO_CHECKS = CHECKS_DIR=build/checks/eco1 CHECK_ROUTED_DEF=$(ECO_FLOW)/final/archerfish_cpm.def \
-	CHECK_FINAL_NETLIST=$(ECO_FLOW)/final/archerfish_cpm.v SPARES_ARGS=--used POWER_DIR=$(ECO_POWER_DIR) \
-	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
+MAIN_CHECKS = GRADE=$(MAIN_NAME) CHECKS_DIR=build/checks/$(MAIN_NAME) POWER_DIR=$(MAIN_POWER_DIR) \
+	XPROP_DESIGN="$(RELEASE17_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
 GRADE_CHECKS = GRADE=$(GRADE_NAME) CHECKS_DIR=build/checks/$(GRADE_NAME) POWER_DIR=$(GRADE_POWER_DIR) \
-	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
+	XPROP_DESIGN="$(RELEASE17_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
 RECT_SIGNOFF_DIR = build/signoff/archerfish_cpm_rect
 RECT_POWER_DIR = build/checks/rect/power
 RECT_CHECKS = DERIVATIVE=rect CHECKS_DIR=build/checks/rect POWER_DIR=$(RECT_POWER_DIR) \
-	XPROP_DESIGN="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
-signoff: final eco grade rect widemem
+	XPROP_DESIGN="$(RELEASE17_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
+signoff: main grade rect widemem
 	@mkdir -p build/signoff; failed=0; \
-	signoff run signoff/archerfish_cpm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
-	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" > build/signoff/power.log 2>&1 & \
-	power=$$!; \
-	signoff run signoff/archerfish_cpm_eco1.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=1; \
-	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=signoff/archerfish_cpm_eco1.toml \
-		POWER_DIR=$(ECO_POWER_DIR) > build/signoff/power_eco1.log 2>&1 & \
-	eco_power=$$!; \
+	signoff run $(MAIN_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=1; \
+	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(MAIN_CONFIG) \
+		POWER_DIR=$(MAIN_POWER_DIR) > build/signoff/power_$(MAIN_NAME).log 2>&1 & \
+	main_power=$$!; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(GRADE_CONFIG) \
 		POWER_DIR=$(GRADE_POWER_DIR) > build/signoff/power_$(GRADE_NAME).log 2>&1 & \
@@ -354,12 +342,10 @@ signoff: final eco grade rect widemem
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(WIDEMEM_CONFIG) \
 		POWER_DIR=$(WIDEMEM_POWER_DIR) > build/signoff/power_widemem.log 2>&1 & \
 	widemem_power=$$!; \
-	wait $$power || { failed=1; tail -20 build/signoff/power.log; }; \
-	echo "== release 1.2 checks"; \
-	$(MAKE) --no-print-directory -k checks POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
-	wait $$eco_power || { failed=1; tail -20 build/signoff/power_eco1.log; }; \
-	echo "== ECO 1 checks"; \
-	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) POWER_FULL=$(ECO_SIGNOFF_DIR)/report.json || failed=1; \
+	wait $$main_power || { failed=1; tail -20 build/signoff/power_$(MAIN_NAME).log; }; \
+	echo "== release 1.7 checks"; \
+	$(MAKE) --no-print-directory -k checks $(MAIN_CHECKS) POWER_FULL=$(SIGNOFF_DIR)/report.json || failed=1; \
+	$(MAKE) --no-print-directory equivalence GRADE=$(MAIN_NAME) EQUIVALENCE_RTL="$(RELEASE17_RTL_FILES)" || failed=1; \
 	wait $$grade_power || { failed=1; tail -20 build/signoff/power_$(GRADE_NAME).log; }; \
 	echo "== $(GRADE_NAME) grade checks"; \
 	$(MAKE) --no-print-directory -k checks $(GRADE_CHECKS) POWER_FULL=$(GRADE_SIGNOFF_DIR)/report.json || failed=1; \
@@ -380,32 +366,43 @@ clean:
 
 include ci.mk
 include eco/eco.mk
+include release17/release17.mk
 -include widemem/widemem.mk
 -include widemem/checks.mk
 
-# THE 1.6 GHZ GRADE
-# make grade builds it through GDS, with the description that its sign-off reads: ECO 1's copy's, with
-# the grade's clocks.
+# RELEASE 1.7 AT 1.5 AND 1.6 GHZ
+# make main builds release 1.7 at 1.5 GHz, the main configuration, and make grade its 1.6 GHz grade, each
+# through GDS with the description that its sign-off reads: release 1.7's copy's, with the grade's clocks.
+# main-layout and grade-layout leave out release 1.2's floorplan and release 1.7's copy, which must be
+# there, so that the two can run side by side.
+MAIN_NAME = 1500mhz
+MAIN_FLOW = build/flow_$(MAIN_NAME)
+MAIN_CONFIG = signoff/archerfish_cpm.toml
 GRADE_NAME = 1600mhz
 GRADE_FLOW = build/flow_$(GRADE_NAME)
 GRADE_CONFIG = signoff/archerfish_cpm_$(GRADE_NAME).toml
-.PHONY: grade grade-gap
-# grade-layout leaves out release 1.2's floorplan and ECO 1's copy, which must be there, so that it can run
-# beside release 1.2's own stages.
-.PHONY: grade-layout check-grade-pins
-grade: floorplan eco-source
+.PHONY: main main-layout grade grade-layout grade-gap check-grade-pins
+main: floorplan release17-source
+	$(MAKE) --no-print-directory main-layout
+
+main-layout:
+	$(MAKE) --no-print-directory GRADE=$(MAIN_NAME) final $(MAIN_FLOW)/design.json
+
+grade: floorplan release17-source
 	$(MAKE) --no-print-directory grade-layout
 
 grade-layout:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final $(GRADE_FLOW)/design.json
 
-# The grade's routed pins against release 1.2's, name by name: net, layer, shape, place and status.
+# Each grade's routed pins against release 1.2's floorplan, name by name: net, layer, shape, place and status.
 check-grade-pins:
-	cd checks && python3 same_pins.py $(abspath $(RELEASE_FLOW)/final/archerfish_cpm.def) \
-		$(abspath $(GRADE_FLOW)/final/archerfish_cpm.def)
+	for flow in $(MAIN_FLOW) $(GRADE_FLOW); do \
+		(cd checks && python3 same_pins.py $(abspath $(RELEASE_FLOW)/floorplan/archerfish_cpm.def) \
+			$(abspath .)/$$flow/final/archerfish_cpm.def) || exit 1; \
+	done
 
-$(GRADE_FLOW)/design.json: $(ECO_DIR)/source.sha flow/grade_design.py constraints/func_$(GRADE_NAME).sdc
-	python3 flow/grade_design.py $(ECO_SOURCE)/design.json $@ constraints/func_$(GRADE_NAME).sdc
+build/flow_%/design.json: $(RELEASE17_DIR)/source.sha flow/grade_design.py constraints/func_%.sdc
+	python3 flow/grade_design.py $(RELEASE17_SOURCE)/design.json $@ constraints/func_$*.sdc
 
 # Release 1.3's routed layout timed with the grade's clocks, before anything is changed for the grade.
 GAP_DIR = build/gap/release_1.3
@@ -418,9 +415,8 @@ grade-gap: eco
 	python3 flow/timing_gap.py $(GAP_DIR) --vt-report $(GAP_DIR)/vt.txt | tee $(GAP_DIR)/gap.txt
 
 # RELEASED LAYOUTS
-# The derivatives share the flow's scripts with the released layouts, which must come out as released:
-# the routed DEFs of release 1.2, ECO 1, the 1.6 GHz grade and the rectangular derivative against
-# signoff/released_layouts.sha256.
+# A release run must rebuild every layout as released: the routed DEFs of release 1.7 at 1.5 GHz, its
+# 1.6 GHz grade and both derivatives against signoff/released_layouts.sha256.
 .PHONY: check-released-layouts check-released-cases
 check-released-layouts:
 	python3 checks/layout_hashes.py signoff/released_layouts.sha256
@@ -435,18 +431,18 @@ check-released-cases:
 		-- python3 checks/layout_hashes.py tests/cases/layout_hashes/missing.sha256 --root tests/cases/layout_hashes
 
 # THE RECTANGULAR DERIVATIVE
-# make rect builds it through GDS in build/flow_rect. rect-layout leaves out ECO 1's copy of the RTL, which
-# must be there, so that it can run beside other layouts.
+# make rect builds it through GDS in build/flow_rect. rect-layout leaves out release 1.7's copy of the RTL,
+# which must be there, so that it can run beside other layouts.
 RECT_FLOW = build/flow_rect
 RECT_CONFIG = signoff/archerfish_cpm_rect.toml
 .PHONY: rect rect-layout rect-place
-rect: eco-source
+rect: release17-source
 	$(MAKE) --no-print-directory rect-layout
 
 rect-layout:
 	$(MAKE) --no-print-directory DERIVATIVE=rect final
 
-rect-place: eco-source
+rect-place: release17-source
 	$(MAKE) --no-print-directory DERIVATIVE=rect place
 
 # The placement study: global routing and the worst paths on a placed layout, a map of the gcells over
@@ -470,19 +466,20 @@ placement-study:
 		$(MACRO_SIZES) --png $(STUDY_OUT)/congestion.png
 	grep -h 'GRT-0018\|GRT-9010\|GRT-9011' $(STUDY_OUT).log; cat $(STUDY_OUT)/summary.txt
 
-# A grade's design is ECO 1's patched copy, and its floorplan release 1.2's, which make builds first. The
-# wide-memory derivative's design is its own copy, which widemem/widemem.mk makes, in release 1.2's slot.
+# A grade's design and the rectangular derivative's are release 1.7's copy, and a grade's floorplan release
+# 1.2's, which make builds first. The wide-memory derivative's design is its own copy, which
+# widemem/widemem.mk makes, in release 1.2's slot.
 ifeq ($(DERIVATIVE),widemem)
 DESIGN_RTL_FILES = $(WIDEMEM_RTL_FILES)
 $(FLOW_DIR)/synth/inputs.sha: $(WIDEMEM_DIR)/source.sha
 else ifneq ($(DERIVATIVE),)
-DESIGN_RTL_FILES = $(ECO_RTL_FILES)
-$(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
+DESIGN_RTL_FILES = $(RELEASE17_RTL_FILES)
+$(FLOW_DIR)/synth/inputs.sha: $(RELEASE17_DIR)/source.sha
 else ifeq ($(GRADE),)
 DESIGN_RTL_FILES = $(RTL_FILES)
 else
-DESIGN_RTL_FILES = $(ECO_RTL_FILES)
-$(FLOW_DIR)/synth/inputs.sha: $(ECO_DIR)/source.sha
+DESIGN_RTL_FILES = $(RELEASE17_RTL_FILES)
+$(FLOW_DIR)/synth/inputs.sha: $(RELEASE17_DIR)/source.sha
 endif
 ifneq ($(RELEASE_SLOT),)
 FLOORPLAN_SOURCE = $(RELEASE_FLOW)/floorplan/geometry.tcl $(RELEASE_FLOW)/floorplan/archerfish_cpm.def flow/pin_copy.py \

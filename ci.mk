@@ -1,25 +1,24 @@
 # CONTINUOUS INTEGRATION
-# The eco step applies ECO 1's patch to its copy and runs its bench, so that the patch keeps applying.
-# Each step runs even when an earlier one fails, so that one landing shows every failure. The last line
-# counts the steps.
+# Release 1.7 at 1.5 GHz is the configuration that the function, layout and equivalence steps judge. Each
+# step runs even when an earlier one fails, so that one landing shows every failure. The last line counts
+# the steps.
 CI_DIR ?= build/ci
-CI_CONFIG = signoff/archerfish_cpm.toml
+CI_CONFIG = $(MAIN_CONFIG)
 
-CI_STEPS = function eco flow early layout grade_early grade_layout rect_early widemem_early widemem_function floorplan \
+CI_STEPS = function flow early layout grade_early grade_layout rect_early widemem_early widemem_function floorplan \
 	equivalence selftest
 
-ci_function = signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-ci_eco = $(MAKE) --no-print-directory eco-source && \
-	signoff run signoff/archerfish_cpm_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco
+ci_function = $(MAKE) --no-print-directory $(MAIN_FLOW)/design.json && \
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 # The two grades' layouts run side by side, on half the cores each, once release 1.2's floorplan, whose
-# geometry the grade takes, and ECO 1's copy of the RTL are there.
+# geometry both take, and release 1.7's copy of the RTL are there.
 CI_THREADS = 7
-ci_flow = $(MAKE) --no-print-directory floorplan eco-source && { \
+ci_flow = $(MAKE) --no-print-directory floorplan release17-source && { \
 	$(MAKE) --no-print-directory grade-layout THREADS=$(CI_THREADS) > $(CI_DIR)/grade_flow.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory final THREADS=$(CI_THREADS); release=$$?; \
+	$(MAKE) --no-print-directory main-layout THREADS=$(CI_THREADS); main=$$?; \
 	wait $$grade; grade_status=$$?; echo "== grade flow"; tail -5 $(CI_DIR)/grade_flow.log; \
-	test $$release -eq 0 -a $$grade_status -eq 0; }
-ci_early = signoff run $(CI_CONFIG) --early $(FLOW_DIR)/place/archerfish_cpm.def --out $(CI_DIR)/early
+	test $$main -eq 0 -a $$grade_status -eq 0; }
+ci_early = signoff run $(CI_CONFIG) --early $(MAIN_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/early
 ci_layout = signoff run $(CI_CONFIG) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack \
 	--out $(CI_DIR)/layout
 ci_grade_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/grade_early
@@ -33,14 +32,14 @@ ci_rect_early = $(MAKE) --no-print-directory rect-place THREADS=8 && \
 ci_widemem_early = $(MAKE) --no-print-directory widemem-place THREADS=8 && \
 	signoff run $(WIDEMEM_CONFIG) --early $(WIDEMEM_FLOW)/place/archerfish_cpm.def --out $(CI_DIR)/widemem_early
 ci_widemem_function = $(MAKE) --no-print-directory widemem-function
-ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares && \
+ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(MAIN_NAME) && \
 	$(MAKE) --no-print-directory check-placed check-routed check-spares GRADE=$(GRADE_NAME) && \
 	$(MAKE) --no-print-directory check-grade-pins && \
 	$(MAKE) --no-print-directory check-placed DERIVATIVE=rect && \
 	$(MAKE) --no-print-directory check-placed DERIVATIVE=widemem
-ci_equivalence = $(MAKE) --no-print-directory equivalence
+ci_equivalence = $(MAKE) --no-print-directory equivalence GRADE=$(MAIN_NAME) EQUIVALENCE_RTL="$(RELEASE17_RTL_FILES)"
 ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases check-released-cases \
-	check-sram-gate-case check-eco-cases check-widemem-cases check-widemem-models check-report-words-cases
+	check-sram-gate-case check-widemem-cases check-widemem-models check-report-words-cases
 
 .PHONY: ci
 ci:

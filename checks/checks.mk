@@ -12,8 +12,8 @@ POWER_FULL ?= $(POWER_DIR)/full_load/report.json
 POWER_IDLE ?= $(POWER_DIR)/idle/report.json
 POWER_PARTIAL ?= $(POWER_DIR)/partial/report.json
 # A layout with the wide-memory derivative's memories keeps release 1.2's die, notch and pins, which the
-# floorplan check reads from release 1.2's routed DEF. Other layouts leave it unread.
-CHECK_RELEASE_DEF ?= build/flow/final/archerfish_cpm.def
+# floorplan check reads from release 1.2's floorplan. Other layouts leave it unread.
+CHECK_RELEASE_DEF ?= build/flow/floorplan/archerfish_cpm.def
 
 # CHECKS
 .PHONY: checks check-placed check-routed check-vt check-gating check-power power-runs check-clock-tree \

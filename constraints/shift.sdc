@@ -38,12 +38,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports rpt_*]
 
-# RESETS
-# The tester holds both reset ports steady through every shift, so they are timed as asynchronous
-# inputs, with a bound past the bypassed synchronizers and no hold check.
-set_max_delay -ignore_clock_latency 7000 -from [get_ports {rst_n axi_rst_n}]
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
-
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
@@ -52,7 +46,9 @@ set axi_edge [at_mean_arrival axi_clk]
 # core clock ports, chains 0 to 13 and scan_en
 # scan_en also reaches the axi_clk flops and clock gates. Those paths are timed from clk across the skew
 # between the clock ports, which the uncertainty between the clocks covers.
-set core_input_names {est_valid est_data* est_antenna* est_symbol* rpt_ready scan_en}
+# The reset ports drive the flops' synchronous resets and the clock gates past the bypassed synchronizers,
+# and a capture edge samples them, so they take the same budget as every other input of their clock.
+set core_input_names {est_valid est_data* est_antenna* est_symbol* rpt_ready scan_en rst_n}
 set core_output_names {est_ready rpt_valid rpt_data*}
 for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_input_names "scan_in\[$chain\]"
@@ -66,7 +62,7 @@ set_output_delay {*}$core_edge -max 3000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # AXI clock ports and chains 14 and 15
-set axi_input_names {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}
+set axi_input_names {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready axi_rst_n}
 set axi_output_names {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* axi_irq}
 for {set chain 14} {$chain < 16} {incr chain} {
     lappend axi_input_names "scan_in\[$chain\]"

@@ -288,7 +288,8 @@ pin                        in test
 ``test_mode``              high throughout the test, which bypasses the reset synchronizers
 ``scan_en``                high while shifting, which selects every flop's scan input and opens every
                            clock gate
-``rst_n``, ``axi_rst_n``   held steady through every shift, since they then drive the internal resets
+``rst_n``, ``axi_rst_n``   held steady through every shift, since they then drive the internal resets,
+                           and timed into the capture cycle with the budget of every other input
 ``clk``, ``axi_clk``       shift clocks from the tester, at most 100 MHz, rising edges within 10 ps of
                            each other
 =========================  ==========================================================================

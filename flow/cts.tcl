@@ -76,7 +76,7 @@ estimate_parasitics -placement
 time_with_tree
 source $::env(FLOW_ROOT)/flow/scan_ends.tcl
 
-# Release 1.2's layout is frozen as ECO 1's start, so only a faster grade takes this step.
+# Release 1.2's layout is frozen as ECO 1's start, so only the grades of release 1.7 take this step.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     source $::env(FLOW_ROOT)/flow/port_registers.tcl
 }

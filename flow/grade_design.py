@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a grade's design description: ECO 1's patched copy's, with the grade's clocks and constraints.
+"""Writes a grade's design description: release 1.7's copy's, with the grade's clocks and constraints.
 
 Usage: grade_design.py SOURCE_JSON OUTPUT_JSON SDC
 The core period is the one that the grade's constraints set, in ps. The AXI clock is divided by two from

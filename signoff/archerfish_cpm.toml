@@ -1,5 +1,7 @@
 include = ["signoff/archerfish_cpm.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+# Release 1.7 at 1.5 GHz is release 1.3's logic with the mends of release17/release17.patch, laid out afresh
+# in release 1.2's slot. Its description is that copy's with the clocks at 0.6667 and 1.3334 ns.
+design = "build/flow_1500mhz/design.json"
 # axi_clk is divided from clk outside the block and enters edge-aligned with it.
 related_clocks = [["clk", "axi_clk"]]
 
@@ -7,14 +9,14 @@ related_clocks = [["clk", "axi_clk"]]
 workload = "full_load"
 
 [files]
-synth = "build/flow/synth/archerfish_cpm.v"
-def = "build/flow/final/archerfish_cpm.def"
-gds = "build/flow/final/archerfish_cpm.gds"
+synth = "build/flow_1500mhz/synth/archerfish_cpm.v"
+def = "build/flow_1500mhz/final/archerfish_cpm.def"
+gds = "build/flow_1500mhz/final/archerfish_cpm.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_1500mhz.sdc"]
 
 [[mode]]
 name = "shift"
@@ -81,4 +83,4 @@ to_ns = "window_to_ns"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/flow/floorplan/power_sources.toml"
+built = "build/flow_1500mhz/floorplan/power_sources.toml"

@@ -1,6 +1,6 @@
 include = ["signoff/archerfish_cpm_1600mhz.limits.toml", "signoff/power_sources.toml"]
 name = "archerfish_cpm_1600mhz"
-# The 1.6 GHz grade is release 1.3's logic (ECO 1's patched copy of the RTL) laid out afresh with the
+# The 1.6 GHz grade is release 1.7's logic (release 1.7's copy of the RTL) laid out afresh with the
 # grade's clocks. Its description is that copy's with the clocks at 0.625 and 1.25 ns, so the bench runs
 # at the grade's period.
 design = "build/flow_1600mhz/design.json"

@@ -1,8 +1,8 @@
 include = ["signoff/archerfish_cpm_rect.limits.toml", "signoff/power_sources_rect.toml"]
 name = "archerfish_cpm_rect"
-# The rectangular derivative is release 1.3's logic (ECO 1's patched copy of the RTL) at 1.5 GHz, laid out
+# The rectangular derivative is release 1.7's logic (release 1.7's copy of the RTL) at 1.5 GHz, laid out
 # afresh in the SoC derivative's slot, so its description is that copy's.
-design = "build/eco1/source/design.json"
+design = "build/release17/source/design.json"
 # axi_clk is divided from clk outside the block and enters edge-aligned with it.
 related_clocks = [["clk", "axi_clk"]]
 

@@ -1,7 +1,8 @@
 include = ["signoff/archerfish_cpm_widemem.limits.toml", "signoff/power_sources.toml"]
 name = "archerfish_cpm_widemem"
-# The wide-memory derivative is release 1.3's logic with the history in eight 256x256 macros and the tracker
-# state in two register files. Its description is that of a copy of the RTL with ECO 1's patch and its own.
+# The wide-memory derivative is release 1.7's logic with the history in eight 256x256 macros and the tracker
+# state in two register files. Its description is that of a copy of the RTL with ECO 1's patch, release
+# 1.7's and its own.
 design = "build/widemem/source/design.json"
 # axi_clk is divided from clk outside the block and enters edge-aligned with it.
 related_clocks = [["clk", "axi_clk"]]

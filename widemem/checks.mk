@@ -81,8 +81,8 @@ check-widemem-models: widemem-source
 	test $$status -eq 0
 
 # REPORT WORDS
-# The bench prints every report word it takes, and the derivative's must equal release 1.3's in every run,
-# on the RTL and on the routed netlist. REPORT_WORDS_REFERENCE is a sign-off output folder of release 1.3's
+# The bench prints every report word it takes, and the derivative's must equal release 1.7's in every run,
+# on the RTL and on the routed netlist. REPORT_WORDS_REFERENCE is a sign-off output folder of release 1.7's
 # configuration and REPORT_WORDS_DERIVATIVE one of the derivative's.
 REPORT_WORDS_REFERENCE ?= $(WIDEMEM_REFERENCE_WORDS)
 REPORT_WORDS_DERIVATIVE ?= build/signoff/archerfish_cpm_widemem
@@ -124,15 +124,15 @@ check-report-words-cases:
 	test $$status -eq 0
 
 # MUTANTS OF THE CHANGED UNITS
-# Sign-off draws its mutants over every module, and most of the derivative's modules keep release 1.3's text.
+# Sign-off draws its mutants over every module, and most of the derivative's modules keep release 1.7's text.
 # A second configuration, written here and used by CI alone, includes the derivative's and keeps every module
-# whose file equals ECO 1's copy, so that its draw falls in the modules the derivative changes. The
+# whose file equals release 1.7's copy, so that its draw falls in the modules the derivative changes. The
 # derivative's own draw over all modules still runs beside it. Sign-off finds no instance of a memory
 # wrapper to keep, so the wrappers stay out of the list, and mutants at the pins of the unchanged
 # calibration and profile memories can still be drawn.
 WIDEMEM_CHANGED_CONFIG = $(CI_DIR)/widemem_changed.toml
-KEEP_REASON = its text equals release 1.3's, and the derivative's own draw covers it
-$(WIDEMEM_CHANGED_CONFIG): $(ECO_DIR)/source.sha $(WIDEMEM_DIR)/source.sha widemem/checks.mk
+KEEP_REASON = its text equals release 1.7's, and the derivative's own draw covers it
+$(WIDEMEM_CHANGED_CONFIG): $(RELEASE17_DIR)/source.sha $(WIDEMEM_DIR)/source.sha widemem/checks.mk
 	@mkdir -p $(@D)
 	@files=$$(python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 		print(" ".join(path for path in design["files"] \
@@ -141,7 +141,7 @@ $(WIDEMEM_CHANGED_CONFIG): $(ECO_DIR)/source.sha $(WIDEMEM_DIR)/source.sha widem
 	{ echo 'include = ["$(WIDEMEM_CONFIG)"]'; \
 	for file in $$files; do \
 		module=$$(basename $$file .sv); \
-		if [ -f $(ECO_SOURCE)/rtl/$$module.sv ] && cmp -s $$file $(ECO_SOURCE)/rtl/$$module.sv; then \
+		if [ -f $(RELEASE17_SOURCE)/rtl/$$module.sv ] && cmp -s $$file $(RELEASE17_SOURCE)/rtl/$$module.sv; then \
 			printf '\n[[mutants.keep]]\nmodule = "%s"\nreason = "%s"\n' $$module "$(KEEP_REASON)"; \
 		else \
 			echo "widemem: mutants drawn in $$module" >&2; \
@@ -150,9 +150,9 @@ $(WIDEMEM_CHANGED_CONFIG): $(ECO_DIR)/source.sha $(WIDEMEM_DIR)/source.sha widem
 
 # CI: FUNCTION OF THE DERIVATIVE
 # The bench, coverage and the derivative's own draw of mutants, then the draw over its changed modules, and
-# then its report words against those of release 1.3's reference copy.
+# then its report words against those of release 1.7's reference copy.
 .PHONY: widemem-function
-widemem-function: widemem-source eco-source $(WIDEMEM_CHANGED_CONFIG)
+widemem-function: widemem-source release17-source $(WIDEMEM_CHANGED_CONFIG)
 	@failed=0; \
 	signoff run $(WIDEMEM_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(CI_DIR)/widemem_function || failed=1; \

@@ -1,8 +1,9 @@
 # WIDE-MEMORY DERIVATIVE
-# Its RTL is a copy with ECO 1's patch and then its own, so that the frozen sources still build the released
-# layouts. The copy's design description names its files, and its list differs from the released one.
-# widemem/bench.patch gives the copy's bench three additions, which a reference copy of release 1.3 takes
-# too: every report word is printed as it is taken, for the comparison with release 1.3's words, a run
+# Its RTL is a copy with ECO 1's patch, release 1.7's and then its own, so that the frozen sources still
+# build release 1.2's floorplan. The copy's design description names its files, and its list differs from
+# the released one.
+# widemem/bench.patch gives the copy's bench three additions, which a reference copy of release 1.7 takes
+# too: every report word is printed as it is taken, for the comparison with release 1.7's words, a run
 # with bubbles always has one right after a symbol's third beat, which the random bubbles seldom reach, and
 # +then=NAME lets a run go on with another case after its own. The one_antenna run goes on with
 # antenna_mix, whose symbols of different antenna counts follow each other with no gap.
@@ -13,7 +14,7 @@ WIDEMEM_SOURCE = $(WIDEMEM_DIR)/source
 WIDEMEM_RTL_LIST = $(subst rtl/cpm_sram_128x64.sv,rtl/cpm_regfile_128x64.sv,$(subst rtl/cpm_sram_256x128.sv,rtl/cpm_sram_256x256.sv,$(RTL_FILES)))
 WIDEMEM_RTL_FILES = $(addprefix $(WIDEMEM_SOURCE)/,$(WIDEMEM_RTL_LIST))
 
-widemem_source_inputs = eco/eco1.patch widemem/widemem.patch widemem/bench.patch eco/point_copy.py design.json \
+widemem_source_inputs = eco/eco1.patch release17/release17.patch widemem/widemem.patch widemem/bench.patch eco/point_copy.py design.json \
 	$(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)) $(sort $(wildcard tests/cases/*/*.hex))
 
 .PHONY: widemem-source
@@ -30,6 +31,7 @@ $(WIDEMEM_DIR)/source.sha: $(WIDEMEM_DIR)/source.hash
 	cp -r rtl tb model design.json $(WIDEMEM_SOURCE)/
 	mkdir -p $(WIDEMEM_SOURCE)/tests && cp -r tests/cases $(WIDEMEM_SOURCE)/tests/
 	patch -d $(WIDEMEM_SOURCE) -p1 --quiet --no-backup-if-mismatch < eco/eco1.patch
+	patch -d $(WIDEMEM_SOURCE) -p1 --quiet --no-backup-if-mismatch < release17/release17.patch
 	patch -d $(WIDEMEM_SOURCE) -p1 --quiet --no-backup-if-mismatch < widemem/widemem.patch
 	patch -d $(WIDEMEM_SOURCE) -p1 --quiet --no-backup-if-mismatch < widemem/bench.patch
 	python3 eco/point_copy.py $(WIDEMEM_SOURCE)
@@ -62,15 +64,15 @@ equivalence-widemem:
 	$(MAKE) --no-print-directory DERIVATIVE=widemem equivalence EQUIVALENCE_DIR=build/eq_widemem \
 		EQUIVALENCE_RTL="$(WIDEMEM_RTL_FILES)" EQUIVALENCE_MASTERS="$(WIDEMEM_MASTERS)"
 
-# RELEASE 1.3'S REPORT WORDS
-# Release 1.3's RTL (ECO 1's copy) with the same bench additions, run through sign-off's bench alone, gives
-# the words that the derivative's must equal. Its configuration is ECO 1's, written with this copy's
-# description in place of ECO 1's.
+# RELEASE 1.7'S REPORT WORDS
+# Release 1.7's RTL with the same bench additions, run through sign-off's bench alone, gives the words that
+# the derivative's must equal. Its configuration is that of release 1.7 at 1.5 GHz, written with this
+# copy's description in its place.
 WIDEMEM_REFERENCE_DIR = $(WIDEMEM_DIR)/reference
 WIDEMEM_REFERENCE_SOURCE = $(WIDEMEM_REFERENCE_DIR)/source
-WIDEMEM_REFERENCE_CONFIG = $(WIDEMEM_REFERENCE_DIR)/release_1.3.toml
+WIDEMEM_REFERENCE_CONFIG = $(WIDEMEM_REFERENCE_DIR)/release_1.7.toml
 WIDEMEM_REFERENCE_WORDS = $(WIDEMEM_REFERENCE_DIR)/bench
-widemem_reference_inputs = $(filter-out widemem/widemem.patch,$(widemem_source_inputs)) signoff/archerfish_cpm_eco1.toml \
+widemem_reference_inputs = $(filter-out widemem/widemem.patch,$(widemem_source_inputs)) $(MAIN_CONFIG) \
 	widemem/widemem.mk
 
 $(WIDEMEM_REFERENCE_DIR)/source.sha: $(WIDEMEM_DIR)/reference.hash
@@ -78,11 +80,12 @@ $(WIDEMEM_REFERENCE_DIR)/source.sha: $(WIDEMEM_DIR)/reference.hash
 	cp -r rtl tb model design.json $(WIDEMEM_REFERENCE_SOURCE)/
 	mkdir -p $(WIDEMEM_REFERENCE_SOURCE)/tests && cp -r tests/cases $(WIDEMEM_REFERENCE_SOURCE)/tests/
 	patch -d $(WIDEMEM_REFERENCE_SOURCE) -p1 --quiet --no-backup-if-mismatch < eco/eco1.patch
+	patch -d $(WIDEMEM_REFERENCE_SOURCE) -p1 --quiet --no-backup-if-mismatch < release17/release17.patch
 	patch -d $(WIDEMEM_REFERENCE_SOURCE) -p1 --quiet --no-backup-if-mismatch < widemem/bench.patch
 	python3 eco/point_copy.py $(WIDEMEM_REFERENCE_SOURCE)
-	grep -q '^design = "$(ECO_SOURCE)/design.json"$$' signoff/archerfish_cpm_eco1.toml || \
-		{ echo "widemem: signoff/archerfish_cpm_eco1.toml does not name ECO 1's description"; exit 1; }
-	sed 's|^design = .*|design = "$(WIDEMEM_REFERENCE_SOURCE)/design.json"|' signoff/archerfish_cpm_eco1.toml \
+	grep -q '^design = "$(MAIN_FLOW)/design.json"$$' $(MAIN_CONFIG) || \
+		{ echo "widemem: $(MAIN_CONFIG) does not name release 1.7's description"; exit 1; }
+	sed 's|^design = .*|design = "$(WIDEMEM_REFERENCE_SOURCE)/design.json"|' $(MAIN_CONFIG) \
 		> $(WIDEMEM_REFERENCE_CONFIG)
 	(cd $(WIDEMEM_REFERENCE_SOURCE) && find . -type f | LC_ALL=C sort | xargs sha256sum | sha256sum) > $@
 
