@@ -54,12 +54,12 @@ combinationally through the block.
 Estimate port
 ~~~~~~~~~~~~~
 
-A beat transfers on a rising ``clk`` edge with ``est_valid`` and
-``est_ready`` high. The source may hold ``est_valid`` low between any beats.
-A symbol is ``NA * NSC / 2`` beats, antenna by antenna. ``est_ready`` is low
-while the core is in reset or sweeping, while no symbol is in progress and
-``CTRL.enable`` is 0 or the configuration is invalid, and while a new symbol
-has no free history buffer.
+A beat transfers on a rising ``clk`` edge with ``est_valid`` and ``est_ready``
+high. The source may hold ``est_valid`` low between any beats, and may lower
+it again before its beat is taken. A symbol is ``NA * NSC / 2`` beats, antenna
+by antenna. ``est_ready`` is low while the core is in reset or sweeping, while
+no symbol is in progress and ``CTRL.enable`` is 0 or the configuration is
+invalid, and while a new symbol has no free history buffer.
 
 Report port
 ~~~~~~~~~~~
@@ -75,12 +75,13 @@ AXI4-Lite port
 
 The slave accepts a write when ``axi_awvalid`` and ``axi_wvalid`` are both
 high and no write response is waiting, raising ``axi_awready`` and
-``axi_wready`` together for one cycle. It accepts a read when
-``axi_arvalid`` is high and no read response is waiting. It holds at most one
-write and one read at a time, and answers each in order of acceptance. A
+``axi_wready`` together for one cycle. It accepts a read when ``axi_arvalid``
+is high and no read response is waiting. It holds at most one write and one
+read at a time. Writes are answered in order of acceptance, and so are reads,
+but a read may be answered while an earlier calibration write still waits. A
 write and a read accepted in the same ``axi_clk`` cycle to the same register
-or calibration word: the write takes effect first and the read returns the
-new value.
+or calibration word: the write takes effect first and the read returns the new
+value.
 
 An access to an address outside the map below, or a calibration write with
 ``axi_wstrb`` other than ``4'hf``, completes with SLVERR and changes nothing.
@@ -103,7 +104,7 @@ offset       name               type  fields                                    
 0x00C        ``THRESH``         RW    24:0 peak threshold against ``PWR[d]``                                                                           0x00000000
 0x010        ``GAINS``          RW    4:0 ``a1``, 12:8 ``a2``, 20:16 ``b1``, 28:24 ``b2``                                                              0x10061002
 0x014        ``RATIO``          RW    15:0 carrier cycles per unit phase difference                                                                    0x00000000
-0x020        ``STATUS``         RO    0 ``frontend_busy``, 1 ``search_busy``, 2 ``backend_busy``, 3 ``core_reset``, 4 ``config_invalid``, 5 ``sweep``  0x00000008
+0x020        ``STATUS``         RO    0 ``frontend_busy``, 1 ``search_busy``, 2 ``backend_busy``, 3 ``core_reset``, 4 ``config_invalid``, 5 ``sweep``  0x0000002C
 0x024        ``IRQ_ENABLE``     RW    0 ``symbol_done``, 1 ``tag_error``                                                                               0x00000000
 0x028        ``IRQ_STATUS``     W1C   0 ``symbol_done``, 1 ``tag_error``                                                                               0x00000000
 0x02C        ``SYMBOLS``        RO    31:0 symbols handed to the back end (AXI domain)                                                                  0x00000000
@@ -115,49 +116,60 @@ offset       name               type  fields                                    
 
 Unused bits read 0 and ignore writes. ``STATUS.core_reset`` reads 1 while the
 core's internal reset is asserted. The reset value of ``STATUS`` is that of a
-core in reset.
+core in reset. From a core reset on, ``sweep`` reads 1 until the calibration
+sweep ends and ``backend_busy`` until the tracker sweep ends.
 
-``SYMBOLS`` and ``TAG_ERRORS`` count core events in the AXI domain. Each
-event adds exactly one, whichever ``clk`` phase it occurs on, and sets its
-``IRQ_STATUS`` bit. An event and a W1C write to the same bit in one cycle
-leave the bit set. ``REPORTS`` and ``SEARCH_CYCLES`` live in the core and are
-cleared by a core reset.
+``SYMBOLS`` and ``TAG_ERRORS`` count core events in the AXI domain. Each event
+adds exactly one, whichever ``clk`` phase it occurs on, and sets its
+``IRQ_STATUS`` bit. An event that occurs while the AXI domain is in reset is
+dropped. An event and a W1C write to the same bit in one cycle leave the bit
+set. ``REPORTS`` and ``SEARCH_CYCLES`` live in the core and are cleared by a
+core reset.
 
 Calibration window
 ~~~~~~~~~~~~~~~~~~
 
 Word ``w = a * 16 + s`` holds the phasor of antenna ``a`` (0 to 31) and
-subband ``s`` (0 to 15). An access waits while a search or the
-initialization sweep runs, then completes in a few cycles. While it waits the
-AXI response is simply delayed. A write that completes before a search starts
-is used by that search; a search that starts while a write waits uses the old
-phasor in all its passes, and the write completes after the search.
+subband ``s`` (0 to 15). An access waits while a search or the initialization
+sweep runs, then completes in a few cycles. A search runs until its last pass
+ends, so a search that holds the profile for the back end does not hold
+accesses, although ``STATUS.search_busy`` stays 1 until the hand-over. While
+an access waits the AXI response is simply delayed. A write that completes
+before a search starts is used by that search; a search that starts while a
+write waits uses the old phasor in all its passes, and the write completes
+after the search.
 
-During a core reset an access completes at once with SLVERR. An access that
-was waiting when the core reset asserted completes with SLVERR without
-touching the memory. Every core reset is followed by the sweep, so a later
-read returns the unit phasor, not the old word. After an AXI reset a waiting access is cancelled
-from the reset's first synchronized cycle on and gives no response, and the memory keeps its word. An
-access that the core had already started when the reset arrived still reaches the memory, but its
-response is lost with the reset.
+An access accepted during a core reset (while ``STATUS.core_reset`` reads 1)
+completes with SLVERR in a few cycles. Each access that was waiting when the
+core reset asserted completes with SLVERR without touching the memory. Every
+core reset is followed by the sweep, so a later read returns the unit phasor,
+not the old word. After an AXI reset a waiting access is cancelled from the
+reset's first synchronized cycle on and gives no response, and the memory
+keeps its word. An access that the core had already started when the reset
+arrived still reaches the memory, but its response is lost with the reset.
 
 Where requests meet
 -------------------
 
-=====================================  ==============================================
+=====================================  =======================================================================
 resource and requests                  outcome
-=====================================  ==============================================
+=====================================  =======================================================================
 history buffer: front end and search   never the same buffer; the front end waits for a free one
 profile: search and first path         a search starts only after the first path releases it
-calibration: search and AXI            AXI waits until no search runs
+calibration: search and AXI            AXI waits until no search runs. When a waiting access
+                                       and a search can start on one cycle the order is free,
+                                       and every pass of the search sees one phasor
 tracker entry: two updates             the later waits until the earlier has written back
 back-end configuration: two symbols    copied at the profile hand-over, which waits for the back end to finish
-configuration registers and a symbol   captured at the symbol's first beat; later writes act on later symbols
+configuration registers and a symbol   taken as they stood two ``clk`` cycles before the
+                                       symbol's first beat, so a write acts on the symbol when
+                                       accepted at least four ``clk`` cycles before that beat.
+                                       ``est_ready`` follows the registers with the same delay
 AXI write and read, one cycle          write first, read returns the new value
 W1C write and event, one cycle         the bit stays set
 core reset and AXI calibration access  SLVERR, then the sweep
 AXI reset and waiting calibration      cancelled, no response, memory unchanged
-=====================================  ==============================================
+=====================================  =======================================================================
 
 Pins of the rectangular derivative
 ----------------------------------

@@ -67,11 +67,14 @@ The ingress unit holds a two-entry skid buffer, so ``est_ready`` is a flop
 output (gated by reset, see below).
 
 A symbol starts with the first beat accepted after the previous symbol ended.
-At that beat the front end captures the configuration registers (``SYMBOL``,
-``STEP``, ``THRESH``, ``GAINS``, ``RATIO``) and the beat's ``est_symbol``.
-These values stay with the symbol's history buffer, then with its search, then
-with its back-end work, so a later register write or an AXI reset never
-changes a symbol that has started.
+At that beat the front end captures the beat's ``est_symbol`` and the
+configuration registers (``SYMBOL``, ``STEP``, ``THRESH``, ``GAINS``,
+``RATIO``) as they stood two ``clk`` cycles before it, so a register write
+acts on the symbol when it is accepted at least four ``clk`` cycles before
+the first beat. ``est_ready`` follows ``CTRL.enable`` and the configuration's
+validity with the same delay. The captured values stay with the symbol's
+history buffer, then with its search, then with its back-end work, so a later
+register write or an AXI reset never changes a symbol that has started.
 
 The front end counts beats. Beat ``b`` of antenna ``a`` carries subcarriers
 ``2b`` (``est_data[31:0]``) and ``2b+1`` (``est_data[63:32]``), each with I in
@@ -268,7 +271,8 @@ the lobe value::
 At the edges the missing neighbour counts as zero, so ``V = 2*C[0] + C[1]`` at
 ``d* = 0`` and ``V = 2*C[23] + C[22]`` at ``d* = 23``. Summing the complex
 neighbours weights their phase differences by their magnitudes. Without a
-peak ``V = 0`` and the antenna is not measured.
+peak ``V = 0`` and the antenna is not measured. In a symbol with a peak and no
+tag error every antenna is measured, even one whose ``V`` is 0.
 
 The unit issues one antenna at a time, in order, on a credit from the
 tracker, at most one every two cycles. It releases the profile after its last
@@ -323,13 +327,16 @@ Update
 ~~~~~~
 
 For a measured antenna with phase ``phi`` in occasion ``occ``, the track
-continues when ``valid`` is set and ``tag == (occ - 1) mod 64``. Otherwise it
-restarts with ``U = phi`` (zero-extended), ``R = 0``. A continuing track
-updates as::
+continues only when it was updated in the occasion that the back end
+processed before this one and that occasion is ``(occ - 1) mod 64``.
+Otherwise it restarts with ``U = phi`` (zero-extended), ``R = 0``. The block
+sees only the 6-bit tag, so when no symbol at all reaches it for 64 occasions
+(occasion 10 processed last, occasion 75 with tag 11 next) the track
+continues. A continuing track updates as::
 
     pred = U + sext32(R)
     e    = (phi - pred[15:0]) as signed 16-bit
-    U'   = pred + sext32(t(e, a1) + t(e, a2))
+    U'   = pred + sext32(t(e, a1) + t(e, a2))    (sum exact, 17-bit signed)
     R'   = (R + t(e, b1) + t(e, b2)) mod 65536
     t(e, s) = e >>> s for s < 16, else 0
 
@@ -524,13 +531,17 @@ completes with SLVERR too.
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-It returns the register file to its defaults, which clears ``CTRL.enable``,
-and clears the AXI-domain counters and interrupt status. Symbols already
-started finish with their captured configuration and send their reports; the
-core takes no new symbol. A calibration access that was waiting in the core
-is cancelled without touching the memory, and its completion event is
-dropped, so no later access can take its answer. The AXI ready outputs are low
-while the AXI domain is in reset.
+On the third ``axi_clk`` edge after ``axi_rst_n`` falls it returns the
+register file to its defaults, which clears ``CTRL.enable``, and clears the
+AXI-domain counters and ``IRQ_STATUS``. ``axi_irq`` falls on the same edge.
+A symbol-done or tag-error event that occurs while the AXI domain is in reset
+is dropped. Symbols already started finish with their captured configuration
+and send their reports. Once ``est_ready`` has followed the cleared
+``CTRL.enable``, with the delay given under Front end, the core takes no new
+symbol. A calibration access that was waiting in the core is cancelled
+without touching the memory, and its completion event is dropped, so no later
+access can take its answer. The AXI ready outputs are low while the AXI domain
+is in reset.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
