@@ -12,10 +12,11 @@ release17_source_inputs = eco/eco1.patch release17/release17.patch eco/point_cop
 .PHONY: release17-source
 release17-source: $(RELEASE17_DIR)/source.sha
 
+# Both grades' layouts can ask for the copy at once, so each writes its own temporary file.
 $(RELEASE17_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(release17_$*_inputs) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(release17_$*_inputs) | sha256sum > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The copy's own hash is its content, so that the steps after it follow what the patches made.
 $(RELEASE17_DIR)/source.sha: $(RELEASE17_DIR)/source.hash
