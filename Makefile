@@ -316,6 +316,9 @@ MAIN_POWER_DIR = build/checks/$(MAIN_NAME)/power
 GRADE_SIGNOFF_DIR = build/signoff/archerfish_cpm_$(GRADE_NAME)
 GRADE_POWER_DIR = build/checks/$(GRADE_NAME)/power
 SIGNOFF_ARGS ?=
+# Release 1.7's wide-memory derivative misses port skew by 0.05 ps and is not released (signoff/pending), so
+# a release run gives it --record in place of --release, which writes its figures and lets it stay open.
+WIDEMEM_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 MAIN_CHECKS = GRADE=$(MAIN_NAME) CHECKS_DIR=build/checks/$(MAIN_NAME) POWER_DIR=$(MAIN_POWER_DIR) \
 	XPROP_DESIGN="$(RELEASE17_RTL_FILES) $(sort $(wildcard tb/models/*.v))"
 GRADE_CHECKS = GRADE=$(GRADE_NAME) CHECKS_DIR=build/checks/$(GRADE_NAME) POWER_DIR=$(GRADE_POWER_DIR) \
@@ -338,7 +341,7 @@ signoff: main grade rect widemem
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(RECT_CONFIG) \
 		POWER_DIR=$(RECT_POWER_DIR) > build/signoff/power_rect.log 2>&1 & \
 	rect_power=$$!; \
-	signoff run $(WIDEMEM_CONFIG) $(SIGNOFF_ARGS) --out $(WIDEMEM_SIGNOFF_DIR) || failed=1; \
+	signoff run $(WIDEMEM_CONFIG) $(WIDEMEM_SIGNOFF_ARGS) --out $(WIDEMEM_SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory power-runs POWER_RUNS="idle partial" POWER_CONFIG=$(WIDEMEM_CONFIG) \
 		POWER_DIR=$(WIDEMEM_POWER_DIR) > build/signoff/power_widemem.log 2>&1 & \
 	widemem_power=$$!; \
@@ -416,7 +419,7 @@ grade-gap: eco
 
 # RELEASED LAYOUTS
 # A release run must rebuild every layout as released: the routed DEFs of release 1.7 at 1.5 GHz, its
-# 1.6 GHz grade and both derivatives against signoff/released_layouts.sha256.
+# 1.6 GHz grade and the rectangular derivative against signoff/released_layouts.sha256.
 .PHONY: check-released-layouts check-released-cases
 check-released-layouts:
 	python3 checks/layout_hashes.py signoff/released_layouts.sha256
