@@ -52,3 +52,6 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 44,place,5,12386,12.3,0,,81,,,,,,,,,runs/widemem_derivative.rst
 44,final,5,12386,5.1,0,6.5,,0,,,528,19,,,,runs/widemem_derivative.rst
 45,final,5,12386,8.7,0,5.3,,0,12062,78586,461,71,58,322,10,runs/widemem_derivative.rst
+46,final,5,12437,6.3,0,5.1,,0,12015,76782,697,59,51,568,19,runs/release_1.7.rst
+47,final,5,12437,2.7,0,10.9,,0,12308,79720,1154,21,244,819,70,runs/release_1.7.rst
+48,final,5,12437,4.3,0,5.0,,0,11955,77048,881,175,145,431,130,runs/release_1.7.rst
