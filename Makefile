@@ -43,7 +43,8 @@ SDC_INPUTS = constraints/func.sdc
 endif
 SHIFT_SDC ?= constraints/shift.sdc
 export SDC_FILE := $(CURDIR)/$(FUNC_SDC)
-VARIANT = $(GRADE)$(DERIVATIVE)
+# Release 1.7 at 1.5 GHz keeps the block's own configuration and limits, which carry no suffix.
+VARIANT = $(filter-out $(MAIN_NAME),$(GRADE))$(DERIVATIVE)
 LIMITS = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).limits.toml
 SIGNOFF_CONFIG = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).toml
 export SYNC_PATTERN ?= *reset_sync*
