@@ -207,11 +207,10 @@ VIEW_CORNERS = slow typical fast
 VIEW_MODES = func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 POWER_WORKLOADS = full_load=$(HANDOFF_SIGNOFF) idle=$(HANDOFF_POWER)/idle partial=$(HANDOFF_POWER)/partial
 
-# The wide-memory derivative's models are written and checked with the inputs of each gate timed one by
-# one, as sign-off times them, because 15 of its AXI inputs reach two inputs of one gate, which the model
-# writer would otherwise time as one edge. The released views keep the layout tool's default, so that they
-# come out as released.
-VIEW_SEPARATE_INPUTS = $(if $(filter widemem,$(DERIVATIVE)),1)
+# The models are written and checked with the inputs of each gate timed one by one, as sign-off times them.
+# Many AXI inputs reach two inputs of one gate, which the model writer would otherwise time as one edge, and
+# on release 1.7 at 1.5 GHz that put the hold of 84 of them up to 11.7 ps above flat timing.
+VIEW_SEPARATE_INPUTS = 1
 
 .PHONY: handoff-views
 handoff: main grade rect widemem
