@@ -89,8 +89,7 @@ A read of such an address returns 0.
 
 A write to a read-only register (``STATUS``, ``SYMBOLS``, ``TAG_ERRORS``,
 ``REPORTS``, ``SEARCH_CYCLES``) completes with SLVERR and changes nothing,
-whatever its strobes. This is release 1.3's behaviour (ECO 1). Releases 1.2
-and earlier answer such a write with OKAY, and also change nothing.
+whatever its strobes.
 
 Registers
 ---------
@@ -174,37 +173,38 @@ AXI reset and waiting calibration      cancelled, no response, memory unchanged
 Pins of the rectangular derivative
 ----------------------------------
 
-Release 1.5 has the same ports, registers and behaviour as release 1.3 in a
-rectangle 286.42 um wide and 206.82 um tall. The estimates enter on the north
-edge and every other signal on the south edge, and the west and east edges,
-which face the neighbouring instances, carry no signal pin. Run 42:
+The rectangular derivative of release 1.7 has the same ports, registers and
+behaviour as release 1.7 at 1.5 GHz in a rectangle 286.578 um wide and 206.82
+um tall. The estimates enter on the north edge and every other signal on the
+south edge, and the west and east edges, which face the neighbouring
+instances, carry no signal pin. Run 48:
 
 =======================================  ===============================  =====  =====
 ports                                    edge and span                    layer  count
 =======================================  ===============================  =====  =====
 ``est_*``                                north, x from 223.16 to 238.14   M5     79
-``rpt_*``                                south, x from 223.16 to 235.84   M5     66
-``axi_*``, ``axi_clk``, ``axi_rst_n``    south, x from 120.25 to 155.58   M5     109
+``rpt_*``                                south, x from 223.16 to 236.03   M5     66
+``axi_*``, ``axi_clk``, ``axi_rst_n``    south, x from 120.25 to 153.08   M5     109
 ``clk``, ``rst_n``, ``test_mode``,       south, x from 213.18 to 213.76   M5     4
 ``scan_en``
-``scan_in[k]``, ``scan_out[k]``          south, x from 12.54 to 239.48,   M5     32
+``scan_in[k]``, ``scan_out[k]``          south, x from 12.54 to 239.68,   M5     32
                                          each chain's two pins together
 =======================================  ===============================  =====  =====
 
 No pin stands within 4 um of the tracker and profile memories, which stand on
-the south core edge (x from 156.16 to 197.89 um and from 246.99 um to the
+the south core edge (x from 156.16 to 197.89 um and from 247.15 um to the
 east edge).
 
 Pins and memories of the wide-memory derivative
 -----------------------------------------------
 
-Release 1.6 has the same ports, registers and behaviour as release 1.3, and
-the same outline, pins and bump grid as release 1.2. Its floorplan copies
-release 1.2's pins and compares them name by name (292 pins, none differs on
-run 45). Its memories differ:
+The wide-memory derivative of release 1.7 has the same ports, registers and
+behaviour as release 1.7 at 1.5 GHz, and the same outline, pins and bump grid
+as release 1.2. Its floorplan copies release 1.2's pins and compares them name
+by name (292 pins, none differs on run 49). Its memories differ:
 
 =========================================  ======================  ===============  ==============
-instance                                   macro                   size             place (run 45)
+instance                                   macro                   size             place (run 49)
 =========================================  ======================  ===============  ==============
 ``history.banks[0..7].memory.macro``       ``fakeram7_256x256``    33.25 x 84.0 um  west leg
 ``calibrate.memories[0..1].memory.macro``  ``fakeram7_256x32``     8.36 x 42.0 um   release 1.2's

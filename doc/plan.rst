@@ -559,6 +559,9 @@ Modes
 ``shift`` runs both clock ports at 100 MHz from the tester with
 ``test_mode`` and ``scan_en`` high. Clock uncertainty is 20 ps for setup and
 8 ps for hold in both modes, plus the 10 ps port skew between the clocks.
+In ``shift`` the reset ports drive the flops' resets past the bypassed
+synchronizers and a capture edge samples them, so they take the budget of
+every other input of their clock, with its hold check.
 
 Test
 ~~~~
@@ -881,6 +884,21 @@ are zero cells added, removed, moved and resized. The response path is timed
 on ``axi_clk`` (1,333 ps) and had 266 ps of setup slack in release 1.2, so
 the term's RVT gates and the wire to the spares fit easily.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is release 1.3's logic with three mends, made as a patch on a
+copy of the frozen RTL after ECO 1's patch. The search takes the older of
+two full buffers in every case (History buffers), a calibration access that
+is accepted or waits during a core reset ends with SLVERR whatever the
+reset's length (interface notes, Calibration window), and a track continues
+only as Update states. The mends add 130 flops (2 in the AXI registers and
+128 in the tracker), and the spare set holds no flop, so the block is laid
+out again. At 1.5 GHz it keeps release 1.2's slot with its floorplan, pins,
+grid and spare plan. The 1.6 GHz grade and both derivatives below are laid
+out again from release 1.7's logic in their own slots. Releases 1.2 to 1.6
+keep their layouts and carry the three faults.
+
 1.6 GHz grade
 -------------
 
@@ -1051,17 +1069,18 @@ Outline
 The core is 750 rows tall (202.5 um), so the die is 206.82 um tall and fits
 the slot. Its width comes from the same rule as the L's: synthesized cells and
 macros fill 62% of the core. The floorplan script measures both areas from
-the netlist and sizes the box.
+the netlist and sizes the box. The table gives release 1.7's figures (run
+48), whose 130 added flops widen the die by 0.16 um over release 1.5's.
 
 ================================  ===================================================
 quantity                          value
 ================================  ===================================================
-standard cells, synthesized       9,959 um2 (scan flops add 897 um2)
+standard cells, synthesized       9,980 um2 (scan flops add 907 um2)
 macros                            25,452 um2
-core at 62%                       282.10 x 202.50 um (57,124 um2)
-die                               286.42 x 206.82 um (59,237 um2, goal 63,820 um2)
-bank block                        199.53 x 168.27 um, flush with the north core edge
-strip under the banks             34.23 um tall
+core at 62%                       282.26 x 202.50 um (57,158 um2)
+die                               286.58 x 206.82 um (59,270 um2, goal 63,820 um2)
+bank block                        199.53 x 168.32 um, flush with the north core edge
+strip under the banks             34.18 um tall
 ================================  ===================================================
 
 Three 84 um banks no longer fit in a column, so the banks stand two to a
