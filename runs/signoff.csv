@@ -66,16 +66,16 @@ archerfish_cpm_rect,wire_length_um,667550
 archerfish_cpm_widemem,bench_symbol_cycles,49152
 archerfish_cpm_widemem,bench_window_from_ns,39090
 archerfish_cpm_widemem,bench_window_to_ns,235501
-archerfish_cpm_widemem,cell_area_um2,12140.9
+archerfish_cpm_widemem,cell_area_um2,12095.2
 archerfish_cpm_widemem,core_area_um2,66746.9
 archerfish_cpm_widemem,die_area_um2,77826.1
-archerfish_cpm_widemem,excepted_endpoints,1276
-archerfish_cpm_widemem,exceptions,9
-archerfish_cpm_widemem,hold_slack_ns,0.002929
-archerfish_cpm_widemem,max_delays_ns,7.6667
+archerfish_cpm_widemem,excepted_endpoints,8
+archerfish_cpm_widemem,exceptions,7
+archerfish_cpm_widemem,hold_slack_ns,0.004219
+archerfish_cpm_widemem,max_delays_ns,0.6667
 archerfish_cpm_widemem,period_ns,0.6667
-archerfish_cpm_widemem,power_mw,125.437
-archerfish_cpm_widemem,setup_slack_ns,0.0148
-archerfish_cpm_widemem,synth_cells,70726
-archerfish_cpm_widemem,timed_endpoints,73573
-archerfish_cpm_widemem,wire_length_um,676136
+archerfish_cpm_widemem,power_mw,124.895
+archerfish_cpm_widemem,setup_slack_ns,0.009066
+archerfish_cpm_widemem,synth_cells,69537
+archerfish_cpm_widemem,timed_endpoints,74222
+archerfish_cpm_widemem,wire_length_um,661466
