@@ -38,15 +38,19 @@ ci_floorplan = $(MAKE) --no-print-directory check-placed check-routed check-spar
 	$(MAKE) --no-print-directory check-placed DERIVATIVE=rect && \
 	$(MAKE) --no-print-directory check-placed DERIVATIVE=widemem
 ci_equivalence = $(MAKE) --no-print-directory equivalence GRADE=$(MAIN_NAME) EQUIVALENCE_RTL="$(RELEASE17_RTL_FILES)"
-ci_selftest = $(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases check-released-cases \
-	check-sram-gate-case check-widemem-cases check-widemem-models check-report-words-cases
+# The SRAM clock's gate case works on the placed layout of release 1.7 at 1.5 GHz, which the layout step built.
+ci_selftest = status=0; \
+	$(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases check-released-cases \
+	check-widemem-cases check-widemem-models check-report-words-cases || status=1; \
+	$(MAKE) --no-print-directory check-sram-gate-case GRADE=$(MAIN_NAME) || status=1; \
+	test $$status -eq 0
 
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
 	$(foreach step,$(CI_STEPS),echo "== $(step)"; \
-		if $(ci_$(step)) > $(CI_DIR)/$(step).log 2>&1; then \
+		if ( $(ci_$(step)) ) > $(CI_DIR)/$(step).log 2>&1; then \
 			passed=$$((passed + 1)); echo "PASS $(step)"; \
 		else \
 			failed=$$((failed + 1)); echo "FAIL $(step), see $(CI_DIR)/$(step).log"; tail -20 $(CI_DIR)/$(step).log; \
