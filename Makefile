@@ -48,6 +48,13 @@ VARIANT = $(filter-out $(MAIN_NAME),$(GRADE))$(DERIVATIVE)
 LIMITS = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).limits.toml
 SIGNOFF_CONFIG = signoff/archerfish_cpm$(if $(VARIANT),_$(VARIANT)).toml
 export SYNC_PATTERN ?= *reset_sync*
+# The finished layout is the final stage's, or the ECO stage's where a configuration has a swap list (see ECO
+# ON THE ROUTED LAYOUT below). The wide-memory derivative has one.
+ifeq ($(DERIVATIVE),widemem)
+ECO_SWAPS = widemem/eco_swaps.txt
+ECO_BASE = widemem/eco_base.sha256
+endif
+LAYOUT_STAGE = $(if $(ECO_SWAPS),eco,final)
 export CORNER_STAGE_PATTERN ?= ^broadcast\.corner_
 export GROUP_STAGE_PATTERN ?= ^broadcast\.group_\w+\[%d\]
 LANES ?= 5
@@ -146,6 +153,31 @@ $(FLOW_DIR)/final/archerfish_cpm.def: $(FLOW_DIR)/final/inputs.sha
 $(FLOW_DIR)/final/archerfish_cpm.gds: $(FLOW_DIR)/final/archerfish_cpm.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(FLOW_DIR)/final/gds.log 2>&1
 
+# ECO ON THE ROUTED LAYOUT
+# A configuration with a swap list is finished by the ECO stage: the final stage's layout, which must be the
+# one that the list was written for, with the listed cells given masters of the same footprint and pins
+# (flow/eco_swap.tcl), so that no place or wire changes; checks/eco_compare.py holds the stage's DEF to that.
+# LAYOUT_STAGE is the stage whose layout is judged, handed off and pictured, and make layout builds it
+# through GDS.
+eco_inputs = $(FLOW_DIR)/final/archerfish_cpm.def flow/common.tcl tools/hooks/estimates.tcl flow/eco_swap.tcl \
+	checks/eco_compare.py $(ECO_SWAPS) $(ECO_BASE) $(SDC_INPUTS) constraints/layout.sdc
+.PHONY: layout
+layout: $(FLOW_DIR)/$(LAYOUT_STAGE)/archerfish_cpm.gds
+
+$(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/final/archerfish_cpm.def
+
+$(FLOW_DIR)/eco/archerfish_cpm.def: $(FLOW_DIR)/eco/inputs.sha
+	@test -n "$(ECO_SWAPS)" || { echo "eco: this configuration has no swap list"; exit 1; }
+	@test "$$(sha256sum < $(FLOW_DIR)/final/archerfish_cpm.def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(ECO_BASE))" || \
+		{ echo "eco: $(FLOW_DIR)/final/archerfish_cpm.def is not the layout that $(ECO_SWAPS) was written for"; exit 1; }
+	ECO_SWAPS=$(ECO_SWAPS) $(LAYOUT) -log $(FLOW_DIR)/eco/eco.log flow/eco_swap.tcl > /dev/null || \
+		{ grep '^ECO' $(FLOW_DIR)/eco/eco.log; rm -f $@; exit 1; }
+	grep '^ECO' $(FLOW_DIR)/eco/eco.log
+	python3 checks/eco_compare.py $(FLOW_DIR)/final/archerfish_cpm.def $@ $(ECO_SWAPS) || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/eco/archerfish_cpm.gds: $(FLOW_DIR)/eco/archerfish_cpm.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(FLOW_DIR)/eco/gds.log 2>&1
+
 # CHECKS AND VIEWS
 # Placed cells of the routed block by unit, kind and leg, fill, tap and decap left out, and the hold buffers
 # by the class of pin where they end. A tee would hide the scripts' exit codes, so each report is printed after it.
@@ -179,7 +211,7 @@ early: $(FLOW_DIR)/place/archerfish_cpm.odb
 # The picture in doc/ is drawn from the routed layout's DEF and names the run given in PICTURE_RUN. The DEF
 # is read as it stands and not made a prerequisite, because its stage rule would first rebuild every stage
 # whose inputs changed since that layout was made. KLayout runs with -z, since text needs its GUI classes.
-PICTURE_DEF = $(FLOW_DIR)/final/archerfish_cpm.def
+PICTURE_DEF = $(FLOW_DIR)/$(LAYOUT_STAGE)/archerfish_cpm.def
 PICTURE_RUN ?= the layout in $(FLOW_DIR)
 PICTURE_PNG ?= doc/layout.png
 picture: flow/picture.py
@@ -201,7 +233,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 HANDOFF_POWER ?= $(POWER_DIR)
-HANDOFF_LAYOUT = $(HANDOFF_FLOW)/final/archerfish_cpm
+HANDOFF_LAYOUT = $(HANDOFF_FLOW)/$(LAYOUT_STAGE)/archerfish_cpm
 HANDOFF_GEOMETRY ?= $(HANDOFF_FLOW)/floorplan/geometry.tcl
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func=$(FUNC_SDC) shift=$(SHIFT_SDC)
@@ -419,7 +451,8 @@ grade-gap: eco
 
 # RELEASED LAYOUTS
 # A release run must rebuild every layout as released: the routed DEFs of release 1.7 at 1.5 GHz, its
-# 1.6 GHz grade and the rectangular derivative against signoff/released_layouts.sha256.
+# 1.6 GHz grade and the rectangular derivative, and the wide-memory derivative's ECO stage's DEF, against
+# signoff/released_layouts.sha256.
 .PHONY: check-released-layouts check-released-cases
 check-released-layouts:
 	python3 checks/layout_hashes.py signoff/released_layouts.sha256

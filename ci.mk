@@ -41,7 +41,7 @@ ci_equivalence = $(MAKE) --no-print-directory equivalence GRADE=$(MAIN_NAME) EQU
 # The SRAM clock's gate case works on the placed layout of release 1.7 at 1.5 GHz, which the layout step built.
 ci_selftest = status=0; \
 	$(MAKE) --no-print-directory -k check-selftest check-abstract-cases check-timing-model-cases check-released-cases \
-	check-widemem-cases check-widemem-models check-report-words-cases || status=1; \
+	check-widemem-cases check-widemem-models check-report-words-cases check-eco-layout-cases || status=1; \
 	$(MAKE) --no-print-directory check-sram-gate-case GRADE=$(MAIN_NAME) || status=1; \
 	test $$status -eq 0
 

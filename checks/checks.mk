@@ -3,9 +3,9 @@ CHECKS_DIR ?= build/checks
 FLOW_DIR ?= build/flow
 CHECK_PLACED_DEF ?= $(FLOW_DIR)/place/archerfish_cpm.def
 CHECK_CTS_DEF ?= $(FLOW_DIR)/cts/archerfish_cpm.def
-CHECK_ROUTED_DEF ?= $(FLOW_DIR)/final/archerfish_cpm.def
+CHECK_ROUTED_DEF ?= $(FLOW_DIR)/$(LAYOUT_STAGE)/archerfish_cpm.def
 CHECK_SYNTH_NETLIST ?= $(FLOW_DIR)/synth/archerfish_cpm.v
-CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/final/archerfish_cpm.v
+CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/$(LAYOUT_STAGE)/archerfish_cpm.v
 POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_RUNS ?= full_load idle partial
 POWER_FULL ?= $(POWER_DIR)/full_load/report.json
@@ -235,6 +235,29 @@ check-widemem-cases:
 		--prints "FIGURE hold_buffers_other 2" --prints "other: 2 at logic" \
 		-- python3 flow/hold_buffers.py --geometry $(WIDE_HOLD_CASES)/geometry.tcl --netlist $(WIDE_HOLD_CASES)/good.v \
 		--def $(WIDE_HOLD_CASES)/good.def; \
+	exit $$status
+
+# The ECO layout check meets an ECO's DEF in which the swapped cell also moved, one with another master than
+# the list's, one with a changed wire and one with the swap left out, each of which must fail it.
+.PHONY: check-eco-layout-cases
+ECO_LAYOUT_CASES := tests/cases/eco_compare
+ECO_COMPARE := python3 checks/eco_compare.py $(ECO_LAYOUT_CASES)/before.def
+check-eco-layout-cases:
+	@status=0; \
+	run() { "$$@" || status=1; }; \
+	run $(EXPECT) --name eco_layout_good --prints "FIGURE eco_swapped_cells 1" \
+		-- $(ECO_COMPARE) $(ECO_LAYOUT_CASES)/good.def $(ECO_LAYOUT_CASES)/swaps.txt; \
+	run $(EXPECT) --name eco_layout_moved --fails "CHECK eco_layout FAIL: line 6: leaf_buffer changed more than its master" \
+		-- $(ECO_COMPARE) $(ECO_LAYOUT_CASES)/moved.def $(ECO_LAYOUT_CASES)/swaps.txt; \
+	run $(EXPECT) --name eco_layout_other_master \
+		--fails "CHECK eco_layout FAIL: line 6: leaf_buffer became BUFx4f_ASAP7_75t_SL, listed as BUFx6f_ASAP7_75t_SL" \
+		-- $(ECO_COMPARE) $(ECO_LAYOUT_CASES)/other_master.def $(ECO_LAYOUT_CASES)/swaps.txt; \
+	run $(EXPECT) --name eco_layout_wire --fails "CHECK eco_layout FAIL: line 12 differs" \
+		-- $(ECO_COMPARE) $(ECO_LAYOUT_CASES)/wire_changed.def $(ECO_LAYOUT_CASES)/swaps.txt; \
+	run $(EXPECT) --name eco_layout_not_swapped --fails "CHECK eco_layout FAIL: line 6: leaf_buffer keeps its master" \
+		-- $(ECO_COMPARE) $(ECO_LAYOUT_CASES)/before.def $(ECO_LAYOUT_CASES)/swaps.txt; \
+	run $(EXPECT) --name eco_layout_missing --fails "CHECK eco_layout FAIL: cannot run" \
+		-- $(ECO_COMPARE) $(ECO_LAYOUT_CASES)/missing.def $(ECO_LAYOUT_CASES)/swaps.txt; \
 	exit $$status
 
 # The SRAM clock's gate check meets a macro whose tap was moved behind a clock gate other than its own,

@@ -12,8 +12,9 @@ workload = "full_load"
 
 [files]
 synth = "build/flow_widemem/synth/archerfish_cpm.v"
-def = "build/flow_widemem/final/archerfish_cpm.def"
-gds = "build/flow_widemem/final/archerfish_cpm.gds"
+# The layout is the ECO stage's: the routed layout with the cell swaps of widemem/eco_swaps.txt.
+def = "build/flow_widemem/eco/archerfish_cpm.def"
+gds = "build/flow_widemem/eco/archerfish_cpm.gds"
 
 # MODES
 [[mode]]

@@ -40,8 +40,9 @@ $(WIDEMEM_DIR)/source.sha: $(WIDEMEM_DIR)/source.hash
 	(cd $(WIDEMEM_SOURCE) && find . -type f | LC_ALL=C sort | xargs sha256sum | sha256sum) > $@
 
 # LAYOUT
-# make widemem builds the derivative through GDS in build/flow_widemem. widemem-layout leaves out the copy
-# of the RTL and release 1.2's floorplan, which must be there, so that it can run beside other layouts.
+# make widemem builds the derivative through its ECO stage's GDS in build/flow_widemem. widemem-layout leaves
+# out the copy of the RTL and release 1.2's floorplan, which must be there, so that it can run beside other
+# layouts.
 WIDEMEM_FLOW = build/flow_widemem
 WIDEMEM_CONFIG = signoff/archerfish_cpm_widemem.toml
 WIDEMEM_SIGNOFF_DIR = build/signoff/archerfish_cpm_widemem
@@ -54,7 +55,7 @@ widemem: widemem-source floorplan
 	$(MAKE) --no-print-directory widemem-layout
 
 widemem-layout:
-	$(MAKE) --no-print-directory DERIVATIVE=widemem final
+	$(MAKE) --no-print-directory DERIVATIVE=widemem layout
 
 widemem-place: widemem-source floorplan
 	$(MAKE) --no-print-directory DERIVATIVE=widemem place
