@@ -5,7 +5,7 @@
 # a copy of the netlist, and scan_en and test_mode are held low, so the netlist is compared in functional
 # mode. With two clocks the control rule is off, so glitches and crossings are left to other checks.
 EQUIVALENCE_DIR ?= build/eq
-EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/final/archerfish_cpm.v
+EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/$(LAYOUT_STAGE)/archerfish_cpm.v
 EQUIVALENCE_HINTS ?= $(FLOW_DIR)/synth/hints
 EQUIVALENCE_WALL_S ?= 1800
 EQUIVALENCE_RSS_GB ?= 6
@@ -16,7 +16,7 @@ EQUIVALENCE_MACROS = $(foreach macro,$(EQUIVALENCE_MASTERS),$(EQUIVALENCE_LIB_DI
 EQUIVALENCE_RTL ?= $(RTL_FILES)
 
 .PHONY: equivalence
-equivalence: $(FLOW_DIR)/final/archerfish_cpm.def
+equivalence: $(FLOW_DIR)/$(LAYOUT_STAGE)/archerfish_cpm.def
 	@real=$$(mkdir -p $(EQUIVALENCE_DIR) && cd $(EQUIVALENCE_DIR) && pwd -P) && \
 	rm -rf $$real/in $$real/job.yaml $$real/report.json $$real/eqcheck.log $$real/run.log && mkdir -p $$real/in && \
 	gatesyn ref --top archerfish_cpm $(addprefix --lib ,$(EQUIVALENCE_CELLS) $(EQUIVALENCE_MACROS)) \
