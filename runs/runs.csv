@@ -56,3 +56,4 @@ run,stage,lanes,scan_flops,clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_
 47,final,5,12437,2.7,0,10.9,,0,12308,79720,1154,21,244,819,70,runs/release_1.7.rst
 48,final,5,12437,4.3,0,5.0,,0,11955,77048,881,175,145,431,130,runs/release_1.7.rst
 49,final,5,12516,3.5,0,5.3,,0,12095,78045,575,87,117,359,12,runs/release_1.7.rst
+49,eco,5,12516,3.5,0,5.3,,0,12095,78045,575,87,117,359,12,runs/release_1.7.rst

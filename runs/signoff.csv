@@ -74,7 +74,7 @@ archerfish_cpm_widemem,exceptions,7
 archerfish_cpm_widemem,hold_slack_ns,0.004219
 archerfish_cpm_widemem,max_delays_ns,0.6667
 archerfish_cpm_widemem,period_ns,0.6667
-archerfish_cpm_widemem,power_mw,124.895
+archerfish_cpm_widemem,power_mw,124.896
 archerfish_cpm_widemem,setup_slack_ns,0.009066
 archerfish_cpm_widemem,synth_cells,69537
 archerfish_cpm_widemem,timed_endpoints,74222
