@@ -7,11 +7,10 @@ carrier. Ports, registers and their behaviour are given in the Archerfish-CPM in
 notes cover what chip integration needs beyond them.
 
 Release 1.7 is laid out in four configurations of one logic (Archerfish-CPM specification, Release
-1.7), and three of them are handed off. The main one is run 46, release 1.7 at 1.5 GHz in the L slot,
+1.7), and all four are handed off. The main one is run 46, release 1.7 at 1.5 GHz in the L slot,
 with the slot's outline, notch, pins, power grid, bumps and spare plan. Most of these notes describe it,
-and the other three have sections below. The wide-memory derivative of release 1.7 (run 49) misses
-sign-off's port skew by 0.05 ps and is not handed off, so release 1.6 stays the wide-memory derivative
-that is, with the faults below.
+and the other three have sections below. The wide-memory derivative's layout is run 49 with one cell
+changed by an ECO stage on the routed database (Wide-memory derivative).
 
 =======================  ===  ========  ================================  ==========================
 configuration            run  ``clk``   slot                              views
@@ -22,8 +21,7 @@ rectangular derivative   48   666.7 ps  rectangle, 286.58 x 206.82 um     ``buil
 wide-memory derivative   49   666.7 ps  the L, with 13 memories           ``build/handoff_widemem/``
 =======================  ===  ========  ================================  ==========================
 
-Release 1.7 replaces releases 1.2 to 1.5, and release 1.6 until release 1.7's wide-memory derivative
-passes. They carry four faults that release 1.7 mends:
+Release 1.7 replaces releases 1.2 to 1.6. They carry four faults that release 1.7 mends:
 
 - The search could take the newer of two full history buffers, and a symbol's reports then left after
   those of a later symbol.
@@ -37,17 +35,15 @@ ECO 1, so a write to a read-only register completes with SLVERR (interface notes
 mends add 130 flops and change no port, pin, register address or outline.
 
 Every figure below names the run it comes from, either sign-off's whole run of that routed layout or the
-project's checks on it. In release 1.7's release run runs 46, 47 and 48 gave ``SIGNOFF PASS`` with
-``--release``, and run 49 gave ``SIGNOFF OPEN`` with ``--record``, its one failure being the clock check's
-port skew on one register (Wide-memory derivative). ``make handoff``'s steps built the views of all four
-there.
+project's checks on it. In release 1.7's release run of commit b1c4ff3 all four gave ``SIGNOFF
+PASS`` with ``--release``, and ``make handoff`` built the views of all four there.
 
 Views
 -----
 
 ``make handoff`` builds the views and reports of each configuration from its routed and filled layout
-(``build/flow_1500mhz``, ``build/flow_1600mhz``, ``build/flow_rect`` and ``build/flow_widemem``) into the
-folder given in the table above. The parasitics, full-load power and IR drop come from the whole sign-off
+(``build/flow_1500mhz``, ``build/flow_1600mhz``, ``build/flow_rect`` and ``build/flow_widemem``, where the
+final layout is the ECO stage's) into the folder given in the table above. The parasitics, full-load power and IR drop come from the whole sign-off
 run that judged that layout, and idle and partial-load power from the power runs of ``make signoff`` on
 it. The IR report is written first, and it fails if the whole run judged another layout, checked by the
 hash of the final DEF.
@@ -73,7 +69,7 @@ Each view rests on the following.
 
 - The GDS merges the routed DEF with the kit's standard-cell GDS. The kit has no layout for its SRAM
   macros, so they keep their LEF abstracts (pins and obstructions), and the GDS holds no memory array.
-- Both netlists are flat and are written by the final layout step. The logic netlist is the routed one
+- Both netlists are flat and are written by the last layout step. The logic netlist is the routed one
   with the cells that have no logic taken out, and simulation and equivalence use it. It needs the kit's
   cell models and models of the configuration's SRAMs. The kit's SRAM models do not serve (one ORs each
   write into the old word, the others are empty), so the testbench uses overwrite models of ours.
@@ -419,13 +415,13 @@ drops are at full-load power.
 
 =========================================  ==================  ==================  ==================  ==================
 figure                                     1.5 GHz (run 46)    1.6 GHz (run 47)    rectangular         wide-memory
-                                                                                   (run 48)            (run 49)
+                                                                                   (run 48)            (run 49, ECO)
 =========================================  ==================  ==================  ==================  ==================
 mean clock arrival, SS, ``clk``            382.3 ps            383.7 ps            384.2 ps            363.7 ps
 mean clock arrival, SS, ``axi_clk``        379.9 ps            383.8 ps            372.9 ps            378.6 ps
 mean clock arrival, FF, ``clk``            222.8 ps            225.0 ps            227.9 ps            212.1 ps
 mean clock arrival, FF, ``axi_clk``        215.4 ps            222.9 ps            213.4 ps            219.6 ps
-``clk`` port registers from the mean       24.8 ps             11.3 ps             20.6 ps             33.4 ps
+``clk`` port registers from the mean       24.8 ps             11.3 ps             20.6 ps             30.2 ps
 worst setup slack                          +10.5 ps            +8.8 ps             +9.5 ps             +9.1 ps
 worst hold slack                           +4.0 ps             +10.7 ps            +3.8 ps             +4.2 ps
 worst hold at a port                       +4.0 ps             +11.4 ps            +5.0 ps             +5.2 ps
@@ -510,11 +506,14 @@ at a register file's write address. At the ports the AXI inputs keep +5.2 ps of 
 at FF (``axi_wdata[2]``) and the estimate inputs +8.9 ps (``est_data[24]``).
 
 Its ``axi_clk`` registers are clocked later than its ``clk`` registers, by 14.9 ps at SS and 7.5 ps at
-FF on average, and sign-off times the paths between the two clocks with these arrivals. One port
-register of ``clk``, the first flop of chain 2 (``history.macro_select[4]``, which takes ``scan_in[2]``),
-lies 33.4 ps after the mean at SS, 0.05 ps beyond the 33.3 ps that sign-off allows, and sign-off's clock
-check fails on it. Its port is a scan input, which sits idle in ``func``. This is why run 49 is not
-handed off.
+FF on average, and sign-off times the paths between the two clocks with these arrivals. Routed, one
+port register of ``clk``, the first flop of chain 2 (``history.macro_select[4]``, which takes
+``scan_in[2]``), lay 33.4 ps after the mean at SS, 0.05 ps beyond the 33.3 ps that sign-off allows. The
+layout's ECO stage gives that flop's leaf clock buffer (``clkbuf_leaf_43__015020_``) its SLVT twin,
+``BUFx6f_ASAP7_75t_SL``, of the same footprint and pins, so no cell or wire moves. The leaf's two flops
+(``history.macro_select[4]`` and ``[5]``) then arrive 5.2 ps earlier at SS, and the worst port register
+of ``clk`` lies 30.2 ps after the mean (``history.bank_write_data[4][1]``). The hand-off netlist, DEF and
+GDS are the ECO stage's.
 
 What is estimated
 -----------------
@@ -530,8 +529,6 @@ What was not run
 - No SoC-level run has used the views of any configuration. Neither the timing models nor the block's
   netlist and SPEF have been timed inside an SoC, flat or hierarchical, and we have not measured how much
   of the hold margin at the ports a flat analysis uses.
-- Run 49 has no passing sign-off run. The change that would meet its port skew, a swap of one leaf
-  clock buffer for its SLVT twin, was probed on its database and not made.
 - The timing-model check compares the SS and FF models only. The TT model is written the same way, in a
   separate session, and is not compared.
 - The comparison of the layout tool's extraction with sign-off's rests on an early six-lane layout and

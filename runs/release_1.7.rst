@@ -85,7 +85,15 @@ placed cells, no spares  76,429 / 76,782     79,458 / 79,720    76,745 / 77,048 
 The two exceptions that left are the shift-mode bound and hold cut on the reset ports, which covered
 about 1,300 endpoints. The 130 flops add about 330 synthesized cells at 1.5 GHz and 740 at 1.6 GHz,
 where synthesis maps the tracker's new select for the shorter period. The wide-memory derivative's
-synthesized cells fell by 1,189 against run 45, which was not traced. The 1.5 GHz block, the grade
+synthesized cells fell by 1,189 against run 45. Synthesis of run 45's copy, rebuilt at commit f7f5310,
+set by unit beside run 49's (``flow/unit_area.py``), places the fall in units whose RTL the mends leave
+unchanged: the five lanes 675 cells (5,916 to 5,781 each), the profile 348, calibration 354, the
+phase unit 212, the front end 56 and the first-path unit 35, against 473 more in the tracker and 12 in
+the registers, where the 130 flops went. Run 49's lanes come out near those of the L (5,733 at 1.5 GHz
+in run 46, 5,719 in release 1.3), so run 45's were the larger ones. Both netlists miss the clock in
+synthesis' own estimate (by 46 and 43 ps, worst at the lanes' correlators), and the timing-driven mapping of
+the same RTL came out differently beside the changed tracker; the routed netlist's equivalence with its
+RTL copy rules out lost logic. Which path drove the difference was not traced. The 1.5 GHz block, the grade
 and the rectangular derivative met every limit on their first layout, and the wide-memory derivative
 missed port skew (below). The 1.6 GHz grade's setup margin grew from +2.9 to +8.8 ps, within the spread
 between layouts (run record "Release 1.4: the 1.6 GHz grade").
@@ -114,11 +122,9 @@ extra BUFx4 stage, and once routed that leaf lies 33.4 ps after the mean. The fl
 early port registers in the grades alone and has no step for a late one. A probe on run 49's routed
 database swapped that leaf buffer for its SLVT twin, which has the same footprint and pins, so no wire
 changes. Both flops then arrive 5.2 ps earlier at the slow corner, which would bring the skew to about
-28 ps against the 33.3 ps limit, and the setup and hold paths at ``macro_select[4]`` keep over 60 ps of
-margin. That swap, as a scripted ECO stage on the routed database, then a whole run with ``--record``
-and a release run, is the next step. It was not made here, because the two whole runs would not have
-finished within this session beside the release run. The derivative is listed in ``signoff/pending``
-and is not released from release 1.7's RTL. Release 1.6 stays the handed-off wide-memory derivative.
+28 ps against the 33.3 ps limit. The derivative went into ``signoff/pending`` for the first release run
+below, and the swap was then made as a scripted ECO stage on the routed database (The wide-memory
+derivative's ECO).
 
 
 The release run cloned commit c3379e8 into a new folder with an empty ``build/``. ``make main``,
@@ -164,18 +170,99 @@ one by one, as sign-off times them. Then the views of all four passed their chec
     build/handoff_rect:     CHECK abstract_outline, abstract_rectangle, timing_model PASS
     build/handoff_widemem:  CHECK abstract_outline, abstract_notch, abstract_legs, timing_model PASS
 
-The wide-memory derivative's views are written, but they are not handed off.
+The wide-memory derivative's views from this run were not handed off; the second release run below
+replaced them.
+
+
+The wide-memory derivative's ECO
+--------------------------------
+
+The derivative's layout gains a stage after the final one (``flow/eco_swap.tcl``; ``make layout`` with
+``DERIVATIVE=widemem``). It starts from the final stage's layout, which must be run 49's (DEF 25d2a56b,
+held in ``widemem/eco_base.sha256``), and gives each cell of ``widemem/eco_swaps.txt`` its new master.
+The new master must have the old one's size, site, pins, pin shapes and obstructions on the routed and
+cut layers, since the threshold flavours differ only in their implant layers. No cell moves and no wire
+changes, so the router does not run. ``checks/eco_compare.py`` then holds the stage's DEF to the final
+stage's, line for line, except the listed masters. It fails on each of its cases in
+``tests/cases/eco_compare`` (the cell also moved, another master, a changed wire, the swap left out, a
+missing file), which CI's selftest step runs. The list holds the probe's one swap::
+
+    ECO swap clkbuf_leaf_43__015020_ BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+    ECO PASS: 1 cells swapped, no cell moved
+    CHECK eco_layout PASS
+
+The stage's reports time the leaf's two flops before and after the swap on extracted wires, in
+functional mode: the clock arrival at SS, and the worst slack of the paths that each flop launches and
+captures, setup at SS and hold at FF (ps, before / after):
+
+=============================  =============  =============  =============  =============  ===========
+flop                           arrival        launch setup   capture setup  launch hold    capture
+                                                                                           hold
+=============================  =============  =============  =============  =============  ===========
+``history.macro_select[4]``    434.8 / 429.5  60.8 / 66.4    119.3 / 114.5  123.6 / 122.1  28.5 / 30.3
+``history.macro_select[5]``    435.1 / 429.9  107.2 / 112.7  173.8 / 169.0  85.1 / 83.5    63.8 / 65.6
+=============================  =============  =============  =============  =============  ===========
+
+Sign-off's clocks, slack and electrical checks on the ECO layout (``--only``) passed every item but the
+pending row, which had nothing left to hold. The worst port register of ``clk`` at SS is now another::
+
+    port_skew/func/SS/clk: 0.030215 ns (at most 0.033335), history.bank_write_data[4][1]$_DFFE_PP_/CLK at 0.3939, mean 0.3637; 0 of 264 port registers over
+
+The row was removed, and a whole run with ``--record`` in the working copy passed (2,186 s, with
+``.ci/run`` from an empty ``build/`` running beside it)::
+
+    SIGNOFF PASS archerfish_cpm_widemem: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Of the recorded figures only the full-load power moved, from 124.895 to 124.896 mW. The ECO stage's DEF
+(b38bfc49, alike on two builds) joined the released layouts' hashes.
+
+
+Second release run
+------------------
+
+The second release run cloned commit b1c4ff3 into a new folder with an empty ``build/``. ``make
+floorplan``, ``release17-source`` and ``widemem-source`` ran first, and then ``make main-layout`` with
+``grade-layout``, and ``rect-layout`` with ``widemem-layout``, two at a time (546 s for the four). All five
+DEFs equal the working copy's byte for byte: a8e9595d, 0babc678, 05c384f8, the wide-memory derivative's
+final stage 25d2a56b and its ECO stage b38bfc49. ``make signoff SIGNOFF_ARGS=--release`` then ran
+alone on the machine (7,296 s, exit 0)::
+
+    SIGNOFF PASS archerfish_cpm: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS archerfish_cpm_1600mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS archerfish_cpm_rect: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS archerfish_cpm_widemem: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The wide-memory derivative's record check compared its 16 figures with those of the ``--record`` run
+above, each equal to the recorded value. Against the first release run's derivative, only the clock
+check's port skew on ``clk`` moved by more than 0.01 ps (33.4 to 30.2 ps at SS, 24.6 to 21.8 at TT, 19.9
+to 18.3 at FF). The project's own checks passed on all four layouts, with the same idle and partial-load
+figures as before (5.2%, 4.9%, 5.5% and 5.6% idle; 30.3%, 30.2%, 30.5% and 30.3% partial), both
+equivalence checks passed (25 s each), the derivative's report words equal release 1.7's (12 bench and
+48 gate-level runs, 3,740 words), and the released-layout check ended::
+
+    FIGURE layout_sha256 build/flow_1500mhz/final/archerfish_cpm.def a8e9595d
+    FIGURE layout_sha256 build/flow_1600mhz/final/archerfish_cpm.def 0babc678
+    FIGURE layout_sha256 build/flow_rect/final/archerfish_cpm.def 05c384f8
+    FIGURE layout_sha256 build/flow_widemem/eco/archerfish_cpm.def b38bfc49
+    CHECK released_layouts PASS
+
+``make handoff`` then built the views of all four in the same clone (168 s, exit 0), each with its
+abstract and timing-model checks passing. The wide-memory derivative's views come from its ECO stage's
+layout and replace release 1.6's as the derivative that is handed off.
 
 
 What was not run
 ----------------
 
-- The wide-memory derivative's ECO (the leaf buffer's swap to its SLVT twin) was probed on run 49's
-  database and not made, so that configuration has no passing whole run.
-- ``.ci/run`` from an empty ``build/`` with an empty ``HOME`` was not run for this release. ``make ci``
-  passed its 12 steps in the working copy, on the layouts already built there, with the code of commit
-  78cb6b0 and beside the second and third ``--record`` runs. The fix of the race between the two grades'
-  layouts (commit c8b89eb) came after it, and CI from an empty ``build/`` is the first to meet it.
+- CI on commit caf4c20, from an empty ``build/``, failed its selftest step: the SRAM clock's gate case
+  read the placed layout of release 1.2's slot (``build/flow/place``), which only a working copy with
+  earlier builds holds. Commit df68baa points it at release 1.7's layout at 1.5 GHz, which CI's flow
+  step builds, and ``.ci/run`` at df68baa from an empty ``build/`` with an empty ``HOME`` then passed 12
+  of 12 steps (52 min 46 s, beside the wide-memory derivative's ``--record`` run).
+- The ECO stage times only the sinks of its swapped cells, in functional mode. The shift mode and the
+  rest of the ECO layout were judged by sign-off's runs alone.
+- The swap list belongs to run 49's routed layout. A new layout of the derivative stops at the ECO
+  stage's hash check until a list is written for it.
 - The bench's added cases make one timing of each race. Their other weaknesses are listed in the
   verification notes (Added cases).
 - Mutants: the draws in CI left the survivors of release 1.3 (three in the L's draw, with their reasons
