@@ -258,7 +258,9 @@ What was not run
   read the placed layout of release 1.2's slot (``build/flow/place``), which only a working copy with
   earlier builds holds. Commit df68baa points it at release 1.7's layout at 1.5 GHz, which CI's flow
   step builds, and ``.ci/run`` at df68baa from an empty ``build/`` with an empty ``HOME`` then passed 12
-  of 12 steps (52 min 46 s, beside the wide-memory derivative's ``--record`` run).
+  of 12 steps (52 min 46 s, beside the wide-memory derivative's ``--record`` run). After the second
+  release run, ``.ci/run`` at commit e591891, whose selftest step also runs the ECO layout check's six
+  cases, passed 12 of 12 the same way, alone on the machine (51 min 40 s).
 - The ECO stage times only the sinks of its swapped cells, in functional mode. The shift mode and the
   rest of the ECO layout were judged by sign-off's runs alone.
 - The swap list belongs to run 49's routed layout. A new layout of the derivative stops at the ECO
